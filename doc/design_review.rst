@@ -1,0 +1,133 @@
+==========================
+Eupheme-RXDE design review
+==========================
+
+The plan was reviewed against the Eupheme-RXDE requirements before design work, in three independent passes that
+worked concrete cases through it. R1 to R14 are that review's findings. S1 to S5 are the cases of a second review of
+the plan that held. Each fix below is in the Eupheme-RXDE specification and, where it shows at a port, in the
+Eupheme-RXDE interface. The last column names the testbench runs, and the message and pipeline models are the two
+Murphi models run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A 4 KB C2HData PDU in 1,460-byte segments is given back in mid-data. Phase, protocol, enables, bytes left,
+       residue, offset and tag need 102 to 158 bits against 92.
+     - Serious
+     - Writer state moved to flops, and all three macros (138 bits) hold the saved state. Field widths and caps are
+       specified, with ``ST_PDU_OVER_CAP`` beyond a cap.
+     - handoff (long PDUs over many segments and interleaved connections), digests
+   * - R2
+     - An engine takes context 3 after a single segment and cannot read ``rcv_nxt``. It waits for ever or parses
+       stale bytes, and a set/clear ready flag can lose a set.
+     - Serious
+     - ``rcv_nxt`` in flops, read by the engine holding the context. Ready is derived from the drain pointer and
+       ``rcv_nxt``.
+     - contexts (single segments to idle contexts, ends of bursts), pipeline model
+   * - R3
+     - With eg_ready low, engine 1 gives context 5 back with two words queued, and engine 2's status word leaves
+       first. A restore could also pass a pending save.
+     - Serious
+     - A context returns only after its save is written and its old engine holds no word of it. Saves win over
+       restores.
+     - handoff (egress back-pressure during handoffs), pipeline model
+   * - R4
+     - One connection, two connections at 200 Gb/s, or back-to-back 9,216-byte segments stay below the line.
+     - Serious
+     - None in the structure, which the requirements fix. The envelope is specified as an
+       aggregate over several connections with a bound on segment length.
+     - workload, envelope (single connection and jumbo segments)
+   * - R5
+     - An iSCSI Data-In with header digest near the end of a beat reached the port at 4 rx plus 24 core cycles.
+     - Serious
+     - One-cycle CRC loop for any beat, lookup from the beat holding the tag, address formed during the digest,
+       digest gating at the egress merge. Worst case 4 rx plus 22 core.
+     - latency (both protocols, offsets 0 to 15)
+   * - R6
+     - Both OCCs opened on every scan_en fall, and crossing endpoints captured unpredictable values.
+     - Serious
+     - A static enable for each OCC (``occ_core_en``, ``occ_rx_en``).
+     - OCC netlist simulation, once for each enable
+   * - R7
+     - Crossings were untimed in capture mode, which sign-off rejects.
+     - Serious
+     - Bounded max delay with hold false path on all crossings in all modes.
+     - ``signoff run --early`` in each mode, full sign-off
+   * - R8
+     - A FIN with no data could not close, a close behind a hole never released, and a connection bound in
+       mid-stream parsed payload as a header.
+     - Serious
+     - Binding only by ``seg_open``, zero-length close, release when the drain reaches ``rcv_nxt``, close honoured
+       when its bytes are dropped.
+     - contexts (open and close without data, close behind a hole, 33rd connection, late duplicate after close),
+       reset_rx, reset_core, message model
+   * - R9
+     - Core reset alone with 60 beats queued sets the read pointer to 0 and the FIFO reads stale entries.
+     - Serious
+     - A reset of either domain resets both sides of both FIFOs, and each side waits for the other's reset done.
+       Minimum reset length covers the round trip.
+     - reset_rx, reset_core, reset_min
+   * - R10
+     - The ring had no ready, so a word sent during a ring or core reset was lost.
+     - Serious
+     - ``ring_in_ready`` and ``ring_out_ready``, low in reset and while an access waits on a domain in reset.
+     - ring, reset_ring, reset_core
+   * - R11
+     - About ten cycles a handoff leave three engines marginal, and below the line with 512-byte segments.
+     - Moderate
+     - The line-rate goal sets the engine count. The next restore overlaps the last line's drain.
+     - workload (``FIGURE ingress_gbps``)
+   * - R12
+     - The kit's SRAM models OR writes into the old word, and the fakeregfile model has the wrong ports.
+     - Moderate
+     - A project model of each macro type.
+     - reorder (second lap of a window), reset_core (after the sweep)
+   * - R13
+     - Scan flops and hold buffers take a 64% outline to 68% at placement.
+     - Moderate
+     - Outline set from the synthesized area with scan and hold allowance, near 227 by 284 um.
+     - Floorplan check (utilization of the placed design)
+   * - R14
+     - Columns back to back with pins outward need four channels, and an LVT tree reaches about 435 ps to the far
+       corners.
+     - Moderate
+     - Columns face to face, pins inward. SLVT clock cells, wide-rule trunk, scan_clk between the OCCs, budget of
+       75, 150 and 155 ps.
+     - Floorplan check (macro orientation), insertion and skew script in all three modes
+   * - S1
+     - Two swapped 1,460-byte segments. The bytes of the second past the window are dropped, the offload engine
+       acknowledges them, and the peer never resends.
+     - Serious
+     - West drop report on rx_clk for each dropped range except duplicates. The offload engine presents reported
+       bytes again.
+     - reorder, message model
+   * - S2
+     - Two connections with the same low tag bits place one connection's data in the other's buffer.
+     - Serious
+     - Tag entries hold connection and tag bits 15:8. A lookup hits only when both match (and ITT bits 31:16 are
+       zero for iSCSI).
+     - contexts, digests
+   * - S3
+     - An out-of-order close with data released its context before the data before it had drained.
+     - Serious
+     - A close with data stores its end and releases when the drain reaches it.
+     - contexts, message model
+   * - S4
+     - A close inside a header left the context waiting for ever.
+     - Serious
+     - A final context's bytes that cannot complete a PDU are discarded with ``ST_PDU_TRUNCATED``, and the drain moves
+       to ``rcv_nxt``.
+     - contexts, message model
+   * - S5
+     - Contexts holding part of a header stayed ready and used up the engines.
+     - Moderate
+     - The engine stores the sequence it needs beside the drain pointer, and the context is ready only when
+       ``rcv_nxt`` reaches it or the context is final.
+     - handoff, pipeline model
