@@ -1,0 +1,154 @@
+// Merges engine and status words onto the east egress port.
+module egress
+  import rxde_pkg::*;
+#(
+  parameter int NUM_ENGINES = 4
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  // ENGINE WORD PORTS
+  input  logic [NUM_ENGINES-1:0]         ew_valid,
+  output logic [NUM_ENGINES-1:0]         ew_ready,
+  input  logic [NUM_ENGINES*2-1:0]       ew_kind,
+  input  logic [NUM_ENGINES*PORT_DW-1:0] ew_data,
+  input  logic [NUM_ENGINES*ADDR_W-1:0]  ew_addr,
+  input  logic [NUM_ENGINES*7-1:0]       ew_bytes,
+  input  logic [NUM_ENGINES*CTX_W-1:0]   ew_ctx,
+  input  logic [NUM_ENGINES*CONN_W-1:0]  ew_conn,
+
+  // WRITER STATUS PORT
+  input  logic                           ws_valid,
+  output logic                           ws_ready,
+  input  logic [PORT_DW-1:0]             ws_data,
+  input  logic [CTX_W-1:0]               ws_ctx,
+  input  logic [CONN_W-1:0]              ws_conn,
+
+  // EAST PORT
+  output logic                           eg_valid,
+  input  logic                           eg_ready,
+  output logic [1:0]                     eg_kind,
+  output logic [PORT_DW-1:0]             eg_data,
+  output logic [ADDR_W-1:0]              eg_addr,
+  output logic [6:0]                     eg_bytes,
+  output logic [CTX_W-1:0]               eg_ctx,
+  output logic [CONN_W-1:0]              eg_conn
+);
+
+  localparam int NUM_SOURCES = NUM_ENGINES + 1;
+  localparam int WORD_W = 2 + PORT_DW + ADDR_W + 7 + CTX_W + CONN_W;
+
+  // SOURCES
+  logic [NUM_SOURCES-1:0] source_valid;
+  logic [NUM_SOURCES-1:0] source_grant;
+  logic [WORD_W-1:0]      source_word [NUM_SOURCES];
+  logic [WORD_W-1:0]      chosen_word;
+  logic                   merge_fire;
+
+  // MERGE REGISTER
+  logic                   merge_valid_q;
+  logic [WORD_W-1:0]      merge_word_q;
+  logic                   merge_open;
+
+  // PORT REGISTER AND SKID
+  logic                   port_valid_q;
+  logic [WORD_W-1:0]      port_word_q;
+  logic                   skid_valid_q;
+  logic [WORD_W-1:0]      skid_word_q;
+  logic                   port_load;
+  logic                   merge_move;
+
+  // SOURCE WORDS
+  // The writer sends status words only, with no address and the whole word counted.
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      source_word[e] = {ew_kind[e*2 +: 2],
+                        ew_data[e*PORT_DW +: PORT_DW],
+                        ew_addr[e*ADDR_W +: ADDR_W],
+                        ew_bytes[e*7 +: 7],
+                        ew_ctx[e*CTX_W +: CTX_W],
+                        ew_conn[e*CONN_W +: CONN_W]};
+    end
+    source_word[NUM_ENGINES] = {KIND_STATUS, ws_data, ADDR_W'(0), 7'(LINE_BYTES), ws_ctx, ws_conn};
+  end
+
+  assign source_valid = {ws_valid, ew_valid};
+
+  // MERGE ARBITRATION
+  assign merge_open = !merge_valid_q || !skid_valid_q;
+  assign merge_fire = merge_open && (|source_valid);
+
+  rr_arbiter #(
+    .WIDTH(NUM_SOURCES)
+  ) u_source_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(source_valid),
+    .advance(merge_fire),
+    .grant(source_grant)
+  );
+
+  assign ew_ready = merge_open ? source_grant[NUM_ENGINES-1:0] : '0;
+  assign ws_ready = merge_open && source_grant[NUM_ENGINES];
+
+  always_comb begin
+    chosen_word = '0;
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      chosen_word = chosen_word | ({WORD_W{source_grant[s]}} & source_word[s]);
+    end
+  end
+
+  // MERGE REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid_q <= 1'b0;
+    end else if (merge_open) begin
+      merge_valid_q <= merge_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (merge_open) begin
+      merge_word_q <= chosen_word;
+    end
+  end
+
+  // PORT REGISTER AND SKID
+  // eg_ready arrives late, so it only loads the port register and sets the skid flag. The merge stage runs from
+  // the registered skid flag, and a word that meets a stalled port waits in the skid register.
+  assign merge_move = merge_valid_q && !skid_valid_q;
+  assign port_load = !port_valid_q || eg_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      if (port_load) begin
+        port_valid_q <= skid_valid_q || merge_move;
+      end
+      if (port_load) begin
+        skid_valid_q <= 1'b0;
+      end else if (merge_move) begin
+        skid_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      port_word_q <= skid_valid_q ? skid_word_q : merge_word_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid_q) begin
+      skid_word_q <= merge_word_q;
+    end
+  end
+
+  // EAST PORT
+  assign eg_valid = port_valid_q;
+  assign {eg_kind, eg_data, eg_addr, eg_bytes, eg_ctx, eg_conn} = port_word_q;
+
+endmodule
