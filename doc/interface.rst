@@ -477,8 +477,9 @@ Where requests meet
      - A save wins. A context is not handed out again until its save is written, so a restore always reads the last
        save. Saves of two engines, or restores of two engines, go round-robin.
    * - Tag install and lookup
-     - The install wins the table. A lookup granted after the install, including one requested in the install's
-       cycle, returns the new entry. A lookup granted before it returns the old entry.
+     - The install wins the table. A lookup granted in the cycle in which the install is taken at the tag port, or
+       later, returns the new entry, because the entry is forwarded until the macro write a cycle later. A lookup
+       granted earlier returns the old entry.
    * - Egress words of one context
      - The words of each PDU leave in stream order, and PDUs leave in stream order, also when engines hand the context
        on. ``ST_DROP_ISLAND_AT_CLOSE`` and ``ST_PDU_TRUNCATED`` precede ``ST_CTX_CLOSED`` or ``ST_CTX_FREED``, which is
