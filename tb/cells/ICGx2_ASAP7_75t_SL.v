@@ -1,0 +1,16 @@
+// Simulation model of the kit's integrated clock gate.
+module ICGx2_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  reg enable_latch;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

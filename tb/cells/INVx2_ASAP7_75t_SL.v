@@ -1,0 +1,8 @@
+// Simulation model of the kit's inverter.
+module INVx2_ASAP7_75t_SL (Y, A);
+  output Y;
+  input  A;
+
+  assign Y = ~A;
+
+endmodule
