@@ -8,15 +8,20 @@ module occ (
   output logic clk_out
 );
 
+  logic       scan_en_in_test;
   logic       scan_en_synced;
   logic       occ_scan_en_last;
   logic [1:0] occ_pulse;     // two-cycle gate window, bit 1 drives the gate
   logic       gated_clk;
 
   // CAPTURE WINDOW
+  // scan_en is seen only in test mode. A fall of scan_en just before test_mode rises
+  // would otherwise leave a stale high in the synchronizer and fire a pulse pair.
+  assign scan_en_in_test = scan_en & test_mode;
+
   sync_bit occ_scan_en_sync (
     .clk (func_clk),
-    .d   (scan_en),
+    .d   (scan_en_in_test),
     .q   (scan_en_synced)
   );
 
