@@ -1,0 +1,74 @@
+# SIMULATION CHECKS
+# Each check writes its log under build/checks and fails unless the simulation ended
+# cleanly and the bench printed its PASS line, so a bench that cannot run never passes.
+CHECKS := build/checks
+CHECK_SEED ?= 1
+SIMULATE = $(PIN) poppy sim --threads 1 --timescale 1ns/1ps --seed $(CHECK_SEED)
+
+.PHONY: check-occ check-xprop check-xprop-rtl check-xprop-netlist check-scan
+
+# KIT CELL MODELS
+# The kit models its RVT cells only. The LVT and SLVT models are renamed copies without
+# the shared primitives, made at run time and never kept in the repository.
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODEL_FILES := $(sort $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v)) $(KIT_MODELS)/empty.v
+CELL_MODELS := $(CHECKS)/cells/cells_R.v $(CHECKS)/cells/cells_L.v $(CHECKS)/cells/cells_SL.v
+MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
+
+$(CHECKS)/cells/cells_R.v: $(KIT_MODEL_FILES)
+	mkdir -p $(@D)
+	cat $^ > $@
+
+$(CHECKS)/cells/cells_%.v: $(CHECKS)/cells/cells_R.v
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $< > $@
+
+NETLIST_LIBRARIES = $(addprefix -v ,$(CELL_MODELS) $(MACRO_MODELS)) -nospecify
+
+# OCC NETLIST SIMULATION
+# Until the flow has synthesized the block, the OCC is synthesized alone.
+OCC_SOURCES := rtl/occ.sv rtl/sync_bit.sv rtl/clock_gate.sv rtl/clock_mux.sv
+OCC_NETLIST ?= $(if $(wildcard $(BUILD)/1_synth.v),$(BUILD)/1_synth.v,$(CHECKS)/occ/occ_synth.v)
+OCC_TRIALS ?= 256
+
+CHECK_KIT := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+	--lib $(firstword $(wildcard $(CHECK_KIT)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
+
+$(CHECKS)/occ/occ_synth.v: $(OCC_SOURCES) tools/checks.mk
+	mkdir -p $(@D)
+	$(PIN) gatesyn --top occ $(CHECK_LIBRARIES) --period 709 --same-polarity --registers keep \
+		--dont-use '*x1p*_ASAP7*' --dont-use '*xp*_ASAP7*' --dont-use 'SDF*' --dont-use 'ICG*' \
+		-o $@ $(OCC_SOURCES) > $(@D)/occ_synth.log 2>&1 || { tail -20 $(@D)/occ_synth.log; exit 1; }
+
+check-occ: $(OCC_NETLIST) $(CELL_MODELS)
+	mkdir -p $(CHECKS)/occ
+	$(SIMULATE) $$(grep -q '^module eupheme_rxde' $(OCC_NETLIST) && echo +define+BLOCK_NETLIST) +trials=$(OCC_TRIALS) \
+		tests/occ/occ_netlist_tb.sv $(OCC_NETLIST) $(NETLIST_LIBRARIES) --top occ_netlist_tb > $(CHECKS)/occ/occ_sim.log 2>&1; \
+	scripts/check_result.sh $$? $(CHECKS)/occ/occ_sim.log "PASS occ"
+
+# FOUR-STATE RESET SIMULATION
+XPROP_NETLIST ?= $(BUILD)/1_synth.v
+
+check-xprop: check-xprop-rtl check-xprop-netlist
+
+check-xprop-rtl:
+	mkdir -p $(CHECKS)/xprop
+	$(SIMULATE) +label=rtl tests/xprop/xprop_tb.sv $(RTL) $(addprefix -v ,$(sort $(wildcard tb/cells/*.v)) $(MACRO_MODELS)) \
+		--top xprop_tb > $(CHECKS)/xprop/xprop_rtl.log 2>&1; \
+	scripts/check_result.sh $$? $(CHECKS)/xprop/xprop_rtl.log "PASS xprop"
+
+check-xprop-netlist: $(XPROP_NETLIST) $(CELL_MODELS)
+	mkdir -p $(CHECKS)/xprop
+	$(SIMULATE) +label=netlist tests/xprop/xprop_tb.sv $(XPROP_NETLIST) $(NETLIST_LIBRARIES) \
+		--top xprop_tb > $(CHECKS)/xprop/xprop_netlist.log 2>&1; \
+	scripts/check_result.sh $$? $(CHECKS)/xprop/xprop_netlist.log "PASS xprop"
+
+# SCAN SHIFT SIMULATION
+SCAN_NETLIST ?= $(BUILD)/6_final.v
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+
+check-scan: $(CELL_MODELS)
+	mkdir -p $(CHECKS)/scan
+	$(SIMULATE) +chains=$(SCAN_CHAINS) tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(NETLIST_LIBRARIES) \
+		--top scan_shift_tb > $(CHECKS)/scan/scan_sim.log 2>&1; \
+	scripts/check_result.sh $$? $(CHECKS)/scan/scan_sim.log "PASS scan"
