@@ -1,0 +1,1434 @@
+// Drain engine: frames one context's PDUs, checks their digests and forms egress words.
+module engine
+  import rxde_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  digest_enable,
+  input  logic                  lookup_enable,
+
+  // SCHEDULER
+  input  logic                  gnt_valid,
+  input  logic [CTX_W-1:0]      gnt_ctx,
+  input  logic [SEQ_W-1:0]      gnt_drain,
+  input  logic                  gnt_fresh,
+  input  logic                  gnt_proto,
+  input  logic                  gnt_hdgst,
+  input  logic                  gnt_ddgst,
+  input  logic [CONN_W-1:0]     gnt_conn,
+  input  logic                  gnt_final,
+  input  logic [SEQ_W-1:0]      cur_rcv_nxt,
+  input  logic                  cur_final,
+  output logic                  drain_we,
+  output logic [SEQ_W-1:0]      drain_value,
+  output logic                  need_we,
+  output logic [SEQ_W-1:0]      need_value,
+  output logic                  give_back,
+
+  // BANK READ PORT
+  output logic                  rd_req,
+  output logic [3:0]            rd_bank,
+  output logic [BANK_AW-1:0]    rd_addr,
+  input  logic                  rd_gnt,
+  input  logic                  rd_valid,
+  input  logic [BANK_DW-1:0]    rd_data,
+
+  // CONTEXT STATE PORT
+  output logic                  sv_req,
+  output logic [CTX_W-1:0]      sv_ctx,
+  output logic [STATE_W-1:0]    sv_data,
+  input  logic                  sv_gnt,
+  output logic                  rs_req,
+  output logic [CTX_W-1:0]      rs_ctx,
+  input  logic                  rs_gnt,
+  input  logic [STATE_W-1:0]    rs_data,
+
+  // TAG LOOKUP PORT
+  output logic                  lk_req,
+  output logic [TAG_AW-1:0]     lk_index,
+  input  logic                  lk_gnt,
+  input  logic [TAG_DW-1:0]     lk_data,
+
+  // EGRESS PORT
+  output logic                  ew_valid,
+  input  logic                  ew_ready,
+  output logic [1:0]            ew_kind,
+  output logic [PORT_DW-1:0]    ew_data,
+  output logic [ADDR_W-1:0]     ew_addr,
+  output logic [6:0]            ew_bytes,
+  output logic [CTX_W-1:0]      ew_ctx,
+  output logic [CONN_W-1:0]     ew_conn,
+
+  // COUNTER EVENTS
+  output logic                  ev_pdu_done,
+  output logic                  ev_hdgst_error,
+  output logic                  ev_ddgst_error,
+  output logic                  ev_tag_miss
+);
+
+  // PROTOCOL CONSTANTS
+  localparam logic [31:0] CRC_SEED = 32'hFFFF_FFFF;
+  localparam logic [31:0] CRC_GOOD = 32'hB798_B438;   // residue of a message followed by its own digest
+  localparam logic [7:0]  NVME_IC_RESP = 8'h01;
+  localparam logic [7:0]  NVME_C2H_TERM = 8'h03;
+  localparam logic [7:0]  NVME_C2H_DATA = 8'h07;
+  localparam logic [5:0]  ISCSI_DATA_IN = 6'h25;
+
+  // Every PDU that a host receives has at least this many header bytes, and
+  // the length fields lie inside them. Bytes up to here are parsed before the
+  // lengths are known.
+  localparam logic [10:0] NVME_ZONE = 11'd24;
+  localparam logic [10:0] ISCSI_ZONE = 11'd48;
+
+  localparam logic [10:0] FIELDS_END = 11'd8;
+  localparam logic [10:0] NVME_TAG_INDEX = 11'd8;
+  localparam logic [10:0] NVME_TAG_END = 11'd10;
+  localparam logic [10:0] NVME_OFFSET_END = 11'd16;
+  localparam logic [10:0] ISCSI_TAG_INDEX = 11'd19;
+  localparam logic [10:0] ISCSI_TAG_END = 11'd20;
+  localparam logic [10:0] ISCSI_OFFSET_END = 11'd44;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    RESTORE,
+    RUN,
+    STOP,
+    SAVE,
+    RETURN
+  } state_t;
+
+  // One piece of the head beat, planned a cycle ahead from registered state.
+  typedef struct packed {
+    logic       ok;
+    logic [3:0] first;
+    logic [4:0] header_lead;    // beat bytes after the header piece
+    logic [4:0] data_lead;
+    logic [4:0] header_count;
+    logic [4:0] data_first;
+    logic [4:0] data_count;
+    logic [4:0] place_count;
+    logic [4:0] stop;
+    logic       beat_done;
+    logic       covers_tag;     // the tag index byte is in the header piece
+    logic [3:0] tag_byte;
+    logic [3:0] header_rotation;  // beat to header byte positions
+    logic       in_zone;
+    logic       reach_zone;
+    logic       reach_header;
+    logic       reach_data;
+    logic       reach_data_end;
+    logic       reach_end;
+  } piece_t;
+
+  state_t state;
+
+  // CONTEXT
+  logic [CTX_W-1:0]  ctx;
+  logic [CONN_W-1:0] conn;
+  logic              proto;
+  logic              hdgst_enable;
+  logic              ddgst_enable;
+  logic [SEQ_W-1:0]  rcv;
+  logic [SEQ_W-1:0]  rcv_last;
+  logic              final_seen;
+  logic              rcv_stable;
+
+  // PDU FRAMING
+  logic [SEQ_W-1:0]  pdu_start;
+  logic [SEQ_W-1:0]  next_start;
+  logic [SEQ_W-1:0]  consumed;       // one past the last byte taken
+  logic [10:0]       header_position;
+  logic              known;
+  logic              lost;
+  logic              lost_after;
+  logic [SEQ_W-1:0]  zone_last;      // sections end after these bytes
+  logic [SEQ_W-1:0]  header_last;
+  logic [SEQ_W-1:0]  section_last;
+  logic [SEQ_W-1:0]  data_last;
+  logic [SEQ_W-1:0]  end_last;
+  logic              header_at_zone;
+  logic              section_at_zone;
+  logic              data_at_zone;
+  logic              end_at_zone;
+  logic              passed_zone;
+  logic              passed_header;
+  logic              passed_section;
+  logic              passed_data;
+  logic              zone_fresh;
+  logic              bounds_fresh;
+  logic              section_fresh;
+  logic              zone_ok;
+  logic              section_ok;
+  logic              trailer_ok;
+  logic [31:0]       header_crc;
+  logic [31:0]       data_crc;
+
+  // PDU FIELDS
+  logic [5:0]        pdu_type;
+  logic [1:0]        pdu_flags;
+  logic              is_data;
+  logic              status_bit;
+  logic              has_hdgst;
+  logic              has_ddgst;
+  logic              malformed;
+  logic              over_cap;
+  logic              long_header;
+  logic [6:0]        header_bytes;
+  logic [1:0]        pad;
+  logic [DATA_LEFT_W-1:0] data_length;
+  logic [15:0]       tag;
+  logic              tag_high_zero;
+  logic              tag_ok;
+  logic [31:0]       data_offset;
+  logic              offset_ok;
+
+  // DECISION
+  logic              decided;
+  logic              placing;
+  logic              hdgst_checked;
+  logic              hdgst_error;
+  logic [PLACE_ADDR_W-1:0] place_address;
+  logic              address_fix;
+  logic [6:0]        address_add;
+
+  // TAG LOOKUP
+  logic              lookup_done;
+  logic              lookup_pending;
+  logic [TAG_AW-1:0] lookup_index_held;
+  logic              lookup_flight1;
+  logic              lookup_flight2;
+  logic [TAG_DW-1:0] entry;
+  logic              entry_ok;
+
+  // EVENTS
+  logic              status_pending;
+  logic [7:0]        status_code;
+  logic              flush_pending;
+
+  // OUTPUT WORD
+  logic              out_valid;
+  logic              out_hold;       // first placement word waits for the digest and tag checks
+  logic [1:0]        out_kind;
+  logic [PORT_DW-1:0] out_data;
+  logic [ADDR_W-1:0] out_addr;
+  logic [6:0]        out_bytes;
+
+  // GIVE-BACK
+  logic [SEQ_W-1:0]  commit;
+  logic [1:0]        restore_wait;
+
+  // BEAT READER
+  logic              reader_start;
+  logic              reader_stop;
+  logic              head_valid;
+  logic [127:0]      head_data;
+  logic [27:0]       head_base;
+  logic [4:0]        head_end;
+  logic              next_valid;
+  logic [27:0]       next_base;
+  logic [3:0]        next_first;
+  logic [4:0]        next_end;
+  logic              caught_up;
+  logic              reader_empty;
+  logic              pop;
+
+  logic [SEQ_W-1:0]  start_position;
+
+  // PIECE PLANNING
+  piece_t      item;
+  logic [10:0] header_position_next;
+  logic [10:0] tag_position;
+  logic   reach_header;
+  logic   reach_data;
+  logic   reach_data_end;
+  logic   reach_end;
+  piece_t plan_same;
+  piece_t plan_rest;
+  piece_t plan_next;
+  piece_t item_next;
+  logic   exec;
+
+  // HEADER CAPTURE
+  logic [511:0] header;
+  logic [7:0]   nvme_type;
+  logic [1:0]   nvme_flags;
+  logic [7:0]   nvme_hlen;
+  logic [7:0]   nvme_pdo;
+  logic [31:0]  nvme_plen;
+  logic [15:0]  nvme_cccid;
+  logic [31:0]  nvme_datao;
+  logic [5:0]   iscsi_opcode;
+  logic [1:0]   iscsi_flags;
+  logic [7:0]   iscsi_ahs_words;
+  logic [23:0]  iscsi_dsl;
+  logic [31:0]  iscsi_itt;
+  logic [31:0]  iscsi_offset;
+
+  // DIGESTS
+  logic [31:0] header_crc_next;
+  logic [31:0] data_crc_next;
+  logic         data_stage_valid;
+  logic [127:0] data_stage;
+  logic [4:0]   data_stage_lead;
+  logic [4:0]   data_stage_count;
+
+  // PACKER
+  logic         preload;
+  logic         pack_write;
+  logic         pack_flush;
+  logic         pack_reload;
+  logic [5:0]   fill;
+  logic         complete;
+  logic [511:0] pack_word;
+  logic [6:0]   pack_bytes;
+  logic [511:0] pack_merged;
+  logic [6:0]   fill_after;
+
+  // LENGTHS FROM THE FIELDS
+  logic              nvme_digests;
+  logic [7:0]        nvme_header_length;
+  logic [8:0]        nvme_crc_length;
+  logic              nvme_has_data;
+  logic [31:0]       nvme_body_length;    // NVMe data bytes from the registered fields
+  logic              nvme_malformed;
+  logic              nvme_over_cap;
+  logic              nvme_header_only;
+  logic [8:0]        nvme_section_length;
+  logic [10:0]       iscsi_header_length;
+  logic [10:0]       iscsi_crc_length;
+  logic [1:0]        iscsi_pad;
+  logic              iscsi_ddgst;
+  logic [31:0]       base_last;      // byte before the PDU
+  logic [19:0]       base_upper_next;  // base_last[31:12] plus one
+  logic              lengths_pending;     // fields taken, section ends set in the next cycle
+  logic [10:0]       crc_length;
+  logic [10:0]       crc_trailer_length;  // iSCSI header, pad and data digest
+  logic [7:0]        data_offset_length;  // NVMe PDO
+  logic [31:0]       span_length;         // NVMe PLEN or iSCSI data segment length
+  logic              nvme_body;           // NVMe PDU with well-formed data
+  logic [12:0]      iscsi_low_sum;
+  logic [SEQ_W-1:0] iscsi_header_last;
+
+  // LOOKUP REQUEST
+  logic       view_is_data;
+  logic       lookup_new;
+  logic       type_is_data;     // byte 0 of the header names a data PDU
+  logic [7:0] view_index;
+
+  // DECISION INPUTS
+  logic       candidate;
+  logic       hdgst_ok;
+  logic       hit;
+  logic       bad_length;
+  logic       entry_arrive;
+  logic [TAG_ADDR_W-1:0] entry_now;
+  logic [PLACE_ADDR_W-1:0] first_address;
+  logic [PLACE_ADDR_W-1:0] entry_address;
+
+  // EXECUTE
+  logic head_gate;
+  logic decision_wait;
+  logic word_block;
+
+  // OUTPUT EVENTS
+  logic decision_go;
+  logic hold_pass;
+  logic flush_go;
+  logic status_go;
+  logic reader_idle;
+  logic reader_drained;
+
+  // DESCRIPTOR AND STATUS WORDS
+  logic [511:0]      descriptor_data;
+  logic [ADDR_W-1:0] descriptor_fields;
+  logic [511:0]      status_data;
+  logic              ddgst_checked;
+  logic              ddgst_error;
+
+  // PLACEMENT ADDRESS
+  logic payload_restart;
+
+  // SAVED STATE
+  saved_t saving;
+  saved_t restored;
+  logic [DATA_LEFT_W-1:0] data_left;
+
+  // STOP CONDITIONS
+  logic quiet;
+  logic blocked;
+  logic caught;
+  logic truncate;
+  logic stop_now;
+  logic [SEQ_W-1:0] block_need;
+
+  // CONTROL
+  logic [SEQ_W-1:0] gnt_drain_held;  // drain pointer of the context held
+  logic             proto_at_reset;
+  logic restore_load;
+  logic restore_head;
+  logic grant_load;
+  logic pdu_reset;
+  logic [SEQ_W-1:0] pdu_reset_at;
+  logic [SEQ_W-1:0] pdu_reset_last;
+  logic [19:0]      pdu_reset_upper;
+
+  beat_reader u_reader (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (reader_start),
+    .ctx        (gnt_ctx),
+    .position   (start_position),
+    .stop       (reader_stop),
+    .limit      (rcv),
+    .pop        (pop),
+    .rd_req     (rd_req),
+    .rd_bank    (rd_bank),
+    .rd_addr    (rd_addr),
+    .rd_gnt     (rd_gnt),
+    .rd_valid   (rd_valid),
+    .rd_data    (rd_data),
+    .head_valid (head_valid),
+    .head_data  (head_data),
+    .head_base  (head_base),
+    .head_end   (head_end),
+    .next_valid (next_valid),
+    .next_base  (next_base),
+    .next_first (next_first),
+    .next_end   (next_end),
+    .caught_up  (caught_up),
+    .empty      (reader_empty)
+  );
+
+  // PIECE PLANNING
+  // A section boundary is kept as the sequence of its last byte, so it falls in
+  // a beat when the upper bits match, at the byte after its low bits.
+  function automatic logic [5:0] boundary(input logic [SEQ_W-1:0] last, input logic [27:0] base);
+    logic in_beat;
+    in_beat = last[31:4] == base;
+    return {in_beat, in_beat ? {1'b0, last[3:0]} + 5'd1 : 5'd16};
+  endfunction
+
+  function automatic logic [4:0] clamp(input logic [5:0] bound, input logic passed,
+                                       input logic [3:0] first, input logic [4:0] end_);
+    if (passed) begin
+      return {1'b0, first};
+    end
+    return (bound[5] && bound[4:0] <= end_) ? bound[4:0] : end_;
+  endfunction
+
+  function automatic logic reaches(input logic [5:0] bound, input logic passed, input logic [4:0] stop);
+    return !passed && bound[5] && bound[4:0] <= stop;
+  endfunction
+
+  function automatic piece_t plan(input logic [27:0] base, input logic [3:0] first, input logic [4:0] end_,
+                                  input logic [10:0] position, input logic new_pdu, input logic is_known,
+                                  input logic zone_done, input logic header_done,
+                                  input logic section_done, input logic data_done);
+    piece_t piece;
+    logic [5:0] zone_bound;
+    logic [4:0] header_at;
+    logic [4:0] section_at;
+    logic [4:0] data_at;
+    logic [4:0] end_at;
+    logic [4:0] stop;
+    logic [4:0] tag_at;
+    logic [4:0] header_tail;
+
+    zone_bound = boundary(zone_last, base);
+    header_at = clamp(boundary(header_last, base), header_done, first, end_);
+    section_at = clamp(boundary(section_last, base), section_done, first, end_);
+    data_at = clamp(boundary(data_last, base), data_done, first, end_);
+    end_at = clamp(boundary(end_last, base), 1'b0, first, end_);
+
+    piece = '0;
+    piece.first = first;
+
+    if (new_pdu) begin
+      stop = end_;
+      piece.in_zone = 1'b1;
+    end else if (!is_known) begin
+      stop = clamp(zone_bound, zone_done, first, end_);
+      piece.in_zone = 1'b1;
+      piece.reach_zone = reaches(zone_bound, zone_done, stop);
+    end else if (lengths_pending) begin
+      stop = section_at;
+      piece.in_zone = !zone_done && (!zone_bound[5] || zone_bound[4:0] >= stop);
+      piece.reach_zone = reaches(zone_bound, zone_done, stop);
+      piece.reach_header = reaches(boundary(header_last, base), header_done, stop);
+      piece.reach_data = reaches(boundary(section_last, base), section_done, stop);
+    end else begin
+      stop = (trailer_ok && !bounds_fresh) ? end_at : data_at;
+      piece.in_zone = !zone_done && (!zone_bound[5] || zone_bound[4:0] >= stop);
+      piece.reach_zone = reaches(zone_bound, zone_done, stop);
+      piece.reach_header = reaches(boundary(header_last, base), header_done, stop);
+      piece.reach_data = reaches(boundary(section_last, base), section_done, stop);
+      piece.reach_data_end = reaches(boundary(data_last, base), data_done, stop);
+      piece.reach_end = reaches(boundary(end_last, base), 1'b0, stop);
+    end
+
+    if (new_pdu || !is_known) begin
+      header_tail = stop;
+      piece.header_lead = 5'd16 - stop;
+      piece.header_count = stop - {1'b0, first};
+      piece.data_first = stop;
+    end else begin
+      header_tail = header_at;
+      piece.header_lead = 5'd16 - header_at;
+      piece.header_count = header_at - {1'b0, first};
+      piece.data_first = section_at;
+      piece.data_count = stop - section_at;
+      piece.place_count = lengths_pending ? 5'd0 : data_at - section_at;
+    end
+
+    piece.stop = stop;
+    piece.data_lead = 5'd16 - stop;
+    tag_at = {1'b0, first} + 5'(tag_position - position);
+    piece.covers_tag = !header_done && position <= tag_position && tag_position < position + 11'd16
+                    && tag_at < header_tail;
+    piece.tag_byte = tag_at[3:0];
+    piece.header_rotation = position[3:0] - first;
+    piece.ok = stop > {1'b0, first};
+    piece.beat_done = stop == end_;
+    return piece;
+  endfunction
+
+  assign header_position_next = header_position + {6'd0, item.header_count};
+  assign tag_position = (proto == PROTO_ISCSI) ? ISCSI_TAG_INDEX : NVME_TAG_INDEX;
+
+  // A piece planned before the lengths were known stops at the zone end, and
+  // sections that end there too are taken as reached with it.
+  assign reach_header = item.reach_header || (item.reach_zone && header_at_zone);
+  assign reach_data = item.reach_data || (item.reach_zone && section_at_zone);
+  assign reach_data_end = item.reach_data_end || (item.reach_zone && data_at_zone);
+  assign reach_end = item.reach_end || (item.reach_zone && end_at_zone);
+
+  // Plans for the piece as it stands, its rest, and the next beat
+  always_comb begin
+    plan_same = plan(head_base, item.first, head_end, header_position, status_pending, known,
+                     passed_zone, passed_header, passed_section, passed_data);
+    plan_rest = plan(head_base, item.stop[3:0], head_end, reach_end ? 11'd0 : header_position_next,
+                     reach_end, known,
+                     passed_zone || item.reach_zone, passed_header || reach_header,
+                     passed_section || reach_data, passed_data || reach_data_end);
+    plan_next = plan(next_base, next_first, next_end,
+                     (status_pending || (head_valid && reach_end)) ? 11'd0
+                     : (head_valid ? header_position_next : header_position),
+                     status_pending || (head_valid && reach_end), known,
+                     passed_zone || (head_valid && item.reach_zone),
+                     passed_header || (head_valid && reach_header),
+                     passed_section || (head_valid && reach_data),
+                     passed_data || (head_valid && reach_data_end));
+  end
+
+  always_comb begin
+    if (!head_valid) begin
+      item_next = plan_next;
+      item_next.ok = plan_next.ok && next_valid;
+    end else if (!exec) begin
+      item_next = plan_same;
+    end else if (!item.beat_done) begin
+      item_next = plan_rest;
+    end else begin
+      item_next = plan_next;
+      item_next.ok = plan_next.ok && next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    item <= item_next;
+  end
+
+  assign pop = exec && item.beat_done;
+
+  // HEADER CAPTURE
+  header_parser u_parser (
+    .clk             (clk),
+    .write           (exec),
+    .data            (head_data),
+    .rotation        (item.header_rotation),
+    .count           (item.header_count),
+    .position        (header_position),
+    .header          (header),
+    .nvme_type       (nvme_type),
+    .nvme_flags      (nvme_flags),
+    .nvme_hlen       (nvme_hlen),
+    .nvme_pdo        (nvme_pdo),
+    .nvme_plen       (nvme_plen),
+    .nvme_cccid      (nvme_cccid),
+    .nvme_datao      (nvme_datao),
+    .iscsi_opcode    (iscsi_opcode),
+    .iscsi_flags     (iscsi_flags),
+    .iscsi_ahs_words (iscsi_ahs_words),
+    .iscsi_dsl       (iscsi_dsl),
+    .iscsi_itt       (iscsi_itt),
+    .iscsi_offset    (iscsi_offset)
+  );
+
+  // DIGESTS
+  crc32c_beat u_header_crc (
+    .data    (head_data),
+    .lead    (item.header_lead),
+    .count   (item.header_count),
+    .crc_in  (header_crc),
+    .crc_out (header_crc_next)
+  );
+
+  // The data digest is not on the latency path, so its beat is registered
+  // first. Status words and saves wait for the stage to empty.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_stage_valid <= 1'b0;
+    end else begin
+      data_stage_valid <= exec && item.data_count != 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (exec) begin
+      data_stage <= head_data;
+      data_stage_lead <= item.data_lead;
+      data_stage_count <= item.data_count;
+    end
+  end
+
+  crc32c_beat u_data_crc (
+    .data    (data_stage),
+    .lead    (data_stage_lead),
+    .count   (data_stage_count),
+    .crc_in  (data_crc),
+    .crc_out (data_crc_next)
+  );
+
+  // PACKER
+  placement_packer u_packer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .write      (pack_write),
+    .data       (head_data),
+    .first      (item.data_first[3:0]),
+    .count      (item.place_count),
+    .flush      (pack_flush),
+    .reload     (pack_reload),
+    .reload_data  (out_data),
+    .reload_bytes (out_bytes[5:0]),
+    .fill       (fill),
+    .complete   (complete),
+    .word       (pack_word),
+    .word_bytes (pack_bytes),
+    .merged     (pack_merged)
+  );
+
+  assign fill_after = {1'b0, fill} + {2'd0, item.place_count};
+
+  // LENGTHS FROM THE FIELDS
+  // The fields are read from the header as it stands with the current piece.
+  // The iSCSI header end is set in that cycle, because the next beat of the
+  // same header may already need it, and the other section ends a cycle later.
+  assign nvme_digests = nvme_type != NVME_IC_RESP && nvme_type != NVME_C2H_TERM;
+  assign nvme_header_length = (nvme_hlen < 8'(NVME_ZONE)) ? 8'(NVME_ZONE) : nvme_hlen;
+  assign nvme_crc_length = {1'b0, nvme_header_length} + {6'd0, hdgst_enable && nvme_digests, 2'd0};
+  assign nvme_has_data = nvme_plen > {23'd0, nvme_crc_length};
+  assign nvme_malformed = nvme_hlen < 8'(NVME_ZONE)
+                       || nvme_plen < {23'd0, nvme_crc_length}
+                       || (nvme_has_data && ({1'b0, nvme_pdo} < nvme_crc_length
+                           || nvme_plen <= {24'd0, nvme_pdo} + {29'd0, ddgst_enable && nvme_digests, 2'd0}));
+  assign nvme_header_only = nvme_malformed || !nvme_has_data;
+  assign nvme_section_length = nvme_header_only ? nvme_crc_length : {1'b0, nvme_pdo};
+  assign nvme_body_length = span_length - {24'd0, data_offset_length} - {29'd0, has_ddgst, 2'd0};
+  assign nvme_over_cap = nvme_body && nvme_body_length[31:DATA_LEFT_W] != '0;
+
+  assign iscsi_header_length = ISCSI_ZONE + {1'b0, iscsi_ahs_words, 2'd0};
+  assign iscsi_crc_length = iscsi_header_length + {8'd0, hdgst_enable, 2'd0};
+  assign iscsi_pad = 2'd0 - iscsi_dsl[1:0];
+  assign iscsi_ddgst = ddgst_enable && iscsi_dsl != '0;
+
+  // The iSCSI header is shorter than 4 KB, so its end is a 12-bit sum with the
+  // upper bits of the PDU start, or those bits plus one, chosen by the carry.
+  assign iscsi_low_sum = {1'b0, base_last[11:0]} + {1'b0, iscsi_crc_length};
+  assign iscsi_header_last = {iscsi_low_sum[12] ? base_upper_next : base_last[31:12], iscsi_low_sum[11:0]};
+
+  // LOOKUP REQUEST
+  // The request leaves from the head beat itself, so that the entry is back
+  // while the last header beats and the digest are still coming in. When the
+  // type byte comes in the same piece as the tag, the request does not wait
+  // for it, and a PDU that is not a data PDU ignores the entry.
+  assign view_is_data = header_position == 11'd0 || type_is_data;
+  assign view_index = head_data[8*item.tag_byte +: 8];
+
+  assign lookup_new = state == RUN && !zone_fresh && head_valid && item.ok && !status_pending
+                   && item.covers_tag && view_is_data && lookup_enable
+                   && !lookup_done && !lookup_pending && !lost;
+
+  assign lk_req = lookup_pending || lookup_new;
+  assign lk_index = lookup_pending ? lookup_index_held : view_index;
+
+  // DECISION INPUTS
+  assign candidate = is_data && lookup_done;
+  assign hdgst_ok = !(has_hdgst && digest_enable) || header_crc == CRC_GOOD;
+  assign hit = candidate && entry_ok && entry[TAG_VALID_BIT]
+            && entry[TAG_CONN_LSB +: CONN_W] == conn
+            && entry[TAG_HIGH_LSB +: 8] == tag[15:8]
+            && tag_high_zero;
+  assign bad_length = malformed || over_cap;
+  assign entry_arrive = lookup_flight2;
+  assign entry_now = entry_ok ? entry[TAG_ADDR_W-1:0] : lk_data[TAG_ADDR_W-1:0];
+  assign entry_address = {1'b0, entry_now, 6'd0};
+  assign first_address = entry_address + {{(PLACE_ADDR_W-32){1'b0}}, data_offset};
+
+  // EXECUTE
+  assign head_gate = passed_section || (item.in_zone ? (zone_ok && !zone_fresh)
+                                                     : (section_ok && !section_fresh));
+  assign decision_wait = passed_header && !decided
+                      && (!candidate || fill_after[6]);
+  assign word_block = fill_after[6] && out_valid;
+
+  // A piece planned before the state was loaded is planned again first.
+  assign exec = state == RUN && head_valid && item.ok && head_gate && !lost && !zone_fresh
+             && !status_pending && !flush_pending && !decision_wait && !word_block
+             && !out_hold && !address_fix && !decision_go;
+
+  assign preload = exec && candidate && !decided && item.place_count != 5'd0 && fill == 6'd0
+                && !out_valid && (entry_ok || entry_arrive) && offset_ok && !status_bit && !bad_length;
+
+  assign pack_write = exec && !preload && item.place_count != 5'd0;
+
+  // OUTPUT EVENTS
+  // Taken a cycle late to keep rcv_nxt off the output word select. A stop or
+  // decision that it lets through one cycle early is still correct.
+  always_ff @(posedge clk) begin
+    reader_drained <= caught_up && reader_empty && !reader_start;
+  end
+
+  assign reader_idle = !head_valid && reader_drained;
+  assign hold_pass = hit && hdgst_ok;
+
+  assign decision_go = state inside {RUN, STOP} && passed_header && !decided && !out_hold && !out_valid
+                    && !address_fix && (!lookup_done || entry_ok)
+                    && (!candidate || status_bit || bad_length
+                        || (offset_ok && (fill != 6'd0 || passed_data || reader_idle)));
+  assign flush_go = flush_pending && !decision_go && !(passed_header && !decided) && !out_valid
+                 && !out_hold && !address_fix;
+  assign status_go = status_pending && !flush_pending && !data_stage_valid && !(passed_header && !decided)
+                  && !out_valid && !out_hold && !address_fix;
+
+  assign pack_flush = (flush_go && fill != 6'd0) || (decision_go && (bad_length || !hdgst_ok))
+                   || (decision_go && hit && hdgst_ok && !status_bit && !bad_length)
+                   || pdu_reset || restore_load;
+  assign pack_reload = out_hold && !hold_pass;
+
+  // DESCRIPTOR AND STATUS WORDS
+  always_comb begin
+    for (int j = 0; j < 64; j++) begin
+      descriptor_data[8*j +: 8] = (7'(j) < header_bytes) ? header[8*j +: 8] : 8'd0;
+    end
+  end
+
+  function automatic logic [ADDR_W-1:0] fields(input logic placed, input logic checked, input logic error);
+    logic [ADDR_W-1:0] value;
+    value = '0;
+    value[HD_DATA_LEN_LSB +: DATA_LEFT_W] = data_length;
+    value[HD_PLACED_BIT] = placed;
+    value[HD_HDGST_CHECKED_BIT] = checked;
+    value[HD_HDGST_ERROR_BIT] = error;
+    value[HD_LONG_HEADER_BIT] = long_header;
+    value[HD_SEQ_LSB +: SEQ_W] = pdu_start;
+    return value;
+  endfunction
+
+  always_comb begin
+    descriptor_fields = fields(1'b0, has_hdgst && digest_enable, !hdgst_ok);
+  end
+
+  assign ddgst_checked = has_ddgst && digest_enable && passed_data;
+  assign ddgst_error = ddgst_checked && data_crc != CRC_GOOD;
+
+  always_comb begin
+    status_data = '0;
+    status_data[7:0] = status_code;
+    status_data[ST_PROTO_BIT] = proto;
+    status_data[ST_HDGST_CHECKED_BIT] = hdgst_checked;
+    status_data[ST_HDGST_ERROR_BIT] = hdgst_error;
+    status_data[ST_DDGST_CHECKED_BIT] = ddgst_checked && status_code == ST_PDU_DONE;
+    status_data[ST_DDGST_ERROR_BIT] = ddgst_error && status_code == ST_PDU_DONE;
+    status_data[ST_PLACED_BIT] = placing;
+    status_data[ST_LONG_HEADER_BIT] = long_header;
+    if (passed_header) begin
+      status_data[ST_TYPE_LSB +: 6] = pdu_type;
+      status_data[ST_FLAGS_LSB +: 2] = pdu_flags;
+    end
+    if (placing) begin
+      status_data[ST_TAG_LSB +: 16] = tag;
+    end
+    status_data[STATUS_SEQ_LSB +: SEQ_W] = next_start;
+  end
+
+  // OUTPUT WORD REGISTER
+  assign ew_valid = out_valid && (!out_hold || hold_pass);
+  assign ew_kind = out_kind;
+  assign ew_data = out_data;
+  assign ew_addr = out_addr;
+  assign ew_bytes = out_bytes;
+  assign ew_ctx = ctx;
+  assign ew_conn = conn;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_hold <= 1'b0;
+    end else begin
+      if (ew_valid && ew_ready) begin
+        out_valid <= 1'b0;
+      end
+      if (out_hold) begin
+        out_hold <= 1'b0;
+      end
+      if (preload) begin
+        out_valid <= 1'b1;
+        out_hold <= 1'b1;
+      end else if (exec && complete) begin
+        out_valid <= 1'b1;
+      end else if (pack_reload) begin
+        out_valid <= 1'b1;
+      end else if (decision_go) begin
+        out_valid <= !(hit && hdgst_ok && !status_bit && !bad_length) || fill != 6'd0;
+      end else if (flush_go) begin
+        out_valid <= fill != 6'd0;
+      end else if (status_go) begin
+        out_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (preload) begin
+      out_kind <= KIND_PLACE;
+      out_data <= pack_merged;
+      out_addr <= ADDR_W'(first_address);
+      out_bytes <= {2'd0, item.place_count};
+    end else if (exec && complete) begin
+      out_kind <= placing ? KIND_PLACE : KIND_PAYLOAD;
+      out_data <= pack_word;
+      out_addr <= ADDR_W'(place_address);
+      out_bytes <= pack_bytes;
+    end else if (pack_reload) begin
+      out_kind <= KIND_HEADER;
+      out_data <= descriptor_data;
+      out_addr <= descriptor_fields;
+      out_bytes <= header_bytes;
+    end else if (decision_go) begin
+      if (hit && hdgst_ok && !status_bit && !bad_length) begin
+        out_kind <= KIND_PLACE;
+        out_data <= pack_word;
+        out_addr <= ADDR_W'(first_address);
+        out_bytes <= pack_bytes;
+      end else begin
+        out_kind <= KIND_HEADER;
+        out_data <= descriptor_data;
+        out_addr <= fields(hit && hdgst_ok && !bad_length, has_hdgst && digest_enable, !hdgst_ok);
+        out_bytes <= header_bytes;
+      end
+    end else if (flush_go) begin
+      out_kind <= placing ? KIND_PLACE : KIND_PAYLOAD;
+      out_data <= pack_word;
+      out_addr <= ADDR_W'(place_address);
+      out_bytes <= pack_bytes;
+    end else if (status_go) begin
+      out_kind <= KIND_STATUS;
+      out_data <= status_data;
+      out_addr <= '0;
+      out_bytes <= 7'd0;
+    end
+  end
+
+  // PLACEMENT ADDRESS
+  // The first word's address is formed in one adder, and the bytes that it
+  // carries are added in the next cycle, so no chain of two adders is built.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_fix <= 1'b0;
+    end else begin
+      address_fix <= preload || (decision_go && hit && hdgst_ok && !status_bit && !bad_length);
+    end
+  end
+
+  // A failed first word turns the PDU into payload, whose positions start at 0.
+  // The restart is taken a cycle late, while the descriptor holds the output.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      payload_restart <= 1'b0;
+    end else begin
+      payload_restart <= pack_reload;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (payload_restart) begin
+      place_address <= '0;
+    end else if (preload) begin
+      place_address <= first_address;
+      address_add <= {2'd0, item.place_count};
+    end else if (decision_go) begin
+      place_address <= (hit && hdgst_ok && !bad_length) ? first_address : '0;
+      address_add <= {1'b0, fill};
+    end else if (address_fix) begin
+      place_address <= place_address + {{(PLACE_ADDR_W-7){1'b0}}, address_add};
+    end else if (exec && complete) begin
+      place_address <= place_address + PLACE_ADDR_W'(LINE_BYTES);
+    end else if (flush_go) begin
+      place_address <= place_address + {{(PLACE_ADDR_W-6){1'b0}}, fill};
+    end else if (restore_load) begin
+      place_address <= restored.address;
+    end
+  end
+
+  // TAG LOOKUP PIPELINE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_pending <= 1'b0;
+      lookup_flight1 <= 1'b0;
+      lookup_flight2 <= 1'b0;
+    end else begin
+      if (lookup_new && !lk_gnt) begin
+        lookup_pending <= 1'b1;
+      end else if (lk_gnt) begin
+        lookup_pending <= 1'b0;
+      end
+      lookup_flight1 <= lk_req && lk_gnt;
+      lookup_flight2 <= lookup_flight1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_new) begin
+      lookup_index_held <= view_index;
+    end
+    if (lookup_flight2) begin
+      entry <= lk_data;
+    end
+  end
+
+  // SAVED STATE
+  always_ff @(posedge clk) begin
+    if (restore_wait == 2'd2) begin
+      restored <= rs_data;
+    end
+  end
+
+  // Kept a cycle ahead, since the sections do not move once the engine stops.
+  always_ff @(posedge clk) begin
+    data_left <= data_last[DATA_LEFT_W-1:0] + 1'b1 - consumed[DATA_LEFT_W-1:0];
+  end
+
+  always_comb begin
+    saving = '0;
+    if (lost) begin
+      saving.phase = PHASE_LOST;
+    end else if (passed_data) begin
+      saving.phase = PHASE_TRAILER;
+    end else if (passed_section) begin
+      saving.phase = PHASE_DATA;
+    end else begin
+      saving.phase = PHASE_HEADER;
+    end
+    if (passed_section && !lost) begin
+      saving.placing = placing;
+      saving.hdgst_checked = hdgst_checked;
+      saving.long_header = long_header;
+      saving.pad = pad;
+      saving.data_left = passed_data ? '0 : data_left;
+      saving.crc = data_crc;
+      saving.address = place_address;
+      saving.tag = tag;
+      saving.pdu_type = pdu_type;
+      saving.pdu_flags = pdu_flags;
+      saving.ddgst = has_ddgst;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STOP) begin
+      sv_data <= saving;
+    end
+  end
+  assign sv_ctx = ctx;
+  assign rs_ctx = ctx;
+
+  // SECTION GATES
+  // rcv_nxt is past a section when rcv_nxt - 1 - last is not negative.
+  function automatic logic seq_past(input logic [SEQ_W-1:0] limit, input logic [SEQ_W-1:0] last);
+    logic [SEQ_W-1:0] difference;
+    difference = limit + ~last;
+    return !difference[SEQ_W-1];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    rcv <= cur_rcv_nxt;
+    rcv_last <= rcv;
+    rcv_stable <= rcv == rcv_last;
+    final_seen <= (state == IDLE && gnt_valid) ? gnt_final : cur_final;
+    zone_ok <= seq_past(rcv, zone_last);
+    section_ok <= seq_past(rcv, section_last);
+    trailer_ok <= seq_past(rcv, end_last);
+  end
+
+  // STOP CONDITIONS
+  assign quiet = !exec && !status_pending && !flush_pending && !out_hold && !address_fix
+              && !(passed_header && !decided);
+  assign blocked = head_valid && rcv_stable && !zone_fresh && !bounds_fresh && !section_fresh
+                && ((!passed_section && (item.in_zone ? !zone_ok : !section_ok))
+                    || (passed_data && !trailer_ok));
+  assign caught = reader_idle;
+  assign truncate = final_seen && !lost && (passed_section || pdu_start != rcv);
+  assign stop_now = state == RUN && (lost || (quiet && (blocked || caught)));
+
+  always_comb begin
+    if (passed_data) begin
+      block_need = end_last + 32'd1;
+    end else if (!passed_section && item.in_zone) begin
+      block_need = zone_last + 32'd1;
+    end else if (!passed_section) begin
+      block_need = section_last + 32'd1;
+    end else begin
+      block_need = consumed;
+    end
+  end
+
+  assign commit = (passed_section || lost) ? consumed : pdu_start;
+
+  // CONTROL
+  assign reader_start = state == IDLE && gnt_valid;
+  assign start_position = gnt_drain;
+  assign reader_stop = stop_now;
+  // Every grant starts a PDU at the drain pointer, which is also what a context
+  // restored at a PDU boundary holds. A context restored inside a PDU loads its
+  // sections a cycle after its saved state arrives.
+  assign grant_load = state == IDLE && gnt_valid;
+  assign restore_head = restore_wait == 2'd2 && rs_data[STATE_W-1 -: 2] == PHASE_HEADER;
+  assign restore_load = restore_wait == 2'd3;
+  assign proto_at_reset = grant_load ? gnt_proto : proto;
+  assign pdu_reset = grant_load || status_go;
+  assign pdu_reset_upper = pdu_reset_last[31:12] + 20'd1;
+  assign pdu_reset_last = pdu_reset_at - 32'd1;
+  assign pdu_reset_at = status_go ? next_start : gnt_drain;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      sv_req <= 1'b0;
+      rs_req <= 1'b0;
+      restore_wait <= 2'd0;
+      give_back <= 1'b0;
+      need_we <= 1'b0;
+    end else begin
+      give_back <= 1'b0;
+      need_we <= 1'b0;
+      if (restore_head) begin
+        restore_wait <= 2'd0;
+      end else if (restore_wait != 2'd0) begin
+        restore_wait <= restore_wait + 2'd1;
+      end
+      case (state)
+        IDLE: begin
+          if (gnt_valid) begin
+            if (gnt_fresh) begin
+              state <= RUN;
+            end else begin
+              state <= RESTORE;
+              rs_req <= 1'b1;
+            end
+          end
+        end
+        RESTORE: begin
+          if (rs_req && rs_gnt) begin
+            rs_req <= 1'b0;
+            restore_wait <= 2'd1;
+          end
+          if (restore_head || restore_load) begin
+            state <= RUN;
+          end
+        end
+        RUN: begin
+          if (stop_now) begin
+            state <= STOP;
+          end
+        end
+        STOP: begin
+          if (!status_pending && !flush_pending && !out_hold && !address_fix && !data_stage_valid
+              && !(passed_header && !decided) && !lookup_pending && !lookup_flight1 && !lookup_flight2) begin
+            state <= SAVE;
+            sv_req <= 1'b1;
+          end
+        end
+        SAVE: begin
+          if (sv_gnt) begin
+            sv_req <= 1'b0;
+            state <= RETURN;
+          end
+        end
+        RETURN: begin
+          if (!out_valid) begin
+            give_back <= 1'b1;
+            need_we <= 1'b1;
+            state <= IDLE;
+          end
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && gnt_valid) begin
+      gnt_drain_held <= gnt_drain;
+      ctx <= gnt_ctx;
+      conn <= gnt_conn;
+      proto <= gnt_proto;
+      hdgst_enable <= gnt_hdgst;
+      ddgst_enable <= gnt_ddgst;
+    end
+    if (stop_now) begin
+      if (lost || truncate) begin
+        need_value <= rcv;
+      end else if (blocked) begin
+        need_value <= block_need;
+      end else begin
+        need_value <= commit;
+      end
+    end
+  end
+
+  // DRAIN POINTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_we <= 1'b0;
+    end else begin
+      drain_we <= state inside {RUN, STOP} && commit != drain_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && gnt_valid) begin
+      drain_value <= gnt_drain;
+    end else if (state inside {RUN, STOP}) begin
+      drain_value <= commit;
+    end
+  end
+
+  // PDU STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost <= 1'b0;
+      status_pending <= 1'b0;
+      flush_pending <= 1'b0;
+      zone_fresh <= 1'b0;
+      bounds_fresh <= 1'b0;
+      section_fresh <= 1'b0;
+    end else begin
+      zone_fresh <= 1'b0;
+      bounds_fresh <= 1'b0;
+
+      section_fresh <= 1'b0;
+      if ((exec && !known && !lengths_pending && header_position_next >= FIELDS_END && proto == PROTO_ISCSI)
+          || (lengths_pending && proto == PROTO_NVME)) begin
+        section_fresh <= 1'b1;
+      end
+      if (lengths_pending) begin
+        bounds_fresh <= 1'b1;
+      end
+
+      if (exec && reach_end) begin
+        status_pending <= 1'b1;
+        flush_pending <= !preload && fill_after[5:0] != 6'd0;
+      end
+
+      if (flush_go) begin
+        flush_pending <= 1'b0;
+      end
+
+      if (decision_go && (bad_length || !hdgst_ok)) begin
+        status_pending <= 1'b1;
+        flush_pending <= 1'b0;
+      end
+      if (pack_reload && !hdgst_ok) begin
+        status_pending <= 1'b1;
+      end else if (pack_reload && status_pending) begin
+        flush_pending <= 1'b1;
+      end
+
+      if (stop_now && truncate) begin
+        status_pending <= 1'b1;
+        flush_pending <= passed_section && fill != 6'd0;
+      end else if (stop_now && !lost) begin
+        flush_pending <= passed_section && fill != 6'd0;
+      end
+
+      if (status_go) begin
+        status_pending <= 1'b0;
+        lost <= lost_after;
+      end
+
+      if (pdu_reset) begin
+        zone_fresh <= 1'b1;
+        bounds_fresh <= 1'b1;
+        section_fresh <= 1'b1;
+      end
+      if (grant_load) begin
+        lost <= 1'b0;
+        status_pending <= 1'b0;
+        flush_pending <= 1'b0;
+      end
+      if (restore_load) begin
+        lost <= restored.phase == PHASE_LOST;
+        status_pending <= 1'b0;
+        flush_pending <= 1'b0;
+        bounds_fresh <= 1'b1;
+        section_fresh <= 1'b1;
+        zone_fresh <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (exec) begin
+      consumed <= {head_base, 4'd0} + {27'd0, item.stop};
+      header_position <= header_position_next;
+      header_crc <= header_crc_next;
+      passed_zone <= passed_zone || item.reach_zone;
+      passed_header <= passed_header || reach_header;
+      passed_section <= passed_section || reach_data;
+      passed_data <= passed_data || reach_data_end;
+      if (reach_end) begin
+        next_start <= end_last + 32'd1;
+        status_code <= ST_PDU_DONE;
+      end
+    end
+
+    // Fields from bytes 0 to 7
+    if (exec && !known && !lengths_pending && header_position_next >= FIELDS_END) begin
+      lengths_pending <= 1'b1;
+      crc_length <= (proto == PROTO_ISCSI) ? iscsi_crc_length : {2'd0, nvme_crc_length};
+      crc_trailer_length <= iscsi_crc_length + {8'd0, iscsi_ddgst, iscsi_pad};
+      data_offset_length <= nvme_pdo;
+      span_length <= (proto == PROTO_ISCSI) ? {8'd0, iscsi_dsl} : nvme_plen;
+      nvme_body <= !nvme_header_only;
+      if (proto == PROTO_ISCSI) begin
+        known <= 1'b1;
+        header_last <= iscsi_header_last;
+        section_last <= iscsi_header_last;
+      end
+      if (proto == PROTO_ISCSI) begin
+        header_at_zone <= iscsi_crc_length == ISCSI_ZONE;
+        section_at_zone <= iscsi_crc_length == ISCSI_ZONE;
+        data_at_zone <= iscsi_crc_length == ISCSI_ZONE && iscsi_dsl == '0;
+        end_at_zone <= iscsi_crc_length == ISCSI_ZONE && iscsi_dsl == '0;
+      end else begin
+        header_at_zone <= nvme_crc_length == 9'(NVME_ZONE);
+        section_at_zone <= nvme_section_length == 9'(NVME_ZONE);
+        data_at_zone <= nvme_header_only && nvme_crc_length == 9'(NVME_ZONE);
+        end_at_zone <= nvme_header_only && nvme_crc_length == 9'(NVME_ZONE);
+      end
+      if (proto == PROTO_ISCSI) begin
+        pdu_type <= iscsi_opcode;
+        pdu_flags <= iscsi_flags;
+        is_data <= iscsi_opcode == ISCSI_DATA_IN;
+        status_bit <= iscsi_opcode == ISCSI_DATA_IN && iscsi_flags[0];
+        has_hdgst <= hdgst_enable;
+        has_ddgst <= iscsi_ddgst;
+        malformed <= 1'b0;
+        long_header <= iscsi_header_length > 11'(HEADER_KEPT);
+        header_bytes <= (iscsi_header_length > 11'(HEADER_KEPT)) ? 7'(HEADER_KEPT) : iscsi_header_length[6:0];
+        pad <= iscsi_pad;
+        data_length <= iscsi_dsl;
+        lost_after <= 1'b0;
+      end else begin
+        pdu_type <= nvme_type[5:0];
+        pdu_flags <= nvme_flags;
+        is_data <= nvme_type == NVME_C2H_DATA;
+        status_bit <= 1'b0;
+        has_hdgst <= hdgst_enable && nvme_digests;
+        has_ddgst <= ddgst_enable && nvme_digests && !nvme_header_only;
+        malformed <= nvme_malformed;
+        long_header <= nvme_header_length > 8'(HEADER_KEPT);
+        header_bytes <= (nvme_header_length > 8'(HEADER_KEPT)) ? 7'(HEADER_KEPT) : nvme_header_length[6:0];
+        pad <= 2'd0;
+        data_length <= '0;
+        lost_after <= nvme_malformed;
+      end
+    end
+
+    // Section ends a cycle after the fields
+    if (lengths_pending) begin
+      lengths_pending <= 1'b0;
+      known <= 1'b1;
+      if (proto == PROTO_ISCSI) begin
+        over_cap <= 1'b0;
+        data_last <= base_last + {21'd0, crc_length} + span_length;
+        end_last <= base_last + {21'd0, crc_trailer_length} + span_length;
+      end else begin
+        over_cap <= nvme_over_cap;
+        header_last <= base_last + {21'd0, crc_length};
+        if (nvme_body && !nvme_over_cap) begin
+          data_length <= nvme_body_length[DATA_LEFT_W-1:0];
+          section_last <= base_last + {24'd0, data_offset_length};
+          data_last <= base_last + span_length - {29'd0, has_ddgst, 2'd0};
+          end_last <= base_last + span_length;
+        end else begin
+          section_last <= base_last + {21'd0, crc_length};
+          data_last <= base_last + {21'd0, crc_length};
+          end_last <= base_last + {21'd0, crc_length};
+        end
+        if (nvme_over_cap) begin
+          has_ddgst <= 1'b0;
+          data_length <= '0;
+          lost_after <= 1'b1;
+        end
+      end
+    end
+
+    // Tag and data offset
+    if (exec && !tag_ok
+        && header_position_next >= ((proto == PROTO_ISCSI) ? ISCSI_TAG_END : NVME_TAG_END)) begin
+      tag_ok <= 1'b1;
+      tag <= (proto == PROTO_ISCSI) ? iscsi_itt[15:0] : nvme_cccid;
+      tag_high_zero <= (proto == PROTO_ISCSI) ? iscsi_itt[31:16] == '0 : 1'b1;
+    end
+    if (exec && !offset_ok
+        && header_position_next >= ((proto == PROTO_ISCSI) ? ISCSI_OFFSET_END : NVME_OFFSET_END)) begin
+      offset_ok <= 1'b1;
+      data_offset <= (proto == PROTO_ISCSI) ? iscsi_offset : nvme_datao;
+    end
+
+    if (exec && header_position == 11'd0) begin
+      type_is_data <= (proto == PROTO_ISCSI) ? iscsi_opcode == ISCSI_DATA_IN : nvme_type == NVME_C2H_DATA;
+    end
+    if (lookup_new) begin
+      lookup_done <= 1'b1;
+    end
+    if (lookup_flight2) begin
+      entry_ok <= 1'b1;
+    end
+
+    // Decision
+    if (preload) begin
+      decided <= 1'b1;
+      placing <= 1'b1;
+      hdgst_checked <= has_hdgst && digest_enable;
+      hdgst_error <= 1'b0;
+    end
+    if (pack_reload) begin
+      placing <= 1'b0;
+      hdgst_error <= !hdgst_ok;
+      lost_after <= !hdgst_ok;
+    end
+    if (decision_go) begin
+      decided <= 1'b1;
+      placing <= hit && hdgst_ok && !bad_length;
+      hdgst_checked <= has_hdgst && digest_enable;
+      hdgst_error <= !hdgst_ok;
+      if (bad_length || !hdgst_ok) begin
+        lost_after <= 1'b1;
+        status_code <= malformed ? ST_PDU_MALFORMED : (over_cap ? ST_PDU_OVER_CAP : ST_PDU_DONE);
+        next_start <= rcv;
+      end
+    end
+
+    // Truncation and loss
+    if (stop_now && (lost || truncate)) begin
+      consumed <= rcv;
+    end
+    if (stop_now && truncate) begin
+      status_code <= ST_PDU_TRUNCATED;
+      next_start <= rcv;
+    end
+
+    if (data_stage_valid) begin
+      data_crc <= data_crc_next;
+    end
+
+    // Start of a PDU
+    if (pdu_reset) begin
+      pdu_start <= pdu_reset_at;
+      base_last <= pdu_reset_last;
+      base_upper_next <= pdu_reset_upper;
+      consumed <= pdu_reset_at;
+      zone_last <= pdu_reset_at + {21'd0, (proto_at_reset == PROTO_ISCSI) ? ISCSI_ZONE : NVME_ZONE} - 32'd1;
+      header_position <= 11'd0;
+      known <= 1'b0;
+      lengths_pending <= 1'b0;
+      passed_zone <= 1'b0;
+      passed_header <= 1'b0;
+      passed_section <= 1'b0;
+      passed_data <= 1'b0;
+      header_crc <= CRC_SEED;
+      data_crc <= CRC_SEED;
+      decided <= 1'b0;
+      placing <= 1'b0;
+      hdgst_checked <= 1'b0;
+      hdgst_error <= 1'b0;
+      lookup_done <= 1'b0;
+      entry_ok <= 1'b0;
+      tag_ok <= 1'b0;
+      offset_ok <= 1'b0;
+      lost_after <= 1'b0;
+      long_header <= 1'b0;
+      has_ddgst <= 1'b0;
+      is_data <= 1'b0;
+    end
+
+    // Restore in the middle of a PDU
+    if (restore_load) begin
+      consumed <= gnt_drain_held;
+      pdu_start <= gnt_drain_held;
+      base_last <= gnt_drain_held - 32'd1;
+      zone_last <= gnt_drain_held - 32'd1;
+      header_last <= gnt_drain_held - 32'd1;
+      section_last <= gnt_drain_held - 32'd1;
+      data_last <= gnt_drain_held - 32'd1 + {8'd0, restored.data_left};
+      end_last <= gnt_drain_held - 32'd1 + {8'd0, restored.data_left}
+                + {29'd0, restored.ddgst, restored.pad};
+      known <= 1'b1;
+      lengths_pending <= 1'b0;
+      passed_zone <= 1'b1;
+      passed_header <= 1'b1;
+      passed_section <= 1'b1;
+      passed_data <= restored.phase == PHASE_TRAILER;
+      data_crc <= restored.crc;
+      decided <= 1'b1;
+      placing <= restored.placing;
+      hdgst_checked <= restored.hdgst_checked;
+      hdgst_error <= 1'b0;
+      long_header <= restored.long_header;
+      pad <= restored.pad;
+      tag <= restored.tag;
+      pdu_type <= restored.pdu_type;
+      pdu_flags <= restored.pdu_flags;
+      has_ddgst <= restored.ddgst;
+      lookup_done <= 1'b0;
+      entry_ok <= 1'b0;
+      lost_after <= 1'b0;
+    end
+  end
+
+  // COUNTER EVENTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_pdu_done <= 1'b0;
+      ev_hdgst_error <= 1'b0;
+      ev_ddgst_error <= 1'b0;
+      ev_tag_miss <= 1'b0;
+    end else begin
+      ev_pdu_done <= status_go && status_code == ST_PDU_DONE;
+      ev_hdgst_error <= (decision_go || pack_reload) && !hdgst_ok;
+      ev_ddgst_error <= status_go && status_code == ST_PDU_DONE && ddgst_error;
+      ev_tag_miss <= (decision_go && candidate && !hit) || (pack_reload && hdgst_ok);
+    end
+  end
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (rst_n && gnt_valid) begin
+      assert (state == IDLE) else $error("grant to a busy engine");
+    end
+  end
+
+endmodule

@@ -1,0 +1,101 @@
+// Packs pieces of up to 16 bytes into 64-byte egress words.
+module placement_packer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         write,
+  input  logic [127:0] data,
+  input  logic [3:0]   first,          // beat byte of the first byte taken
+  input  logic [4:0]   count,          // bytes taken, 0 to 16
+  input  logic         flush,          // hand out the partial word, never with write
+  input  logic         reload,         // take a word back as the partial word
+  input  logic [511:0] reload_data,
+  input  logic [5:0]   reload_bytes,
+
+  output logic [5:0]   fill,
+  output logic         complete,       // this write fills the word
+  output logic [511:0] word,
+  output logic [6:0]   word_bytes,
+  output logic [511:0] merged          // partial word with this write taken
+);
+
+  logic [511:0] packed_bytes;
+
+  // ROTATE BEAT ONTO THE FILL POSITION
+  logic [3:0]   rotation;
+  logic [127:0] rotated;
+  logic [6:0]   total;
+  logic [63:0]  span;                 // positions this piece covers
+
+  assign rotation = fill[3:0] - first;
+  assign total = {1'b0, fill} + {2'b0, count};
+  assign complete = write && total[6];
+
+  always_comb begin
+    logic [3:0] source;
+    for (int q = 0; q < 16; q++) begin
+      source = 4'(q) - rotation;
+      rotated[8*q +: 8] = data[8*source +: 8];
+    end
+  end
+
+  // Positions wrap past byte 63 into the next word.
+  always_comb begin
+    logic [5:0] distance;
+    for (int j = 0; j < 64; j++) begin
+      distance = 6'(j) - fill;
+      span[j] = {1'b0, distance} < {2'b0, count};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reload) begin
+      packed_bytes <= reload_data;
+    end else begin
+      for (int j = 0; j < 64; j++) begin
+        if (write && span[j]) begin
+          packed_bytes[8*j +: 8] <= rotated[8*(j % 16) +: 8];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill <= 6'd0;
+    end else if (reload) begin
+      fill <= reload_bytes;
+    end else if (flush) begin
+      fill <= 6'd0;
+    end else if (write) begin
+      fill <= total[5:0];
+    end
+  end
+
+  // OUTGOING WORD
+  // Bytes past the count are zeroed so that no stale data leaves the block.
+  always_comb begin
+    word_bytes = complete ? 7'd64 : {1'b0, fill};
+    for (int j = 0; j < 64; j++) begin
+      if (complete && 6'(j) >= fill) begin
+        word[8*j +: 8] = rotated[8*(j % 16) +: 8];
+      end else if (7'(j) < word_bytes) begin
+        word[8*j +: 8] = packed_bytes[8*j +: 8];
+      end else begin
+        word[8*j +: 8] = 8'd0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 64; j++) begin
+      if (span[j]) begin
+        merged[8*j +: 8] = rotated[8*(j % 16) +: 8];
+      end else if (6'(j) < fill) begin
+        merged[8*j +: 8] = packed_bytes[8*j +: 8];
+      end else begin
+        merged[8*j +: 8] = 8'd0;
+      end
+    end
+  end
+
+endmodule
