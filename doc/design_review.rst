@@ -4,9 +4,10 @@ Eupheme-RXDE design review
 
 The plan was reviewed against the Eupheme-RXDE requirements before design work, in three independent passes that
 worked concrete cases through it. R1 to R14 are that review's findings. S1 to S5 are the cases of a second review of
-the plan that held. Each fix below is in the Eupheme-RXDE specification and, where it shows at a port, in the
-Eupheme-RXDE interface. The last column names the testbench runs, and the message and pipeline models are the two
-Murphi models run by ``make model``.
+the plan that held. M1 to M3 are the counterexamples of the message model, each kept as a case in ``tests/cases``.
+Each fix below is in the Eupheme-RXDE specification and, where it shows at a port, in the Eupheme-RXDE interface.
+The last column names the testbench runs (the ``+test`` names), and the message and pipeline models are the two
+Murphi models run by ``make model``. A run marked planned is not yet in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +114,7 @@ Murphi models run by ``make model``.
      - Serious
      - Tag entries hold connection and tag bits 15:8. A lookup hits only when both match (and ITT bits 31:16 are
        zero for iSCSI).
-     - contexts, digests
+     - digests (same low tag bits on two connections)
    * - S3
      - An out-of-order close with data released its context before the data before it had drained.
      - Serious
@@ -130,4 +131,26 @@ Murphi models run by ``make model``.
      - Moderate
      - The engine stores the sequence it needs beside the drain pointer, and the context is ready only when
        ``rcv_nxt`` reaches it or the context is final.
-     - handoff, pipeline model
+     - contexts (20 contexts parked inside a header beside traffic at rate), pipeline model
+   * - M1
+     - Connection A opens with 64 bytes at S and sends 64 bytes at S+128. An rx reset forces a close that drops the
+       island, and its drop report reaches an offload engine that has started A again.
+     - Serious
+     - Drops of a context closed by an rx reset send status words only, with no drop report.
+     - message model. Testbench run of ``model_rx_reset_island_report`` planned (reset_rx does not check reports of
+       a connection cut by the reset)
+   * - M2
+     - A opens with 128 bytes at S, then a duplicate of S, a zero-length close and 128 bytes at S+64. The writer
+       releases the context while the last segment is still in the FIFO and then meets a data descriptor for an
+       unbound context.
+     - Serious
+     - Such a segment is discarded as unbound with a drop report. A segment taken before the release holds the
+       release until it has drained.
+     - message model. Testbench run of ``model_data_behind_release`` planned
+   * - M3
+     - A opens with 64 bytes at S and closes with a zero-length close. After the release a late duplicate of S is
+       reported, presented again with ``seg_open``, and A is bound again and delivers its first PDU twice.
+     - Serious
+     - The offload engine never sets ``seg_open`` after presenting a close. The block cannot tell, so the rule is
+       the offload engine's.
+     - message model. Testbench run of ``model_reopen_after_close`` planned (the discard and the report only)

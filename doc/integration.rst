@@ -37,11 +37,11 @@ Clocks and test
 - core_clk comes from the NIC PLL and rx_clk from the offload engine. The two are asynchronous to each other and to
   ring_clk, and the block needs no phase relation between them.
 - The OCCs sit inside the block, at the root of each tree. The insertion delay from pin to flop stays within the
-  requirements' limit so that the block's trees match its neighbours'.
-- test_mode is static during a test. The clock muxes can give a short pulse when test_mode changes, so the block is
-  reset after test_mode returns to 0.
-- Each capture sets one of occ_core_en and occ_rx_en, and holds scan_en and scan_clk low for the time given in the
-  specification (On-chip clock controllers).
+  specification's limit so that the block's trees match its neighbours'.
+- test_mode is static during a test. The ring clock mux switches on test_mode with no phase relation to either of its
+  clocks and can give a short pulse, so the block is reset after test_mode returns to 0.
+- The tester keeps the rules of the specification (On-chip clock controllers) for test_mode, scan_en, the functional
+  clocks and the OCC enables.
 
 Resets
 ======
@@ -62,11 +62,12 @@ Offload engine
 - A connection is opened with seg_open at the first PDU boundary after the digests are in force (after ICResp for
   NVMe/TCP, at the start of the full feature phase for iSCSI). Login and initialization PDUs reach the host by
   another path of the offload engine.
-- Bytes named by a drop report are left unacknowledged, or kept, and presented again. Window and second-island drops
-  then succeed once the hole fills, and a refused seg_open succeeds once a context is free.
+- Bytes named by a drop report are left unacknowledged, or kept, and presented again with seg_open and seg_close
+  set as the interface requires (Drop report). Window and second-island drops then succeed once the hole fills, and
+  a refused seg_open succeeds once a context is free.
 - A drop report for an unbound connection cannot succeed when presented again. The host sees the same drop as
   ``ST_DROP_UNBOUND`` at the east port, and closes or reopens the connection.
-- Reports for a connection that is not open are ignored.
+- Reports for a connection that the offload engine has not opened since the last reset are ignored.
 - A connection ID is not opened again until the block has released its previous binding, which the host sees as
   ``ST_CTX_CLOSED`` or ``ST_CTX_FREED``.
 

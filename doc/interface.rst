@@ -84,10 +84,11 @@ Segments in (west, rx_clk)
      - 1
      - Data digests in force. Read with seg_open only
 
-A segment of L bytes takes ceil(L / 64) beats in consecutive transfers, and ``seg_last`` marks the last of them.
-Bytes past ``seg_len`` in the last beat are ignored. A zero-length close is one transfer with ``seg_first`` and
-``seg_last`` both set and its data ignored. Segments of different connections may be interleaved at segment
-boundaries, and segments of one connection may arrive in any sequence order.
+A segment of L bytes takes ceil(L / 64) beats in successive transfers. ``seg_last`` must be set on beat
+ceil(L / 64) and on no other, because the block counts the beats that it stores from ``seg_len``. Bytes past
+``seg_len`` in the last beat are ignored. A zero-length close is one transfer with ``seg_first`` and ``seg_last``
+both set and its data ignored. Segments of different connections may be interleaved at segment boundaries, and
+segments of one connection may arrive in any sequence order.
 
 Drop report (west, rx_clk)
 --------------------------
@@ -117,9 +118,27 @@ Drop report (west, rx_clk)
      - 14
      - Dropped bytes, 0 for a discarded zero-length close
 
-One report is sent for each dropped byte range except duplicates. The offload engine must take a report in any cycle,
-must leave the reported bytes unacknowledged or keep them, and must present them again. It ignores reports for a
-connection that it has not opened since the last reset or close.
+One report is sent for each byte range that the block drops, with three exceptions that get a status word at the east
+port only:
+
+- a duplicate, which ends at or before ``rcv_nxt`` and whose bytes the offload engine has already acknowledged,
+- a drop of a context that an rx reset closed (``ST_DROP_RX_RESET``, and ``ST_DROP_ISLAND_AT_CLOSE`` when such a
+  context is released), because the offload engine has started its connections again since,
+- a zero-length close that reaches the writer after its context was released.
+
+A discard at the ingress reports the segment's own sequence and length, so a discarded zero-length close gives a
+report of length 0. The offload engine must take a report in any cycle, must leave the reported bytes unacknowledged
+or keep them, and must present them again as follows:
+
+- A range that starts at the connection's initial sequence is presented with ``seg_open``, unless the connection's
+  close has been presented.
+- A range that ends at the end of the stream is presented with ``seg_close`` when the close had been presented.
+- A reported zero-length close is presented again.
+- ``seg_open`` is never set for a connection after its close has been presented. A late duplicate that arrives after
+  the release is reported as unbound, and presented with ``seg_open`` it would bind the connection again and
+  deliver its first PDU twice.
+
+The offload engine ignores reports for a connection that it has not opened since the last reset.
 
 Egress (east, core_clk)
 -----------------------
@@ -281,8 +300,9 @@ Clocks, resets and test (south)
      - 16
      - Chain k ends at scan_out[k], on scan_clk
 
-Clock periods and the OCC behaviour are in the Eupheme-RXDE specification (Clocks and modes), and the minimum
-length of each reset in its section Resets. VDD and VSS are block pins on M9 straps.
+Clock periods are in the Eupheme-RXDE specification (Clocks and modes), the OCC behaviour and the rules for
+changing test_mode and scan_en in its section On-chip clock controllers, and the minimum length of each reset in its
+section Resets. VDD and VSS are block pins on M9 straps.
 
 Port budgets
 ============
@@ -338,16 +358,109 @@ Egress words
      - Status word
      - The outcome of a PDU, a drop or a release
 
-eg_ctx and eg_conn name the context and connection of each word.
+eg_ctx and eg_conn name the context and connection of each word. A segment that the ingress discards has no context,
+so its ``ST_DROP_UNBOUND`` or ``ST_DROP_NO_CTX`` word carries eg_ctx 0. A segment that reaches the writer after its
+context was released is discarded with ``ST_DROP_UNBOUND`` and carries the context that the ingress had given it.
 
-**Open.** These layouts are set by the RTL and will be added here:
+Placement and payload words
+---------------------------
 
-- the position of the bytes of a placement word in eg_data, and whether a placement word may cross a 64-byte
-  address boundary
-- the header descriptor (how many words, what eg_addr and eg_bytes hold)
-- the bit fields of the status word in eg_data, which carry the status code, the header and data digest results,
-  the tag hit, the tag (16 bits) and flags byte of a PDU, and the sequence and length of a drop
-- eg_ctx on ``ST_DROP_UNBOUND`` and ``ST_DROP_NO_CTX``, which have no context
+A placement or payload word carries eg_bytes bytes (1 to 64) in eg_data bytes 0 to eg_bytes - 1, and the bytes
+beyond are zero. The words of one PDU carry its data in order and without gaps, so each word's eg_addr is that of the
+word before plus its eg_bytes. A word is shorter than 64 bytes at the start and the end of the data and where an
+engine gives the context back, and eg_addr need not be a multiple of 64, so a placement word can cross a 64-byte
+address boundary.
+
+- In a placement word, eg_addr is the byte address of eg_data byte 0, that is the buffer address of the tag entry
+  plus the PDU's data offset plus the position within the PDU's data. Bits 63:49 are zero.
+- In a payload word, eg_addr is the position of eg_data byte 0 within the PDU's data section, counted from 0. The
+  data section excludes the NVMe/TCP pad before PDO, the iSCSI pad after the data and the data digest.
+
+Header descriptor
+-----------------
+
+A header descriptor carries the PDU's header bytes 0 to 63 in eg_data, without the header digest and with zero
+beyond the header. eg_bytes is the header length or 64, whichever is smaller. The header length is HLEN, or 24 if
+HLEN is smaller, for NVMe/TCP and 48 plus the AHS for iSCSI. eg_addr holds these fields, and its other bits are zero.
+
+.. list-table:: Header descriptor, eg_addr
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - 23:0
+     - Data length: iSCSI DataSegmentLength, or NVMe/TCP PLEN less PDO and the data digest. 0 for a PDU without
+       data and for ``ST_PDU_MALFORMED`` and ``ST_PDU_OVER_CAP``
+   * - 24
+     - The data follows as placement words (iSCSI Data-In with the S bit and a tag hit)
+   * - 25
+     - Header digest checked
+   * - 26
+     - Header digest failed
+   * - 27
+     - Header longer than 64 bytes, so eg_data holds only its first 64
+   * - 63:32
+     - Sequence number of the PDU's first byte
+
+Status words
+------------
+
+Status words with codes below 0x10 come from the engines and end a PDU. The others come from the writer and report a
+drop or a release. eg_addr is 0 on both. eg_bytes is 0 on an engine's status word and 64 on the writer's. Bits not
+named below are zero.
+
+.. list-table:: Engine status word, eg_data
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - 7:0
+     - Status code
+   * - 8
+     - Protocol, 0 for NVMe/TCP and 1 for iSCSI
+   * - 9
+     - Header digest checked
+   * - 10
+     - Header digest failed
+   * - 11
+     - Data digest checked, with ``ST_PDU_DONE`` only
+   * - 12
+     - Data digest failed, with ``ST_PDU_DONE`` only
+   * - 13
+     - The PDU's data went out as placement words
+   * - 14
+     - Header longer than 64 bytes
+   * - 21:16
+     - NVMe/TCP PDU type or iSCSI opcode, bits 5:0. Zero if the header and its digest were not complete
+   * - 23:22
+     - NVMe/TCP FLAGS bits 3:2 (SUCCESS and LAST_PDU of C2HData), or iSCSI byte 1 bits 7 and 0 (F and S of
+       Data-In). Zero if the header and its digest were not complete
+   * - 63:32
+     - With ``ST_PDU_DONE``, the sequence number after the PDU. With ``ST_PDU_TRUNCATED``, the ``rcv_nxt`` at
+       which the engine stopped. After a failed header digest, ``ST_PDU_MALFORMED`` or ``ST_PDU_OVER_CAP``, the
+       ``rcv_nxt`` that the engine saw when it decided, from where it discards the stream
+   * - 111:96
+     - CCCID, or ITT bits 15:0, when bit 13 is set
+
+.. list-table:: Writer status word, eg_data
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - 7:0
+     - Status code
+   * - 63:32
+     - Sequence number of the first dropped byte, or ``rcv_nxt`` at a release
+   * - 77:64
+     - Dropped bytes, or 0 at a release
+
+A drop status word names the same range as the drop report of that drop, if there is one. Most drops name the whole
+segment. ``ST_DROP_WINDOW`` names only the bytes at or past the window end when the rest of the segment is written,
+and ``ST_DROP_ISLAND_AT_CLOSE`` names the island. ``ST_DROP_RX_RESET`` names the segment that the reset cut, and for
+an in-order segment that the writer had begun, only its part from ``rcv_nxt`` on.
 
 Status codes
 ------------
@@ -361,14 +474,19 @@ Status codes
      - Sent when
    * - 0x00
      - ST_PDU_DONE
-     - A PDU ends, with its digest results. A failed header digest also gives this code, and the context is then
-       discarded until its release
+     - A PDU ends, with its digest results. A failed header digest also gives this code, after the PDU's header
+       descriptor, and the engine then discards the context's stream until the context is bound again
    * - 0x01
      - ST_PDU_TRUNCATED
      - A close cuts a PDU short
    * - 0x02
      - ST_PDU_OVER_CAP
-     - An NVMe/TCP PDU's payload exceeds the bytes-left cap of the saved state
+     - An NVMe/TCP PDU carries more data than the saved state can count (Eupheme-RXDE specification, Saved
+       engine state). Sent and followed as for a failed header digest
+   * - 0x03
+     - ST_PDU_MALFORMED
+     - An NVMe/TCP PDU's length fields contradict each other (Eupheme-RXDE specification, Ends of a stream).
+       Sent and followed as for a failed header digest
    * - 0x10
      - ST_DROP_DUPLICATE
      - A segment ends at or before rcv_nxt
@@ -386,10 +504,10 @@ Status codes
      - A seg_open finds no available context
    * - 0x15
      - ST_DROP_ISLAND_AT_CLOSE
-     - A zero-length close releases a context with island bytes
+     - A zero-length close, or the close that an rx reset forces, releases a context with island bytes
    * - 0x16
      - ST_DROP_RX_RESET
-     - An rx reset cuts a segment short
+     - An rx reset cuts a segment that the writer holds
    * - 0x20
      - ST_CTX_CLOSED
      - A close releases the context
@@ -441,15 +559,117 @@ Register ring
    * - 15:0
      - Data
 
-A request with hop count 0 is performed at this node and answered by the response {1, write, 0, address, data}, where
-data is the register's value for a read. Other requests are passed on with the hop count less one, and responses are
-passed on unchanged. The node takes one word at a time and passes words on in the order it took them.
+A request with hop count 0 is performed at this node and answered by the response {1, write, 0, address, data}. The
+data of the response is the register's value before the access, for a read and for a write alike. Other requests are
+passed on with the hop count less one, and responses are passed on unchanged. The node holds one word at a time, with
+``ring_in_ready`` low while it holds one, and passes words on in the order it took them.
 
-The registers count the block's events, with one counter for each status code and one each for header digest
-failures, data digest failures and tag misses.
+Registers
+---------
 
-**Open.** The register addresses, reset values, counter width and wrap or saturation, the clearing rule and the data
-returned for a write are set by the register units' RTL and will be added here.
+Registers are 16 bits wide. Bits that a register does not use read as 0 and ignore writes. An address that is not
+listed reads as 0 and ignores writes. A write of any value to a counter clears it, and an event in the cycle of the
+clear is counted after it. Counters stop at 0xFFFF. All registers take their reset values with the reset of their
+own domain.
+
+.. list-table:: Core registers (core_clk)
+   :header-rows: 1
+   :widths: 12 22 8 10 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - REG_ID
+     - R
+     - 0x5244
+     - Block identifier
+   * - 0x01
+     - REG_CONTROL
+     - RW
+     - 0x0003
+     - Bit 0 enables the digest checks. With it clear, digests are framed and skipped but not checked, and the
+       status words show them unchecked. Bit 1 enables the tag lookups. With it clear, data PDUs leave as header
+       descriptors and payload words, and no tag miss is counted
+   * - 0x10 to 0x16
+     - REG_DROP_BASE + i
+     - RC
+     - 0
+     - Drop status words with code 0x10 + i
+   * - 0x17
+     - Reserved
+     - RC
+     - 0
+     - No events, reads 0
+   * - 0x18
+     - REG_PDUS_DONE
+     - RC
+     - 0
+     - ``ST_PDU_DONE`` status words, including those of failed header digests
+   * - 0x19
+     - REG_HDGST_ERRORS
+     - RC
+     - 0
+     - Failed header digests
+   * - 0x1A
+     - REG_DDGST_ERRORS
+     - RC
+     - 0
+     - Failed data digests
+   * - 0x1B
+     - REG_TAG_MISSES
+     - RC
+     - 0
+     - Data PDUs whose tag lookup missed
+
+.. list-table:: Rx registers (rx_clk)
+   :header-rows: 1
+   :widths: 12 22 8 10 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x80
+     - REG_RX_ACCEPTED
+     - RC
+     - 0
+     - Segments that the ingress passed to the writer
+   * - 0x81
+     - REG_RX_UNBOUND
+     - RC
+     - 0
+     - Segments that the ingress discarded as unbound
+   * - 0x82
+     - REG_RX_NO_CTX
+     - RC
+     - 0
+     - ``seg_open`` segments that found no available context
+   * - 0x83
+     - REG_RX_BOUND
+     - R
+     - 0
+     - Connections bound on the rx side, 0 to 32
+   * - 0x84
+     - REG_RX_CONTROL
+     - RW
+     - 0x0001
+     - Bit 0 lets the ingress take segments. With it clear, seg_ready stays low
+
+A discard at the ingress counts in REG_RX_UNBOUND or REG_RX_NO_CTX and again, through its status word, in the core
+drop counters.
+
+Access during and after a reset
+-------------------------------
+
+An access to a register of a domain in reset waits in the ring node, with ``ring_in_ready`` low, until that reset
+has ended. After its reset ends, the core register unit takes no access for 128 core_clk cycles and the rx register
+unit none for 64 rx_clk cycles, so that a request left over from before the reset has left the synchronizers. An
+access that the domain had performed when its reset began, but whose acknowledge had not yet reached the ring node,
+is performed again after the reset, and its response carries the result of the second access.
 
 Where requests meet
 ===================
@@ -494,7 +714,9 @@ Where requests meet
        available context (possibly the one just released) and any other segment is discarded as unbound.
    * - Stale descriptors after a release
      - A segment that the ingress sent to a context before the release reached the rx side arrives at the writer
-       after the release, and is discarded as unbound.
+       after the release, and is discarded as unbound with a drop report. A segment that reaches the writer before
+       the release is handled as usual, and if it is in order the release waits until its bytes have drained.
+       Which of the two happens to a segment that follows a close is free.
    * - seg_open on a connection whose close is still draining
      - It is an ordinary segment of the old binding. The offload engine must not open a connection ID again until
        the block has released it, which shows only at the east port as ``ST_CTX_CLOSED``.
@@ -537,8 +759,14 @@ Ports at a reset
    * - ring_out_valid
      - Unaffected
      - Unaffected
-     - Low. An access in flight gets no response
+     - Low. An access in flight gets no response, and may or may not have been performed
 
-An access waiting on a domain in reset is performed after that reset ends. A transfer offered in the first cycle after
-a reset ends waits for its ready. Until the releases that follow a reset have reached the rx side, a seg_open can be
-refused with ``ST_DROP_NO_CTX`` and a drop report.
+A transfer offered in the first cycle after a reset ends waits for its ready. Segments meet an rx or core reset as
+follows:
+
+- Segments in the crossing FIFO when the reset begins are lost, with no status word and no drop report.
+- Beats of a segment that the reset cut, which arrive after it without a ``seg_first`` beat, are dropped with no
+  report.
+- After an rx reset alone, the one or two segments that the writer holds get ``ST_DROP_RX_RESET``.
+- Every context is unavailable on the rx side until its release after the reset arrives there. A ``seg_open``
+  that comes before the first release has crossed is refused with ``ST_DROP_NO_CTX`` and a drop report.

@@ -1,5 +1,6 @@
-Protocol models
-===============
+=============================
+Eupheme-RXDE protocol models
+=============================
 
 The reassembly protocol is model-checked with two Murphi models, which ``make model`` builds with
 rumur and runs on 4 threads. The first model, ``model/reassembly.m``, follows the messages between
@@ -118,30 +119,21 @@ with the stalls and bypasses above. Each finding has a testbench case.
 Decisions
 ---------
 
-The models had to fix the following points, which go into the specification.
+The models had to fix the open descriptor, the order of closes and the release, the drop-report
+exceptions, the rules for presenting reported bytes again, the writer's queue room and its order
+of classification and writes, the busy flag and the single grant, and the order of the save and
+the give-back. These are now rules of the Eupheme-RXDE specification (Reassembly, Drain
+scheduling) and of the Eupheme-RXDE interface (Drop report).
 
-- The ingress sends an open descriptor only when it allocates a context. ``seg_open`` on a bound
-  connection gives an ordinary descriptor.
-- A close with data stores its end sequence and releases when the drain pointer equals it. A
-  zero-length close releases when the drain pointer equals ``rcv_nxt`` and overrides a close with
-  data, which does not override it in turn.
-- The offload engine presents a reported range again with ``seg_open`` when it starts at the
-  connection's initial sequence, and with ``seg_close`` when it ends at the stream end after a close.
-  A reported zero-length close is presented again.
-- A segment wholly before ``rcv_nxt`` is dropped without a west drop report. Every other drop sends
-  one, except those of a context closed by an rx reset.
-- The writer takes a descriptor only when its drop report register is free, and releases a context
-  only when that register is free and no segment of the context is being written.
-- An engine requests its save only after the data of its last read has returned, because the digest
-  residue needs that beat. It gives the context back once the save is granted and its egress queue
-  is empty.
-- ``busy`` is set at the edge of the grant and cleared at the edge of the give-back, together with
-  the need sequence. The scheduler makes at most one grant a cycle from the registered ``busy``,
-  drain pointer, ``rcv_nxt`` and need sequence.
-- The drain pointer advances and the hole bit clears at the edge of the bank read grant.
-- An engine issues a bank read only while its reads in flight and its queued words are fewer than
-  its egress queue holds.
-- The writer's window and order check counts the line in its write stage as written.
+The RTL keeps two of them in a different form that the models bound:
+
+- The pipeline model moves the drain pointer and clears the hole bit at the grant of the bank
+  read. The RTL moves them only when the engine has consumed the beat, and not before the PDU's
+  header is passed. A later update can only make the writer wait longer.
+- In the pipeline model an engine waits for its last read to return before it saves, and it issues
+  a read only while its reads in flight and queued words are fewer than its egress queue holds.
+  The RTL drops the reads that the engine has not consumed when it stops and holds at most four
+  beats, so the saved residue covers only consumed beats.
 
 What the models leave out
 -------------------------

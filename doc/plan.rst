@@ -10,8 +10,8 @@ placement writes and header descriptors to the DMA.
 The block is one flat level, ``eupheme_rxde``, in ASAP7 with the core at 1.41 GHz, 28 SRAM macros and about 85,000
 standard cells. This document gives the behaviour, the floorplan and the clocking, with the sizes, budgets and margins
 derived from them. The ports, the registers and the outcome wherever two requests meet are specified in the
-Eupheme-RXDE interface. Nothing has been run yet. The figures below are planning figures, and those that rest on the
-kit's abstract SRAM views are estimates until a run replaces them.
+Eupheme-RXDE interface. Apart from the protocol models, nothing has been run yet. The figures below are planning
+figures, and those that rest on the kit's abstract SRAM views are estimates until a run replaces them.
 
 Units
 =====
@@ -155,8 +155,8 @@ Everything that two units read stays in flops beside its owner. No flag is set b
      - Next byte an engine consumes
    * - need
      - drain_sched
-     - 32
-     - Sequence that a stopped header or digest waits for
+     - 12
+     - Sequence that a stopped header or digest waits for, as an offset from the drain pointer
    * - busy, fresh
      - drain_sched
      - 2
@@ -165,61 +165,60 @@ Everything that two units read stays in flops beside its owner. No flag is set b
 Saved engine state
 ------------------
 
-The three context macros hold only what an engine saves when it gives a context back and restores when it takes it.
-An engine never gives a context back inside a header or a digest, so no header field is saved. The widths below fill
-the 138 bits, and a PDU that does not fit them gets the status word ``ST_PDU_OVER_CAP``.
+The three context macros hold only what an engine saves when it gives a context back and restores when it takes it,
+138 bits a context, of which macro k holds bits 46k + 45 to 46k. An engine gives a context back only at a PDU
+boundary, inside the data, inside the data tail (the iSCSI pad and the data digest) or while it discards the stream,
+never inside a header, its digest or the NVMe/TCP pad, so no header field is saved. The protocol and the digest
+enables come from the writer's flops with each grant. At a PDU boundary and while discarding, every field but the
+phase is saved as zero, so the sweep after a core reset, which writes zero, leaves every context at a PDU boundary.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 8 42 30
+   :widths: 14 22 64
 
-   * - Field
-     - Bits
+   * - Bits
+     - Field
      - Holds
-     - Cap
-   * - phase
-     - 3
-     - At a PDU boundary, in NVMe/TCP pad, in placed data, in payload data, before the data tail, discarding
-     -
-   * - protocol
-     - 1
-     - Copy of the binding
-     -
-   * - digest enables
-     - 2
-     - Header, data
-     -
-   * - bytes left
-     - 24
-     - Bytes left in the current section
-     - 16,777,215 (iSCSI DataSegmentLength always fits)
-   * - data residue
-     - 32
-     - CRC32C of the data read so far
-     -
-   * - placement address
-     - 49
-     - Byte address of the next data byte
-     - Buffers lie below 2\ :sup:`49`
-   * - tag
-     - 16
-     - CCCID, or ITT bits 15:0, for the status word
-     - ITT bits 31:16 are zero for a placed PDU
-   * - flags
-     - 8
-     - PDU flags byte, for the status word
-     -
-   * - pad
-     - 2
+   * - 137:136
+     - phase
+     - 0 at a PDU boundary, 1 in the data, 2 in the data tail, 3 discarding the stream
+   * - 135
+     - placing
+     - The data leaves as placement words
+   * - 134
+     - header digest checked
+     - For the status word
+   * - 133
+     - long header
+     - Header longer than 64 bytes, for the status word
+   * - 132:131
+     - pad
      - iSCSI data pad length
-     -
-   * - spare
-     - 1
-     -
-     -
+   * - 130:107
+     - data left
+     - Data bytes still to come, 0 in the data tail
+   * - 106:75
+     - data residue
+     - CRC32C of the data read so far
+   * - 74:25
+     - address
+     - Next placement address, or the position in the data of a PDU sent as payload
+   * - 24:9
+     - tag
+     - CCCID, or ITT bits 15:0
+   * - 8:3
+     - type
+     - NVMe/TCP PDU type or iSCSI opcode, bits 5:0
+   * - 2:1
+     - flags
+     - The two flag bits of the status word
+   * - 0
+     - data digest
+     - The PDU carries a data digest
 
-**Open.** The bit positions of these fields in the three 46-bit words are set by the engine's RTL and will be
-added here.
+The data-left field caps a PDU at 16,777,215 data bytes. iSCSI DataSegmentLength always fits, and an NVMe/TCP PDU
+with more data is ``ST_PDU_OVER_CAP`` (Ends of a stream). The address field is 50 bits wide because it holds the
+sum of a buffer address below 2\ :sup:`49` and a 32-bit data offset.
 
 Reassembly
 ==========
@@ -229,8 +228,9 @@ Binding and the window
 
 A connection is bound to a context only by a segment marked ``seg_open``, which must start at a PDU boundary. The
 ingress gives it the lowest-numbered available context, and the writer sets ``rcv_nxt`` to the segment's sequence. A
-``seg_open`` on a connection that is already bound is an ordinary segment, such as a retransmitted first segment.
-After any reset, connections are bound again only at their next ``seg_open``.
+``seg_open`` on a connection that is already bound is an ordinary segment, such as a retransmitted first segment,
+because the ingress marks a descriptor as opening only when it allocates a context. After any reset, connections are
+bound again only at their next ``seg_open``.
 
 The window of a context starts at the line holding its drain pointer and runs for 2,048 bytes, that is from
 64 x (drain div 64) up to that plus 2,048. The line granularity matters because a hole-map bit is cleared only when
@@ -288,9 +288,9 @@ the next line still holds undrained bytes of the previous lap, so a segment long
 Out-of-order bytes past the window end are dropped instead, because waiting for them behind the hole could deadlock.
 Overlapping bytes are written again, and the later segment's bytes are the ones kept.
 
-A segment that reaches the writer after its context was released is discarded as unbound. Descriptors leave the FIFO
-in order, so a stale descriptor of the old connection is always met before the ``seg_open`` that binds the context
-again.
+A segment that reaches the writer after its context was released is discarded as unbound, with a status word and a
+drop report. Descriptors leave the FIFO in order, so a stale descriptor of the old connection is always met before
+the ``seg_open`` that binds the context again.
 
 Close and release
 -----------------
@@ -299,12 +299,14 @@ Close and release
   drain pointer reaches that end.
 - A close with ``seg_len`` 0 releases the context when the drain pointer reaches ``rcv_nxt``. Undrained island bytes
   are then dropped with ``ST_DROP_ISLAND_AT_CLOSE``.
-- A later close replaces a stored one, and a zero-length close overrides a close with data.
+- A later close with data replaces the stored end. A zero-length close overrides a close with data, and a close
+  with data that comes after a zero-length close does not override it.
 - A close is honoured even when its segment's bytes are dropped.
 - A context is final when its close is pending and either the close has zero length or ``rcv_nxt`` has reached the
   stored end.
-- The release waits until no engine holds the context. It sends ``ST_CTX_CLOSED``, clears the binding and crosses to
-  the rx side by a handshake, which makes the context available again. After a reset the writer sends a release for
+- The release waits until no engine holds the context and no segment of the context is in the writer. It sends
+  ``ST_CTX_CLOSED``, clears the binding and crosses to the rx side by a handshake, which makes the context available
+  again. While a release is due, the writer takes no new descriptor. After a reset the writer sends a release for
   each unbound context, so availability is only granted by the core side.
 
 The behaviour of bytes that arrive past a stored close end is not specified, since TCP sends none.
@@ -317,14 +319,15 @@ The offload engine sees only ``seg_ready`` and would acknowledge bytes that the 
 S + 2,048 to S + 2,919 lie past the window end and are dropped. The first segment then fills the hole, and unless the
 peer resends those 872 bytes the connection stalls.
 
-The block therefore sends a west drop report (connection, sequence, length) for every dropped byte range except
-duplicates, whose bytes the offload engine already had acknowledged. The offload engine must leave reported bytes
-unacknowledged, or keep them, and present them again. In the example the report covers S + 2,048 and 872 bytes, and
-the bytes presented again are then in order.
+The block therefore sends a west drop report (connection, sequence, length) for every dropped byte range, with the
+exceptions given in the Eupheme-RXDE interface (Drop report), among them duplicates. The offload engine must leave
+reported bytes unacknowledged, or keep them, and present them again by the rules given there. In the example the
+report covers S + 2,048 and 872 bytes, and the bytes presented again are then in order.
 
 Discards at the ingress are reported in the rx domain at once. Drops made by the writer cross to the rx domain by a
 handshake and queue there. The report port has no ready, so when the queue is full the block stalls the units that
-fill it. Ordering and loss at resets are given in the Eupheme-RXDE interface.
+fill it. The writer moves a segment on from its classification only when its status word and its report have room
+in their queues. Ordering and loss at resets are given in the Eupheme-RXDE interface.
 
 Writing lines and the hole map
 ------------------------------
@@ -333,7 +336,9 @@ The rotator moves each segment to its sequence offset, and the writer assembles 
 one group at one entry. Bit l of the hole map is set when the writer puts bytes into line l and cleared when the drain
 pointer leaves line l. When both happen in one cycle, the set wins, because the writer can fill a line of the next lap
 in the same cycle that it sees the drain leave it. The writer publishes ``rcv_nxt`` no earlier than the cycle after
-the bank write that holds the bytes, so an engine read granted after it sees them.
+the bank write that holds the bytes, so an engine read granted after it sees them. A segment is classified only after
+the previous one has left the write stage and its updates of ``rcv_nxt`` and the island are visible, so the window
+and order checks count every line already written.
 
 Drain scheduling
 ================
@@ -344,9 +349,17 @@ A context is ready when all of the following hold:
 - its drain pointer differs from ``rcv_nxt``
 - ``rcv_nxt`` has reached its need sequence, or the context is final
 
-The scheduler hands ready contexts to idle engines round-robin. The engine restores the saved state unless the context
-is fresh, reads one beat a cycle from the drain pointer up to ``rcv_nxt`` (which it reads live from the writer's
-flops) and moves the drain pointer with each beat it consumes. It gives the context back when it has caught up.
+The scheduler hands ready contexts to idle engines round-robin, at most one grant a cycle, decided from the
+registered busy flags, drain pointers, ``rcv_nxt`` and need sequences. A context is busy from the edge of its grant
+to the edge of its give-back, and the need sequence is written with the give-back. The engine restores the saved
+state unless the context is fresh, reads one beat a cycle from the drain pointer up to ``rcv_nxt`` (which it reads
+live from the writer's flops) and gives the context back when it has caught up. It holds at most four beats, counting
+those in flight from the banks and the one it works on, so an engine that waits on the egress soon stops reading.
+
+The drain pointer stays at the first byte of a PDU until the engine has passed its header, header digest and pad, and
+then follows the bytes that the engine has consumed. The hole-map bits follow the drain pointer. The pipeline model
+moves the pointer as early as the grant of the bank read, which bounds this later update. When an engine stops, it
+drops the beats that it has read but not consumed, and the next engine reads them again from the drain pointer.
 
 Before an engine starts a header or a digest, it checks that all of it is in order. If it is not, the engine gives the
 context back without consuming anything and stores, in the need flops beside the drain pointer, the sequence just
@@ -354,8 +367,9 @@ past what it waits for. The context is then not ready again until ``rcv_nxt`` re
 final, to avoid an engine being granted a context that it can only give back.
 
 A context goes back to the scheduler only once its saved state is written and the engine has no word of it left to
-send. Saves have priority over restores at the context macros. The scheduler may grant an engine its next context
-while the engine drains its last line, so that the restore overlaps it.
+send. The engine requests the save only once its data residue covers every beat it has consumed and its tag lookup
+has returned. Saves have priority over restores at the context macros. The scheduler may grant an engine its next
+context while the engine drains its last line, so that the restore overlaps it.
 
 Drain engines
 =============
@@ -390,10 +404,12 @@ The engine frames a PDU from its length fields alone, so all PDU types are frame
 
 The digest enables come from the ``seg_open`` beat and apply to all PDUs of the binding. The offload engine must
 therefore open a connection at the first PDU boundary after the digests are in force, which is after ICResp for
-NVMe/TCP and at the start of the full feature phase for iSCSI.
+NVMe/TCP and at the start of the full feature phase for iSCSI. NVMe/TCP ICResp (type 0x01) and C2HTermReq (type
+0x03) never carry digests, whatever the enables.
 
-The engine reads the fixed part first (the 8-byte common header or the 48-byte basic header segment) to learn the
-header length. The largest header is an iSCSI one with 1,020 bytes of AHS, 1,072 bytes with its digest. At least
+The engine takes the first 24 bytes of an NVMe/TCP header, or the 48-byte basic header segment, before it knows the
+header length, since every PDU that a host receives has at least that many header bytes and the length fields lie in
+the first 8. The largest header is an iSCSI one with 1,020 bytes of AHS, 1,072 bytes with its digest. At least
 1,985 bytes past the drain pointer are always inside the window, so a header does not wait on window space.
 
 Digests
@@ -404,10 +420,10 @@ header and start data. The header digest covers the NVMe/TCP header of HLEN byte
 with its AHS. The data digest covers the data, with its pad for iSCSI. The residue update is a one-cycle loop that
 takes a beat of 0 to 16 bytes in one cycle. It only shifts the residue by the byte count and adds the term of the beat.
 
-A failed header digest leaves the lengths untrusted. The engine then sends the PDU's status word with the failure,
-and discards the rest of the context's stream until the context is released. A failed data digest is reported only
-on the status word, after the placement words have left. The DMA must treat the placed data of such a PDU as not
-received.
+A failed header digest leaves the lengths untrusted. The engine then sends the PDU's header descriptor and its status
+word with the failure, and discards the rest of the context's stream until the context is bound again. A failed data
+digest is reported only on the status word, after the placement words have left. The DMA must treat the placed data
+of such a PDU as not received.
 
 Tag lookup and placement
 ------------------------
@@ -444,7 +460,8 @@ The lookup is issued from the beat holding the index byte, and the placement add
 plus the data already placed) is formed while the header digest runs. A hit becomes placement writes of up to 64
 bytes. The header digest gates the first of them at the egress merge, and that word carries the data bytes that the
 engine holds in the cycle of the digest compare. A miss, and any other PDU, goes out as a header descriptor followed
-by payload words. Each PDU ends with a status word.
+by payload words. An iSCSI Data-In with the S bit carries SCSI status in its header, so on a hit it sends its header
+descriptor, marked as placed, before its placement words. Each PDU ends with a status word.
 
 Ends of a stream
 ----------------
@@ -452,12 +469,16 @@ Ends of a stream
 - When an engine reaches ``rcv_nxt`` of a final context inside a PDU, it sends ``ST_PDU_TRUNCATED``. Data bytes
   before that point are placed or sent as usual, and the bytes of an incomplete header, pad or digest are discarded.
   The drain pointer moves to ``rcv_nxt``, and the context is then released.
-- An NVMe/TCP PDU whose payload exceeds the bytes-left cap gets ``ST_PDU_OVER_CAP``. The engine cannot find the next
-  PDU boundary, so it discards the rest of the stream until the release.
+- An NVMe/TCP PDU is malformed when HLEN is below 24, when PLEN is shorter than HLEN plus the header digest, or, for a
+  PDU with data (PLEN longer than HLEN plus the header digest), when PDO lies inside the header or its digest or
+  leaves no data byte before the data digest. The header and data digests count here only where they are in force
+  for the PDU type. The engine frames a malformed PDU as a header alone and sends its header descriptor and
+  ``ST_PDU_MALFORMED``. iSCSI lengths cannot contradict each other.
+- An NVMe/TCP PDU with more data bytes than the data-left field can hold (Saved engine state) gets its header
+  descriptor and ``ST_PDU_OVER_CAP``.
+- After a failed header digest, a malformed PDU or one over the cap, the engine cannot trust the next PDU boundary. It
+  discards the rest of the context's stream, in the saved phase 3, until the context is bound again.
 - Bytes discarded by the engine get no drop report, because presenting them again cannot help.
-
-**Open.** The outcome of a header whose lengths contradict each other (NVMe/TCP PLEN shorter than PDO, or PDO inside
-the header) is set by the engine's RTL and will be added here.
 
 Egress
 ======
@@ -473,10 +494,12 @@ the east port. A PDU leaves as one of these word sequences:
      - Words
    * - data PDU with a tag hit
      - Placement words, status word
+   * - iSCSI Data-In with the S bit and a tag hit
+     - Header descriptor marked as placed, placement words, status word
    * - data PDU with a miss, any other PDU
      - Header descriptor, payload words, status word
-   * - header digest failure, PDU over the cap
-     - Status word, then nothing of the context until its release
+   * - failed header digest, malformed PDU, PDU over the cap
+     - Header descriptor, status word, then no engine word of the context until it is bound again
    * - PDU cut by a close
      - The words already sent, then ``ST_PDU_TRUNCATED``
 
@@ -700,13 +723,20 @@ paths go through the same two cells, so capture closes where the functional mode
 - In capture mode the gate opens for two functional cycles after scan_en falls, but only if the OCC's static enable
   (``occ_core_en`` or ``occ_rx_en``) is set. A synchronizer and a small counter on the ungated functional clock count
   the cycles. The gate then stays shut until scan_en rises and falls again.
-- The mux select changes only while both its inputs are low. The tester keeps scan_clk low around scan_en edges, and
-  the gate is shut then.
 
-The two pulses come within six functional cycles of the scan_en fall (two synchronizer stages, one phase, the counter
-start and the two pulses), 7.68 ns for rx_clk. The tester holds scan_en low, with scan_clk low, for at least one
-scan_clk period of 10 ns. Test patterns set only one of the two OCC enables, because the crossings are not captured
-at speed. OCC control flops are not scanned. The ring clock mux selects scan_clk whenever test_mode is 1.
+The OCC synchronizes the AND of scan_en and test_mode, so it sees scan_en only in test mode, and a fall of scan_en in
+functional mode arms nothing. The two pulses come within six functional cycles of the scan_en fall (two synchronizer
+stages, one phase, the counter start and the two pulses), 7.68 ns for rx_clk. The mux select is the AND of
+test_mode and scan_en, and it may change only while both mux inputs are low, because the AO22 has no hazard cover. The
+tester therefore keeps these rules:
+
+- test_mode changes only while scan_en is low.
+- scan_en changes only while scan_clk is low and no capture window is open. After each fall, scan_en stays low, with
+  scan_clk low, for at least one scan_clk period of 10 ns, which covers the window.
+- core_clk and rx_clk run through shift and capture, because the OCCs see scan_en on them.
+- Test patterns set only one of the two OCC enables, because the crossings are not captured at speed.
+
+OCC control flops are not scanned. The ring clock mux selects scan_clk whenever test_mode is 1.
 
 .. list-table::
    :header-rows: 1
@@ -952,8 +982,20 @@ Protocol models
 ===============
 
 Two Murphi models, run by ``make model``, check the reassembly messages and the writer and engine pipeline on the
-context state before that RTL is written. They check ownership, data, order and deadlock at the smallest size at
-which requests collide.
+context state. They check ownership, data, order and deadlock at the smallest size at which requests collide. Their
+sizes, results and what they leave out are given in the Eupheme-RXDE protocol models note.
 
-**Open.** The models' sizes, what they leave out and what their writer had to decide will be added here when they
-run.
+The message model found three faults in the rules as first written, and the rules above carry their fixes:
+
+- An rx reset closed a context with an island, and the island's drop report reached an offload engine that had
+  started the connection again. Drops of a context closed by an rx reset now send no report (Drop reports).
+- A segment behind a zero-length close reached the writer after the release, as a data descriptor for an unbound
+  context. It is discarded as unbound with a report, and a segment taken before the release holds the release until
+  it has drained (Close and release).
+- A late duplicate after a release was reported, presented again with ``seg_open`` and bound the connection again.
+  The offload engine never sets ``seg_open`` after presenting a close (Eupheme-RXDE interface, Drop report).
+
+The other points that the models had to decide are rules of the sections above: the open descriptor only at an
+allocation (Binding and the window), the order of closes and the release (Close and release), the drop-report
+exceptions and queue room (Drop reports), and the busy flag, the single grant, the save order and the drain pointer
+(Drain scheduling).
