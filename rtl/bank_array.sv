@@ -52,17 +52,15 @@ module bank_array
     end
   end
 
+  // Address and data are taken every cycle and used only with a request, which saves a hold
+  // mux on each of these flops.
   always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      write_addr_q <= wr_addr;
-      for (int b = 0; b < LANES; b++) begin
-        write_data_q[b] <= wr_data[b*BANK_DW +: BANK_DW];
-      end
+    write_addr_q <= wr_addr;
+    for (int b = 0; b < LANES; b++) begin
+      write_data_q[b] <= wr_data[b*BANK_DW +: BANK_DW];
     end
-    if (rmw_valid) begin
-      rmw_bank_q <= rmw_bank;
-      rmw_addr_q <= rmw_addr;
-    end
+    rmw_bank_q <= rmw_bank;
+    rmw_addr_q <= rmw_addr;
   end
 
   // ENGINE REQUESTS

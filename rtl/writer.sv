@@ -64,7 +64,12 @@ module writer
   localparam int LINE_NUM_W = SEQ_W - LINE_SHIFT;
   localparam int LINE_IDX_W = $clog2(WINDOW_LINES);
   localparam int COUNT_W = 8;  // lines of one segment, at most 145
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 2;
+  localparam int ROTATE_COPIES = 8;
+  localparam int ISLAND_W = 12;   // islands lie within 2 KB past rcv_nxt
+  localparam int CLOSE_W = 16;    // a close end lies less than 64 KB past rcv_nxt
+  localparam int NEAR_W = 12;     // rcv_nxt and the window end lie within 2 KB past the drain pointer
+  localparam int ROOM_W = 8;      // a written line lies at most 33 lines past the drain line
 
   typedef struct packed {
     logic [7:0]        code;
@@ -103,6 +108,21 @@ module writer
     return {line_number + LINE_NUM_W'(WINDOW_LINES), LINE_SHIFT'(0)};
   endfunction
 
+  // Full sequence of a value kept as its low bits, which lies in [base, base + 2**width).
+  // The carried-up base is formed beside the compare to keep the context read short.
+  function automatic logic [SEQ_W-1:0] ahead_of(input logic [SEQ_W-1:0] base, input logic [15:0] low,
+                                                input int width);
+    logic [SEQ_W-1:0] mask;
+    logic [SEQ_W-1:0] low_bits;
+    logic [SEQ_W-1:0] same;
+    logic [SEQ_W-1:0] next;
+    mask = (SEQ_W'(1) << width) - 1'b1;
+    low_bits = SEQ_W'(low) & mask;
+    same = base & ~mask;
+    next = same + (SEQ_W'(1) << width);
+    return ((low_bits < (base & mask)) ? next : same) | low_bits;
+  endfunction
+
   function automatic logic [CTX_W-1:0] lowest_index(input logic [NUM_CTX-1:0] bits);
     logic [CTX_W-1:0] index;
     index = '0;
@@ -123,14 +143,6 @@ module writer
       end
     end
     return lane;
-  endfunction
-
-  function automatic logic [LINE_BYTES-1:0] lane_bytes(input logic [LANES-1:0] lanes);
-    logic [LINE_BYTES-1:0] bytes;
-    for (int b = 0; b < LINE_BYTES; b++) begin
-      bytes[b] = lanes[b / BEAT_BYTES];
-    end
-    return bytes;
   endfunction
 
   // Lines in [from_line, to_line), counted round the window.
@@ -164,13 +176,13 @@ module writer
   logic [CONN_W-1:0]       conn [NUM_CTX];
   logic [SEQ_W-1:0]        rcv_nxt [NUM_CTX];
   logic [NUM_CTX-1:0]      island_valid;
-  logic [SEQ_W-1:0]        island_start [NUM_CTX];
-  logic [SEQ_W-1:0]        island_end [NUM_CTX];
+  logic [ISLAND_W-1:0]     island_start [NUM_CTX];
+  logic [ISLAND_W-1:0]     island_end [NUM_CTX];
   logic [NUM_CTX-1:0]      close_pending;
   logic [NUM_CTX-1:0]      close_zero;     // zero-length close seen
   logic [NUM_CTX-1:0]      close_reached;  // rcv_nxt has reached close_end
   logic [NUM_CTX-1:0]      close_reset;    // close forced by an rx reset
-  logic [SEQ_W-1:0]        close_end [NUM_CTX];
+  logic [CLOSE_W-1:0]      close_end [NUM_CTX];
   logic [WINDOW_LINES-1:0] hole [NUM_CTX];
   logic [LINE_IDX_W-1:0]   drain_line_q [NUM_CTX];
   logic [NUM_CTX-1:0]      release_pending;
@@ -188,6 +200,7 @@ module writer
   logic             line_write;
   logic             release_idle;
   logic             release_wanted;
+  logic             release_wanted_q;
   logic             release_apply;
   logic [NUM_CTX-1:0] release_candidates;
   logic             status_room;
@@ -204,6 +217,7 @@ module writer
   logic [LEN_W-1:0]   s0_len;
   logic               s0_has_data;
   logic [SEQ_W-1:0]   s0_seq;
+  logic [SEQ_W-LEN_W-1:0] s0_seq_up;  // high part of the sequence plus one, for the end sum
   logic [CONN_W-1:0]  s0_conn;
   logic [CTX_W-1:0]   s0_ctx;
   logic [COUNT_W-1:0] s0_beats;
@@ -220,7 +234,7 @@ module writer
   assign head_tail = {1'b0, head.seq[LINE_SHIFT-1:0]} + {1'b0, head_span};
   assign head_extra = head_tail[LINE_SHIFT];
 
-  assign desc_pop = desc_valid && !s0_valid && !rx_side_reset && release_idle && !release_wanted;
+  assign desc_pop = desc_valid && !s0_valid && !rx_side_reset && !abort_pending && release_idle && !release_wanted_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || rx_side_reset) begin
@@ -243,6 +257,7 @@ module writer
       s0_len <= head.len;
       s0_has_data <= head.len != '0;
       s0_seq <= head.seq;
+      s0_seq_up <= head.seq[SEQ_W-1:LEN_W] + 1'b1;
       s0_conn <= head.conn;
       s0_ctx <= head.ctx;
       s0_beats <= head_beats;
@@ -261,7 +276,7 @@ module writer
   // BEAT FEEDER
   logic               feed_valid;
   logic [COUNT_W-1:0] feed_left;
-  logic [5:0]         feed_rotate;
+  logic [6*ROTATE_COPIES-1:0] feed_rotate;  // copies keep the rotator's select fan-out low
   logic               feed_extra;
   logic               feed_from_head;
   logic               feed_from_stage;
@@ -287,11 +302,11 @@ module writer
   always_ff @(posedge clk) begin
     if (feed_from_head) begin
       feed_left <= head_beats;
-      feed_rotate <= head.seq[LINE_SHIFT-1:0];
+      feed_rotate <= {ROTATE_COPIES{head.seq[LINE_SHIFT-1:0]}};
       feed_extra <= head_extra;
     end else if (feed_from_stage) begin
       feed_left <= s0_beats;
-      feed_rotate <= s0_seq[LINE_SHIFT-1:0];
+      feed_rotate <= {ROTATE_COPIES{s0_seq[LINE_SHIFT-1:0]}};
       feed_extra <= s0_extra;
     end else if (beat_pop) begin
       feed_left <= feed_left - 1'b1;
@@ -306,56 +321,21 @@ module writer
     end
   end
 
-  // INPUT REGISTER
-  logic               in_valid;
-  logic [PORT_DW-1:0] in_data;
-  logic [5:0]         in_rotate;
-  logic               in_last;
-  logic               in_extra;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || rx_side_reset) begin
-      in_valid <= 1'b0;
-    end else if (advance_input) begin
-      in_valid <= beat_pop;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance_input) begin
-      in_data <= beat_data;
-      in_rotate <= feed_rotate;
-      in_last <= feed_left == COUNT_W'(1);
-      in_extra <= feed_extra;
-    end
-  end
-
-  // ROTATOR
-  logic               r1_valid;
-  logic               r1_last;
-  logic               r1_extra;
+  // LINE REGISTER
+  // The rotator works on the FIFO's own output register, so a beat is rotated in the
+  // cycle that it is popped.
   logic               r2_valid;
   logic               r2_last;
   logic               flush_pending;  // the carried tail of a segment still has to go out as a line
+  logic               feed_last;
+  logic               old_enable;
+  logic [1:0]         rmw_lane_two;
+  logic [BEAT_BYTES-1:0] old_bytes;
   logic [PORT_DW-1:0] line;
 
+  assign feed_last = feed_left == COUNT_W'(1);
   assign advance = !r2_valid || x_take;
   assign advance_input = advance && !flush_pending;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || rx_side_reset) begin
-      r1_valid <= 1'b0;
-    end else if (advance_input) begin
-      r1_valid <= in_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance_input) begin
-      r1_last <= in_last;
-      r1_extra <= in_extra;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || rx_side_reset) begin
@@ -366,27 +346,32 @@ module writer
         r2_valid <= 1'b1;
         flush_pending <= 1'b0;
       end else begin
-        r2_valid <= r1_valid;
-        flush_pending <= r1_valid && r1_last && r1_extra;
+        r2_valid <= beat_pop;
+        flush_pending <= beat_pop && feed_last && feed_extra;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      r2_last <= flush_pending || (r1_last && !r1_extra);
+      r2_last <= flush_pending || (feed_last && !feed_extra);
     end
   end
 
-  line_rotator u_rotator (
-    .clk           (clk),
-    .first_enable  (advance_input),
-    .second_enable (advance),
-    .carry_enable  (advance && !flush_pending && r1_valid),
-    .flush         (flush_pending),
-    .beat          (in_data),
-    .rotate        (in_rotate),
-    .line          (line)
+  line_rotator #(
+    .ROTATE_COPIES (ROTATE_COPIES)
+  ) u_rotator (
+    .clk          (clk),
+    .take         (advance),
+    .carry_enable (beat_pop),
+    .flush        (flush_pending),
+    .beat         (beat_data),
+    .rotate       (feed_rotate),
+    .old_enable   (old_enable),
+    .old_lane     (rmw_lane_two),
+    .old_bytes    (old_bytes),
+    .old_data     (rmw_data),
+    .line         (line)
   );
 
   // CONTEXT READ
@@ -402,12 +387,14 @@ module writer
   logic [SEQ_W-1:0]   s1_island_end;
   logic [SEQ_W-1:0]   s1_close_end;
   logic               s1_close_reset;
-  logic [SEQ_W-1:0]   s1_drain;
+  logic               s1_drain_behind;
   logic [SEQ_W-1:0]   s1_window_end;
   logic [SEQ_W-1:0]   s1_seq_window_end;
   logic [SEQ_W-1:0]   s1_end;
   logic [COUNT_W-1:0] s1_last_line;
   logic [LEN_W-1:0]   s0_span;
+  logic [LEN_W:0]     end_low;
+  logic               end_carry;
 
   // The select has its own register so the mux does not wait on the release decode. A pop
   // and a release start never fall in one cycle.
@@ -419,20 +406,30 @@ module writer
     end
   end
   assign s0_span = LEN_W'(s0_seq[LINE_SHIFT-1:0]) + s0_len - 1'b1;
+  assign end_low = {1'b0, s0_seq[LEN_W-1:0]} + {1'b0, s0_len};
+  assign end_carry = end_low[LEN_W];
+
+  logic [SEQ_W-1:0]  read_rcv_nxt;
+  logic [NEAR_W-1:0] read_drain;
+  logic [NEAR_W-1:0] read_window_end;
+
+  assign read_rcv_nxt = rcv_nxt[s1_select];
+  assign read_drain = drain_of[s1_select][NEAR_W-1:0];
+  assign read_window_end = {read_drain[NEAR_W-1:LINE_SHIFT] + (NEAR_W-LINE_SHIFT)'(WINDOW_LINES), LINE_SHIFT'(0)};
 
   always_ff @(posedge clk) begin
     s1_bound <= bound[s1_select];
     s1_conn <= conn[s1_select];
-    s1_rcv_nxt <= rcv_nxt[s1_select];
+    s1_rcv_nxt <= read_rcv_nxt;
     s1_island_valid <= island_valid[s1_select];
-    s1_island_start <= island_start[s1_select];
-    s1_island_end <= island_end[s1_select];
-    s1_close_end <= close_end[s1_select];
+    s1_island_start <= ahead_of(read_rcv_nxt, 16'(island_start[s1_select]), ISLAND_W);
+    s1_island_end <= ahead_of(read_rcv_nxt, 16'(island_end[s1_select]), ISLAND_W);
+    s1_close_end <= ahead_of(read_rcv_nxt, 16'(close_end[s1_select]), CLOSE_W);
     s1_close_reset <= close_reset[s1_select];
-    s1_drain <= drain_of[s1_select];
-    s1_window_end <= window_end_of(drain_of[s1_select][SEQ_W-1:LINE_SHIFT]);
+    s1_drain_behind <= read_drain != read_rcv_nxt[NEAR_W-1:0];
+    s1_window_end <= ahead_of(read_rcv_nxt, 16'(read_window_end), NEAR_W);
     s1_seq_window_end <= window_end_of(s0_seq[SEQ_W-1:LINE_SHIFT]);
-    s1_end <= s0_seq + SEQ_W'(s0_len);
+    s1_end <= {end_carry ? s0_seq_up : s0_seq[SEQ_W-1:LEN_W], end_low[LEN_W-1:0]};
     s1_last_line <= COUNT_W'(s0_span >> LINE_SHIFT);
   end
 
@@ -440,7 +437,6 @@ module writer
   logic               check_binding;
   logic               check_owned;
   logic [SEQ_W-1:0]   check_frontier;
-  logic [SEQ_W-1:0]   check_drain;
   logic [SEQ_W-1:0]   check_window_end;
   logic               check_island;
   logic [SEQ_W-1:0]   head_lane_start;
@@ -451,7 +447,7 @@ module writer
   logic [SEQ_W-1:0]   s2_frontier;
   logic [SEQ_W-1:0]   s2_window_end;
   logic               s2_island_valid;
-  logic [SEQ_W-1:0]   s2_island_start;
+  logic [ISLAND_W-1:0] s2_island_start;
   logic [SEQ_W-1:0]   s2_island_end;
   logic [SEQ_W-1:0]   s2_end;
   logic [COUNT_W-1:0] s2_last_line;
@@ -478,7 +474,6 @@ module writer
     check_binding = s0_kind == DESC_DATA && s0_open && !s1_bound;
     check_owned = s0_kind == DESC_DATA && (check_binding || (s1_bound && s1_conn == s0_conn));
     check_frontier = check_binding ? s0_seq : s1_rcv_nxt;
-    check_drain = check_binding ? s0_seq : s1_drain;
     check_window_end = check_binding ? s1_seq_window_end : s1_window_end;
     check_island = !check_binding && s1_island_valid;
     head_lane_start = {s0_seq[SEQ_W-1:LANE_SHIFT], LANE_SHIFT'(0)};
@@ -491,7 +486,7 @@ module writer
     s2_frontier <= check_frontier;
     s2_window_end <= check_window_end;
     s2_island_valid <= check_island;
-    s2_island_start <= s1_island_start;
+    s2_island_start <= s1_island_start[ISLAND_W-1:0];
     s2_island_end <= s1_island_end;
     s2_end <= s1_end;
     s2_last_line <= s1_last_line;
@@ -507,7 +502,7 @@ module writer
     s2_head_below_island_end <= seq_lt(head_lane_start, s1_island_end);
     s2_island_start_below_seq <= seq_lt(s1_island_start, s0_seq);
     s2_island_start_in_tail <= seq_le(s1_island_start, tail_lane_last);
-    s2_drain_behind <= check_drain != check_frontier;
+    s2_drain_behind <= !check_binding && s1_drain_behind;
     s2_close_end_le_end <= seq_le(s1_close_end, s1_end);
     s2_close_end_le_island_end <= seq_le(s1_close_end, s1_island_end);
     s2_first_line_in <= check_frontier[LINE_SHIFT +: COUNT_W] - s0_seq[LINE_SHIFT +: COUNT_W];
@@ -531,8 +526,8 @@ module writer
   logic [SEQ_W-1:0]   decide_frontier;
   logic               decide_rmw_head;
   logic               decide_rmw_tail;
-  logic [SEQ_W-1:0]   decide_island_start;
-  logic [SEQ_W-1:0]   decide_island_end;
+  logic [ISLAND_W-1:0] decide_island_start;
+  logic [ISLAND_W-1:0] decide_island_end;
   logic               decide_close;
   logic               decide_reached_update;
   logic               decide_reached;
@@ -564,9 +559,11 @@ module writer
     decide_rmw_tail = decide_stop[LANE_SHIFT-1:0] != '0 && s2_island_valid && !s2_island_end_le_end &&
                       s2_island_start_in_tail;
 
-    decide_island_start = (s2_island_valid && !s2_seq_le_island_start) ? s2_island_start : s0_seq;
-    decide_island_end = decide_trimmed ? s2_window_end
-                      : ((s2_island_valid && !s2_island_end_le_end) ? s2_island_end : s2_end);
+    decide_island_start = (s2_island_valid && !s2_seq_le_island_start) ? s2_island_start
+                                                                         : s0_seq[ISLAND_W-1:0];
+    decide_island_end = decide_trimmed ? s2_window_end[ISLAND_W-1:0]
+                      : ((s2_island_valid && !s2_island_end_le_end) ? s2_island_end[ISLAND_W-1:0]
+                                                                    : s2_end[ISLAND_W-1:0]);
 
     decide_close = s2_owned && s0_close;
     decide_reached_update = (decide_close && has_data) || decide_in_order;
@@ -632,19 +629,19 @@ module writer
   logic                  s3_written;
   logic [LANES-1:0]      s3_lanes_head;
   logic [LANES-1:0]      s3_lanes_tail;
-  logic [LINE_BYTES-1:0] s3_mask_head;
-  logic [LINE_BYTES-1:0] s3_mask_tail;
+  logic [3:0]            s3_head_byte;    // first new byte of the head beat
+  logic [3:0]            s3_tail_byte;    // last new byte of the tail beat
   logic [1:0]            s3_head_lane;
   logic [1:0]            s3_tail_lane;
   logic                  s3_rmw_head;
   logic                  s3_rmw_tail;
   logic [SEQ_W-1:0]      s3_frontier;     // rcv_nxt after the last line
   logic                  s3_merge;
-  logic [SEQ_W-1:0]      s3_island_start;
-  logic [SEQ_W-1:0]      s3_island_end;
+  logic [ISLAND_W-1:0]   s3_island_start;
+  logic [ISLAND_W-1:0]   s3_island_end;
   logic                  s3_close;
   logic                  s3_close_zero;
-  logic [SEQ_W-1:0]      s3_close_end;
+  logic [CLOSE_W-1:0]    s3_close_end;
   logic                  s3_reached_update;
   logic                  s3_reached;
   logic [SEQ_W-1:0]      s3_start;
@@ -678,8 +675,8 @@ module writer
       s3_written <= 1'b0;
       s3_lanes_head <= LANES'(4'hF << decide_start[LINE_SHIFT-1:LANE_SHIFT]);
       s3_lanes_tail <= LANES'(4'hF >> (2'd3 - decide_stop_last[LINE_SHIFT-1:LANE_SHIFT]));
-      s3_mask_head <= {LINE_BYTES{1'b1}} << decide_start[LINE_SHIFT-1:0];
-      s3_mask_tail <= {LINE_BYTES{1'b1}} >> (6'd63 - decide_stop_last);
+      s3_head_byte <= decide_start[LANE_SHIFT-1:0];
+      s3_tail_byte <= decide_stop_last[LANE_SHIFT-1:0];
       s3_head_lane <= decide_start[LINE_SHIFT-1:LANE_SHIFT];
       s3_tail_lane <= decide_stop_last[LINE_SHIFT-1:LANE_SHIFT];
       s3_rmw_head <= decide_rmw_head;
@@ -690,7 +687,7 @@ module writer
       s3_island_end <= decide_island_end;
       s3_close <= decide_close;
       s3_close_zero <= decide_close && !has_data;
-      s3_close_end <= s2_end;
+      s3_close_end <= s2_end[CLOSE_W-1:0];
       s3_reached_update <= decide_reached_update;
       s3_reached <= decide_reached;
       s3_start <= decide_start;
@@ -721,18 +718,18 @@ module writer
   // WINDOW ROOM
   // The room flags lag the line pointer by a cycle: after a taken line the two-line flag
   // vouches for the new line. A segment that does not fit waits three cycles for them.
-  logic [LINE_NUM_W-1:0] room_line_q;
-  logic [LINE_NUM_W-1:0] room_difference;
+  logic [ROOM_W-1:0]     room_line_q;
+  logic [ROOM_W-1:0]     room_difference;
   logic                  room_one_q;
   logic                  room_two_q;
   logic                  took_q;
 
-  assign room_difference = room_line_q - s3_line;
+  assign room_difference = room_line_q - s3_line[ROOM_W-1:0];
 
   always_ff @(posedge clk) begin
-    room_line_q <= drain_of[s3_ctx][SEQ_W-1:LINE_SHIFT] + LINE_NUM_W'(WINDOW_LINES);
-    room_one_q <= !room_difference[LINE_NUM_W-1] && room_difference != '0;
-    room_two_q <= !room_difference[LINE_NUM_W-1] && room_difference[LINE_NUM_W-2:1] != '0;
+    room_line_q <= drain_of[s3_ctx][LINE_SHIFT +: ROOM_W] + ROOM_W'(WINDOW_LINES);
+    room_one_q <= !room_difference[ROOM_W-1] && room_difference != '0;
+    room_two_q <= !room_difference[ROOM_W-1] && room_difference[ROOM_W-2:1] != '0;
   end
 
   always_ff @(posedge clk) begin
@@ -749,7 +746,6 @@ module writer
   logic                  first_write;
   logic                  last_write;
   logic [LANES-1:0]      line_lanes;
-  logic [LINE_BYTES-1:0] line_mask;
   logic [LANES-1:0]      rmw_lanes;
   logic                  window_ok;
   logic                  rmw_ready;
@@ -760,7 +756,6 @@ module writer
   assign first_write = writing && s3_first_pending;
   assign last_write = writing && s3_write_left == COUNT_W'(1);
   assign line_lanes = (first_write ? s3_lanes_head : '1) & (last_write ? s3_lanes_tail : '1);
-  assign line_mask = (first_write ? s3_mask_head : '1) & (last_write ? s3_mask_tail : '1);
   assign rmw_lanes = ((first_write && s3_rmw_head) ? (LANES'(1) << s3_head_lane) : '0) |
                      ((last_write && s3_rmw_tail) ? (LANES'(1) << s3_tail_lane) : '0);
   assign window_ok = !s3_in_order || s3_fits || (s3_settle == 2'd3 && (took_q ? room_two_q : room_one_q));
@@ -773,13 +768,10 @@ module writer
   logic                 rmw_start;
   logic                 rmw_started;
   logic [LANES-1:0]     rmw_todo;
-  logic [LINE_BYTES-1:0] from_old;  // bytes of the line kept from the bank
   logic [1:0]           rmw_lane;
   logic                 rmw_wait_one;
   logic                 rmw_wait_two;
   logic [1:0]           rmw_lane_one;
-  logic [1:0]           rmw_lane_two;
-  logic [BANK_DW-1:0]   old_data [LANES];
 
   assign rmw_start = line_here && writing && window_ok && rmw_lanes != '0 && !rmw_started && !rx_side_reset;
   assign rmw_lane = lowest_lane(rmw_start ? rmw_lanes : rmw_todo);
@@ -792,17 +784,11 @@ module writer
     if (!rst_n || rx_side_reset || x_take) begin
       rmw_started <= 1'b0;
       rmw_todo <= '0;
-      from_old <= '0;
-    end else begin
-      if (rmw_start) begin
-        rmw_started <= 1'b1;
-        rmw_todo <= rmw_lanes & ~(LANES'(1) << rmw_lane);
-      end else if (rmw_valid) begin
-        rmw_todo <= rmw_todo & ~(LANES'(1) << rmw_lane);
-      end
-      if (rmw_wait_two) begin
-        from_old <= from_old | (lane_bytes(LANES'(1) << rmw_lane_two) & ~line_mask);
-      end
+    end else if (rmw_start) begin
+      rmw_started <= 1'b1;
+      rmw_todo <= rmw_lanes & ~(LANES'(1) << rmw_lane);
+    end else if (rmw_valid) begin
+      rmw_todo <= rmw_todo & ~(LANES'(1) << rmw_lane);
     end
   end
 
@@ -819,26 +805,27 @@ module writer
   always_ff @(posedge clk) begin
     rmw_lane_one <= rmw_lane;
     rmw_lane_two <= rmw_lane_one;
-    if (rmw_wait_two) begin
-      old_data[rmw_lane_two] <= rmw_data;
+  end
+
+  // Old bytes are those of the returned beat that the segment does not cover.
+  always_comb begin
+    old_bytes = '0;
+    if (first_write && rmw_lane_two == s3_head_lane) begin
+      old_bytes = old_bytes | ~({BEAT_BYTES{1'b1}} << s3_head_byte);
+    end
+    if (last_write && rmw_lane_two == s3_tail_lane) begin
+      old_bytes = old_bytes | ~({BEAT_BYTES{1'b1}} >> (4'd15 - s3_tail_byte));
     end
   end
+
+  assign old_enable = rmw_wait_two;
 
   // BANK WRITE
   assign wr_valid = line_write;
   assign wr_group = s3_line[1:0] + s3_ctx[1:0];
   assign wr_lanes = line_lanes;
   assign wr_addr = {s3_ctx, s3_line[LINE_IDX_W-1:2]};
-
-  always_comb begin
-    for (int b = 0; b < LINE_BYTES; b++) begin
-      if (from_old[b]) begin
-        wr_data[8*b +: 8] = old_data[b / BEAT_BYTES][8*(b % BEAT_BYTES) +: 8];
-      end else begin
-        wr_data[8*b +: 8] = line[8*b +: 8];
-      end
-    end
-  end
+  assign wr_data = line;
 
   // RX RESET
   logic    rx_reset_seen;
@@ -848,18 +835,24 @@ module writer
   logic    abort_push;
   status_t abort_line_entry;
   status_t abort_desc_entry;
-  status_t abort_line_now;
 
   assign abort_start = rx_side_reset && !rx_reset_seen;
   assign abort_pending = abort_line_pending || abort_desc_pending;
   assign abort_push = abort_pending && status_room;
 
+  // The cut segment's fields stay in the descriptor and line stages until both words are
+  // queued, because no descriptor is popped while an abort is pending.
   always_comb begin
-    abort_line_now.code = ST_DROP_RX_RESET;
-    abort_line_now.ctx = s3_ctx;
-    abort_line_now.conn = s3_conn;
-    abort_line_now.seq = (s3_in_order && s3_written) ? {s3_line, LINE_SHIFT'(0)} : s3_start;
-    abort_line_now.len = LEN_W'(s3_stop - abort_line_now.seq);
+    abort_line_entry.code = ST_DROP_RX_RESET;
+    abort_line_entry.ctx = s3_ctx;
+    abort_line_entry.conn = s3_conn;
+    abort_line_entry.seq = (s3_in_order && s3_written) ? {s3_line, LINE_SHIFT'(0)} : s3_start;
+    abort_line_entry.len = LEN_W'(s3_stop - abort_line_entry.seq);
+    abort_desc_entry.code = ST_DROP_RX_RESET;
+    abort_desc_entry.ctx = s0_ctx;
+    abort_desc_entry.conn = s0_conn;
+    abort_desc_entry.seq = s0_seq;
+    abort_desc_entry.len = s0_len;
   end
 
   always_ff @(posedge clk) begin
@@ -879,17 +872,6 @@ module writer
           abort_desc_pending <= 1'b0;
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (abort_start) begin
-      abort_line_entry <= abort_line_now;
-      abort_desc_entry.code <= ST_DROP_RX_RESET;
-      abort_desc_entry.ctx <= s0_ctx;
-      abort_desc_entry.conn <= s0_conn;
-      abort_desc_entry.seq <= s0_seq;
-      abort_desc_entry.len <= s0_len;
     end
   end
 
@@ -924,8 +906,18 @@ module writer
   end
   assign release_candidates = release_ready_q & ~inflight;
   assign release_wanted = |release_candidates;
+
+  // The port sees the wish a cycle late. A pop in that cycle only makes the release wait for
+  // the segment, and a release start waits for the stage to empty.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_wanted_q <= 1'b0;
+    end else begin
+      release_wanted_q <= release_wanted;
+    end
+  end
   assign release_idle = release_state == RELEASE_IDLE;
-  assign release_start = release_idle && release_wanted && !s0_valid;
+  assign release_start = release_idle && release_wanted && release_wanted_q && !s0_valid;
 
   assign release_island_push = release_state == RELEASE_ISLAND && s1_island_valid && status_room && !abort_pending &&
                                (report_room || rx_side_reset);
@@ -935,7 +927,8 @@ module writer
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CTX; c++) begin
-      release_ready_q[c] <= rst_n && bound[c] && ctx_final[c] && !ctx_busy[c] && drain_of[c] == rcv_nxt[c];
+      release_ready_q[c] <= rst_n && bound[c] && ctx_final[c] && !ctx_busy[c] &&
+                            drain_of[c][NEAR_W-1:0] == rcv_nxt[c][NEAR_W-1:0];
     end
   end
 
@@ -1010,6 +1003,20 @@ module writer
     end
   end
 
+  // FRONTIER
+  // A bind is taken only while the line stage is empty, so the two writers of rcv_nxt never
+  // meet and share one value.
+  logic [SEQ_W-1:0]   frontier_next;
+  logic [NUM_CTX-1:0] frontier_write;
+
+  assign frontier_next = bind_load ? s0_seq : line_frontier;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CTX; c++) begin
+      frontier_write[c] = (bind_load && s0_ctx == CTX_W'(c)) || (line_write && s3_in_order && s3_ctx == CTX_W'(c));
+    end
+  end
+
   // CONTEXT UPDATES
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CTX; c++) begin
@@ -1055,8 +1062,12 @@ module writer
             if (s3_close_zero) begin
               close_zero[c] <= 1'b1;
             end
-            if (s3_reached_update) begin
+            // Once reached, a close end stays behind rcv_nxt, where its low bits no longer
+            // place it, so the flag is only cleared by a new close.
+            if (s3_close && !s3_close_zero) begin
               close_reached[c] <= s3_reached;
+            end else if (s3_reached_update) begin
+              close_reached[c] <= close_reached[c] || s3_reached;
             end
           end
           if (rx_side_reset) begin
@@ -1078,16 +1089,15 @@ module writer
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CTX; c++) begin
+      if (frontier_write[c]) begin
+        rcv_nxt[c] <= frontier_next;
+      end
       if (bind_load && s0_ctx == CTX_W'(c)) begin
         conn[c] <= s0_conn;
         proto[c] <= s0_proto;
         hdgst[c] <= s0_hdgst;
         ddgst[c] <= s0_ddgst;
-        rcv_nxt[c] <= s0_seq;
       end else begin
-        if (line_write && s3_in_order && s3_ctx == CTX_W'(c)) begin
-          rcv_nxt[c] <= line_frontier;
-        end
         if (s3_done && s3_write && !s3_in_order && s3_ctx == CTX_W'(c)) begin
           island_start[c] <= s3_island_start;
           island_end[c] <= s3_island_end;

@@ -41,8 +41,10 @@ module writer_queue #(
     end
   end
 
+  // The free entry at the write pointer takes the input in every cycle with room, so the
+  // push decision stays off the enables of the entries.
   always_ff @(posedge clk) begin
-    if (push && room) begin
+    if (room) begin
       entry[write_q] <= push_data;
     end
   end
