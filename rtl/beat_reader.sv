@@ -22,6 +22,8 @@ module beat_reader (
   output logic [27:0]  head_base,      // sequence of the beat, bits 31:4
   output logic [4:0]   head_end,
 
+  output logic         advance,        // a beat enters the head register
+  output logic [127:0] next_data,      // that beat's data
   output logic         next_valid,     // beat that follows the head
   output logic [27:0]  next_base,
   output logic [3:0]   next_first,
@@ -33,8 +35,9 @@ module beat_reader (
 
   localparam int DEPTH = 3;            // behind the head register
 
+  // Beats are read in sequence order, so a beat's sequence follows from the
+  // one before it and only its byte range is carried along.
   typedef struct packed {
-    logic [27:0] base;
     logic [3:0]  first;
     logic [4:0]  end_;
   } meta_t;
@@ -113,7 +116,7 @@ module beat_reader (
     if (issue) begin
       rd_bank <= {group, read_pointer[5:4]};
       rd_addr <= {read_ctx, line[4:2]};
-      request_meta <= '{base: read_pointer[31:4], first: read_pointer[3:0], end_: request_end};
+      request_meta <= '{first: read_pointer[3:0], end_: request_end};
     end
   end
 
@@ -145,6 +148,8 @@ module beat_reader (
   meta_t        oldest_meta;
   logic         from_slot;
   logic         to_slot;
+  logic [4:0]   advance_end;
+  logic [27:0]  front_base;          // sequence of the beat after the head
 
   // Slot 3 does not exist, and read_slot never reaches it.
   assign oldest_data = (read_slot == 2'd1) ? slot_data[1] : ((read_slot == 2'd2) ? slot_data[2] : slot_data[0]);
@@ -153,6 +158,17 @@ module beat_reader (
   assign refill = !head_valid || pop;
   assign from_slot = refill && queued != 3'd0;
   assign to_slot = arrive && !(refill && queued == 3'd0);
+  assign advance = from_slot || (refill && arrive);
+  assign advance_end = from_slot ? oldest_meta.end_ : flight2_meta.end_;
+  assign next_data = from_slot ? oldest_data : rd_data;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      front_base <= position[31:4];
+    end else if (advance) begin
+      front_base <= front_base + {27'd0, advance_end[4]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || stop) begin
@@ -179,14 +195,12 @@ module beat_reader (
       slot_data[write_slot] <= rd_data;
       slot_meta[write_slot] <= flight2_meta;
     end
-    if (from_slot) begin
-      head_data <= oldest_data;
-      head_base <= oldest_meta.base;
-      head_end <= oldest_meta.end_;
-    end else if (refill && arrive) begin
-      head_data <= rd_data;
-      head_base <= flight2_meta.base;
-      head_end <= flight2_meta.end_;
+    if (advance) begin
+      head_base <= front_base;
+      head_end <= advance_end;
+    end
+    if (advance) begin
+      head_data <= next_data;
     end
   end
 
@@ -195,7 +209,7 @@ module beat_reader (
                && !(flight2_valid && flight2_live) && !(rd_req && request_live);
 
   assign next_valid = (queued != 3'd0) || arrive;
-  assign next_base = (queued != 3'd0) ? oldest_meta.base : flight2_meta.base;
+  assign next_base = front_base;
   assign next_first = (queued != 3'd0) ? oldest_meta.first : flight2_meta.first;
   assign next_end = (queued != 3'd0) ? oldest_meta.end_ : flight2_meta.end_;
 

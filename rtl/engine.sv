@@ -110,8 +110,6 @@ module engine
     logic [4:0] stop;
     logic       beat_done;
     logic       covers_tag;     // the tag index byte is in the header piece
-    logic [3:0] tag_byte;
-    logic [3:0] header_rotation;  // beat to header byte positions
     logic       in_zone;
     logic       reach_zone;
     logic       reach_header;
@@ -132,6 +130,10 @@ module engine
   logic [SEQ_W-1:0]  rcv_last;
   logic              final_seen;
   logic              rcv_stable;
+
+  // CONFIGURATION
+  logic              digest_on;
+  logic              lookup_on;
 
   // PDU FRAMING
   logic [SEQ_W-1:0]  pdu_start;
@@ -188,13 +190,14 @@ module engine
   logic              hdgst_checked;
   logic              hdgst_error;
   logic [PLACE_ADDR_W-1:0] place_address;
-  logic              address_fix;
-  logic [6:0]        address_add;
 
   // TAG LOOKUP
   logic              lookup_done;
   logic              lookup_pending;
-  logic [TAG_AW-1:0] lookup_index_held;
+  logic [TAG_AW-1:0] lookup_index;
+  logic [PLACE_ADDR_W-1:0] first_address_q;
+  logic              address_ready;  // first_address_q holds this PDU's address
+  logic [11:0]       tag_low;        // sequence of the index byte, low bits
   logic              lookup_flight1;
   logic              lookup_flight2;
   logic [TAG_DW-1:0] entry;
@@ -207,7 +210,7 @@ module engine
 
   // OUTPUT WORD
   logic              out_valid;
-  logic              out_hold;       // first placement word waits for the digest and tag checks
+  logic              out_hold;       // first data piece waits for the decision
   logic [1:0]        out_kind;
   logic [PORT_DW-1:0] out_data;
   logic [ADDR_W-1:0] out_addr;
@@ -224,6 +227,8 @@ module engine
   logic [127:0]      head_data;
   logic [27:0]       head_base;
   logic [4:0]        head_end;
+  logic              reader_advance;
+  logic [127:0]      reader_next_data;
   logic              next_valid;
   logic [27:0]       next_base;
   logic [3:0]        next_first;
@@ -248,8 +253,8 @@ module engine
   piece_t item_next;
   logic   exec;
 
-  // HEADER CAPTURE
-  logic [511:0] header;
+  // HEADER FIELDS
+  logic [383:0] header_next;
   logic [7:0]   nvme_type;
   logic [1:0]   nvme_flags;
   logic [7:0]   nvme_hlen;
@@ -267,21 +272,22 @@ module engine
   // DIGESTS
   logic [31:0] header_crc_next;
   logic [31:0] data_crc_next;
-  logic         data_stage_valid;
-  logic [127:0] data_stage;
-  logic [4:0]   data_stage_lead;
-  logic [4:0]   data_stage_count;
 
   // PACKER
   logic         preload;
+  logic [127:0] preload_word;
+  logic [6:0]   header_limit;
+  logic [6:0]   header_room;
+  logic [4:0]   header_keep;    // header bytes of the piece that the descriptor keeps
   logic         pack_write;
   logic         pack_flush;
   logic         pack_reload;
-  logic [5:0]   fill;
+  logic [3:0]   pack_first;
+  logic [4:0]   pack_count;
+  logic [6:0]   fill;
   logic         complete;
   logic [511:0] pack_word;
   logic [6:0]   pack_bytes;
-  logic [511:0] pack_merged;
   logic [6:0]   fill_after;
 
   // LENGTHS FROM THE FIELDS
@@ -313,40 +319,37 @@ module engine
   logic       view_is_data;
   logic       lookup_new;
   logic       type_is_data;     // byte 0 of the header names a data PDU
-  logic [7:0] view_index;
 
   // DECISION INPUTS
   logic       candidate;
   logic       hdgst_ok;
   logic       hit;
   logic       bad_length;
-  logic       entry_arrive;
-  logic [TAG_ADDR_W-1:0] entry_now;
+  logic       place_now;       // first words become placement words
+  logic       place_after;     // later words of the PDU are placement words
   logic [PLACE_ADDR_W-1:0] first_address;
+  logic [TAG_ADDR_W-1:0] entry_now;
   logic [PLACE_ADDR_W-1:0] entry_address;
 
   // EXECUTE
   logic head_gate;
-  logic decision_wait;
+  logic hold_wait;
   logic word_block;
 
   // OUTPUT EVENTS
   logic decision_go;
+  logic decision_place;
+  logic decision_header;
   logic hold_pass;
   logic flush_go;
   logic status_go;
   logic reader_idle;
   logic reader_drained;
 
-  // DESCRIPTOR AND STATUS WORDS
-  logic [511:0]      descriptor_data;
-  logic [ADDR_W-1:0] descriptor_fields;
+  // STATUS WORD
   logic [511:0]      status_data;
   logic              ddgst_checked;
   logic              ddgst_error;
-
-  // PLACEMENT ADDRESS
-  logic payload_restart;
 
   // SAVED STATE
   saved_t saving;
@@ -363,7 +366,8 @@ module engine
 
   // CONTROL
   logic [SEQ_W-1:0] gnt_drain_held;  // drain pointer of the context held
-  logic             proto_at_reset;
+  logic             grant_setup;
+  logic restore_take;
   logic restore_load;
   logic restore_head;
   logic grant_load;
@@ -391,6 +395,8 @@ module engine
     .head_data  (head_data),
     .head_base  (head_base),
     .head_end   (head_end),
+    .advance    (reader_advance),
+    .next_data  (reader_next_data),
     .next_valid (next_valid),
     .next_base  (next_base),
     .next_first (next_first),
@@ -485,8 +491,6 @@ module engine
     tag_at = {1'b0, first} + 5'(tag_position - position);
     piece.covers_tag = !header_done && position <= tag_position && tag_position < position + 11'd16
                     && tag_at < header_tail;
-    piece.tag_byte = tag_at[3:0];
-    piece.header_rotation = position[3:0] - first;
     piece.ok = stop > {1'b0, first};
     piece.beat_done = stop == end_;
     return piece;
@@ -540,30 +544,6 @@ module engine
 
   assign pop = exec && item.beat_done;
 
-  // HEADER CAPTURE
-  header_parser u_parser (
-    .clk             (clk),
-    .write           (exec),
-    .data            (head_data),
-    .rotation        (item.header_rotation),
-    .count           (item.header_count),
-    .position        (header_position),
-    .header          (header),
-    .nvme_type       (nvme_type),
-    .nvme_flags      (nvme_flags),
-    .nvme_hlen       (nvme_hlen),
-    .nvme_pdo        (nvme_pdo),
-    .nvme_plen       (nvme_plen),
-    .nvme_cccid      (nvme_cccid),
-    .nvme_datao      (nvme_datao),
-    .iscsi_opcode    (iscsi_opcode),
-    .iscsi_flags     (iscsi_flags),
-    .iscsi_ahs_words (iscsi_ahs_words),
-    .iscsi_dsl       (iscsi_dsl),
-    .iscsi_itt       (iscsi_itt),
-    .iscsi_offset    (iscsi_offset)
-  );
-
   // DIGESTS
   crc32c_beat u_header_crc (
     .data    (head_data),
@@ -573,52 +553,70 @@ module engine
     .crc_out (header_crc_next)
   );
 
-  // The data digest is not on the latency path, so its beat is registered
-  // first. Status words and saves wait for the stage to empty.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      data_stage_valid <= 1'b0;
-    end else begin
-      data_stage_valid <= exec && item.data_count != 5'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (exec) begin
-      data_stage <= head_data;
-      data_stage_lead <= item.data_lead;
-      data_stage_count <= item.data_count;
-    end
-  end
-
   crc32c_beat u_data_crc (
-    .data    (data_stage),
-    .lead    (data_stage_lead),
-    .count   (data_stage_count),
+    .data    (head_data),
+    .lead    (item.data_lead),
+    .count   (item.data_count),
     .crc_in  (data_crc),
     .crc_out (data_crc_next)
   );
 
   // PACKER
+  // The header is assembled in the packer like payload, and the descriptor is
+  // its word. Until the PDU is decided the packer holds the header, so data
+  // bytes go to the output register as a held word instead.
+  assign header_limit = known ? header_bytes : 7'(HEADER_KEPT);
+  assign header_room = (header_position >= {4'd0, header_limit}) ? 7'd0 : header_limit - header_position[6:0];
+  assign header_keep = ({2'd0, item.header_count} > header_room) ? header_room[4:0] : item.header_count;
+
+  assign pack_first = decided ? item.data_first[3:0] : item.first;
+  assign pack_count = decided ? item.place_count : header_keep;
+
   placement_packer u_packer (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .write      (pack_write),
-    .data       (head_data),
-    .first      (item.data_first[3:0]),
-    .count      (item.place_count),
-    .flush      (pack_flush),
-    .reload     (pack_reload),
-    .reload_data  (out_data),
-    .reload_bytes (out_bytes[5:0]),
-    .fill       (fill),
-    .complete   (complete),
-    .word       (pack_word),
-    .word_bytes (pack_bytes),
-    .merged     (pack_merged)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .header_mode  (!decided),
+    .write        (pack_write),
+    .data         (head_data),
+    .first        (pack_first),
+    .count        (pack_count),
+    .flush        (pack_flush),
+    .reload       (pack_reload),
+    .reload_data  (out_data[127:0]),
+    .reload_bytes (out_bytes[4:0]),
+    .fill         (fill),
+    .complete     (complete),
+    .word         (pack_word),
+    .word_bytes   (pack_bytes),
+    .view         (header_next)
   );
 
-  assign fill_after = {1'b0, fill} + {2'd0, item.place_count};
+  assign fill_after = fill + {2'd0, item.place_count};
+
+  always_comb begin
+    preload_word = head_data >> {item.data_first[3:0], 3'd0};
+    for (int q = 0; q < 16; q++) begin
+      if (5'(q) >= item.place_count) begin
+        preload_word[8*q +: 8] = 8'd0;
+      end
+    end
+  end
+
+  // HEADER FIELDS
+  assign nvme_type = header_next[7:0];
+  assign nvme_flags = header_next[11:10];
+  assign nvme_hlen = header_next[23:16];
+  assign nvme_pdo = header_next[31:24];
+  assign nvme_plen = {header_next[63:56], header_next[55:48], header_next[47:40], header_next[39:32]};
+  assign nvme_cccid = {header_next[79:72], header_next[71:64]};
+  assign nvme_datao = {header_next[127:120], header_next[119:112], header_next[111:104], header_next[103:96]};
+
+  assign iscsi_opcode = header_next[5:0];
+  assign iscsi_flags = {header_next[15], header_next[8]};
+  assign iscsi_ahs_words = header_next[39:32];
+  assign iscsi_dsl = {header_next[47:40], header_next[55:48], header_next[63:56]};
+  assign iscsi_itt = {header_next[135:128], header_next[143:136], header_next[151:144], header_next[159:152]};
+  assign iscsi_offset = {header_next[327:320], header_next[335:328], header_next[343:336], header_next[351:344]};
 
   // LENGTHS FROM THE FIELDS
   // The fields are read from the header as it stands with the current piece.
@@ -653,44 +651,61 @@ module engine
   // type byte comes in the same piece as the tag, the request does not wait
   // for it, and a PDU that is not a data PDU ignores the entry.
   assign view_is_data = header_position == 11'd0 || type_is_data;
-  assign view_index = head_data[8*item.tag_byte +: 8];
 
   assign lookup_new = state == RUN && !zone_fresh && head_valid && item.ok && !status_pending
-                   && item.covers_tag && view_is_data && lookup_enable
+                   && item.covers_tag && view_is_data && lookup_on
                    && !lookup_done && !lookup_pending && !lost;
 
   assign lk_req = lookup_pending || lookup_new;
-  assign lk_index = lookup_pending ? lookup_index_held : view_index;
+  assign lk_index = lookup_index;
+
+  // The index byte is taken as its beat enters the head register, so the
+  // request leaves from flops. A PDU that starts inside the head beat takes
+  // it from there while its zone flag is fresh and nothing executes.
+  always_ff @(posedge clk) begin
+    if (reader_advance && next_base[7:0] == tag_low[11:4]) begin
+      lookup_index <= reader_next_data[8*tag_low[3:0] +: 8];
+    end else if (zone_fresh && head_base[7:0] == tag_low[11:4]) begin
+      lookup_index <= head_data[8*tag_low[3:0] +: 8];
+    end
+  end
 
   // DECISION INPUTS
   assign candidate = is_data && lookup_done;
-  assign hdgst_ok = !(has_hdgst && digest_enable) || header_crc == CRC_GOOD;
+  assign hdgst_ok = !(has_hdgst && digest_on) || header_crc == CRC_GOOD;
   assign hit = candidate && entry_ok && entry[TAG_VALID_BIT]
             && entry[TAG_CONN_LSB +: CONN_W] == conn
             && entry[TAG_HIGH_LSB +: 8] == tag[15:8]
             && tag_high_zero;
   assign bad_length = malformed || over_cap;
-  assign entry_arrive = lookup_flight2;
+  assign place_after = hit && hdgst_ok && !bad_length;
+  assign place_now = place_after && !status_bit;
   assign entry_now = entry_ok ? entry[TAG_ADDR_W-1:0] : lk_data[TAG_ADDR_W-1:0];
   assign entry_address = {1'b0, entry_now, 6'd0};
   assign first_address = entry_address + {{(PLACE_ADDR_W-32){1'b0}}, data_offset};
 
+  // The entry can arrive in the cycle of the first data piece, so its sum is
+  // registered at once, and the held word shows the register at ew_addr.
+  always_ff @(posedge clk) begin
+    first_address_q <= first_address;
+    address_ready <= !pdu_reset && (entry_ok || lookup_flight2) && offset_ok;
+  end
+
   // EXECUTE
   assign head_gate = passed_section || (item.in_zone ? (zone_ok && !zone_fresh)
                                                      : (section_ok && !section_fresh));
-  assign decision_wait = passed_header && !decided
-                      && (!candidate || fill_after[6]);
-  assign word_block = fill_after[6] && out_valid;
+  assign hold_wait = !decided && item.place_count != 5'd0 && out_valid;
+  assign word_block = decided && fill_after[6] && out_valid;
 
   // A piece planned before the state was loaded is planned again first.
   assign exec = state == RUN && head_valid && item.ok && head_gate && !lost && !zone_fresh
-             && !status_pending && !flush_pending && !decision_wait && !word_block
-             && !out_hold && !address_fix && !decision_go;
+             && !status_pending && !flush_pending && !hold_wait && !word_block
+             && !out_hold && !decision_go;
 
-  assign preload = exec && candidate && !decided && item.place_count != 5'd0 && fill == 6'd0
-                && !out_valid && (entry_ok || entry_arrive) && offset_ok && !status_bit && !bad_length;
+  // Data bytes before the decision are always the first of the PDU.
+  assign preload = exec && !decided && item.place_count != 5'd0;
 
-  assign pack_write = exec && !preload && item.place_count != 5'd0;
+  assign pack_write = exec && pack_count != 5'd0;
 
   // OUTPUT EVENTS
   // Taken a cycle late to keep rcv_nxt off the output word select. A stop or
@@ -700,29 +715,24 @@ module engine
   end
 
   assign reader_idle = !head_valid && reader_drained;
-  assign hold_pass = hit && hdgst_ok;
+  assign hold_pass = address_ready && place_now;
 
-  assign decision_go = state inside {RUN, STOP} && passed_header && !decided && !out_hold && !out_valid
-                    && !address_fix && (!lookup_done || entry_ok)
-                    && (!candidate || status_bit || bad_length
-                        || (offset_ok && (fill != 6'd0 || passed_data || reader_idle)));
-  assign flush_go = flush_pending && !decision_go && !(passed_header && !decided) && !out_valid
-                 && !out_hold && !address_fix;
-  assign status_go = status_pending && !flush_pending && !data_stage_valid && !(passed_header && !decided)
-                  && !out_valid && !out_hold && !address_fix;
+  // A placement decision waits for the first data piece, so that it leaves
+  // at once with the header digest check.
+  assign decision_go = state inside {RUN, STOP} && passed_header && !decided && (!out_valid || out_hold)
+                    && (!lookup_done || entry_ok) && (!place_after || address_ready)
+                    && (!candidate || status_bit || bad_length || !hit || !hdgst_ok
+                        || out_hold || passed_data || reader_idle);
+  assign decision_place = decision_go && place_now;
+  assign decision_header = decision_go && !place_now;
 
-  assign pack_flush = (flush_go && fill != 6'd0) || (decision_go && (bad_length || !hdgst_ok))
-                   || (decision_go && hit && hdgst_ok && !status_bit && !bad_length)
-                   || pdu_reset || restore_load;
-  assign pack_reload = out_hold && !hold_pass;
+  assign flush_go = flush_pending && !decision_go && !(passed_header && !decided) && !out_valid && !out_hold;
+  assign status_go = status_pending && !flush_pending && !(passed_header && !decided) && !out_valid && !out_hold;
+
+  assign pack_reload = decision_header && out_hold && !bad_length && hdgst_ok;
+  assign pack_flush = (flush_go && fill != 7'd0) || (decision_go && !pack_reload) || pdu_reset || restore_load;
 
   // DESCRIPTOR AND STATUS WORDS
-  always_comb begin
-    for (int j = 0; j < 64; j++) begin
-      descriptor_data[8*j +: 8] = (7'(j) < header_bytes) ? header[8*j +: 8] : 8'd0;
-    end
-  end
-
   function automatic logic [ADDR_W-1:0] fields(input logic placed, input logic checked, input logic error);
     logic [ADDR_W-1:0] value;
     value = '0;
@@ -735,11 +745,7 @@ module engine
     return value;
   endfunction
 
-  always_comb begin
-    descriptor_fields = fields(1'b0, has_hdgst && digest_enable, !hdgst_ok);
-  end
-
-  assign ddgst_checked = has_ddgst && digest_enable && passed_data;
+  assign ddgst_checked = has_ddgst && digest_on && passed_data;
   assign ddgst_error = ddgst_checked && data_crc != CRC_GOOD;
 
   always_comb begin
@@ -766,7 +772,7 @@ module engine
   assign ew_valid = out_valid && (!out_hold || hold_pass);
   assign ew_kind = out_kind;
   assign ew_data = out_data;
-  assign ew_addr = out_addr;
+  assign ew_addr = out_hold ? ADDR_W'(first_address_q) : out_addr;
   assign ew_bytes = out_bytes;
   assign ew_ctx = ctx;
   assign ew_conn = conn;
@@ -779,7 +785,7 @@ module engine
       if (ew_valid && ew_ready) begin
         out_valid <= 1'b0;
       end
-      if (out_hold) begin
+      if (decision_go) begin
         out_hold <= 1'b0;
       end
       if (preload) begin
@@ -787,12 +793,10 @@ module engine
         out_hold <= 1'b1;
       end else if (exec && complete) begin
         out_valid <= 1'b1;
-      end else if (pack_reload) begin
+      end else if (decision_header) begin
         out_valid <= 1'b1;
-      end else if (decision_go) begin
-        out_valid <= !(hit && hdgst_ok && !status_bit && !bad_length) || fill != 6'd0;
       end else if (flush_go) begin
-        out_valid <= fill != 6'd0;
+        out_valid <= fill != 7'd0;
       end else if (status_go) begin
         out_valid <= 1'b1;
       end
@@ -802,31 +806,20 @@ module engine
   always_ff @(posedge clk) begin
     if (preload) begin
       out_kind <= KIND_PLACE;
-      out_data <= pack_merged;
-      out_addr <= ADDR_W'(first_address);
+      out_data <= {384'd0, preload_word};
       out_bytes <= {2'd0, item.place_count};
     end else if (exec && complete) begin
       out_kind <= placing ? KIND_PLACE : KIND_PAYLOAD;
       out_data <= pack_word;
       out_addr <= ADDR_W'(place_address);
       out_bytes <= pack_bytes;
-    end else if (pack_reload) begin
+    end else if (decision_header) begin
       out_kind <= KIND_HEADER;
-      out_data <= descriptor_data;
-      out_addr <= descriptor_fields;
-      out_bytes <= header_bytes;
-    end else if (decision_go) begin
-      if (hit && hdgst_ok && !status_bit && !bad_length) begin
-        out_kind <= KIND_PLACE;
-        out_data <= pack_word;
-        out_addr <= ADDR_W'(first_address);
-        out_bytes <= pack_bytes;
-      end else begin
-        out_kind <= KIND_HEADER;
-        out_data <= descriptor_data;
-        out_addr <= fields(hit && hdgst_ok && !bad_length, has_hdgst && digest_enable, !hdgst_ok);
-        out_bytes <= header_bytes;
-      end
+      out_data <= pack_word;
+      out_addr <= fields(place_after, has_hdgst && digest_on, !hdgst_ok);
+      out_bytes <= pack_bytes;
+    end else if (decision_place) begin
+      out_addr <= ADDR_W'(first_address_q);
     end else if (flush_go) begin
       out_kind <= placing ? KIND_PLACE : KIND_PAYLOAD;
       out_data <= pack_word;
@@ -841,42 +834,16 @@ module engine
   end
 
   // PLACEMENT ADDRESS
-  // The first word's address is formed in one adder, and the bytes that it
-  // carries are added in the next cycle, so no chain of two adders is built.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      address_fix <= 1'b0;
-    end else begin
-      address_fix <= preload || (decision_go && hit && hdgst_ok && !status_bit && !bad_length);
-    end
-  end
-
-  // A failed first word turns the PDU into payload, whose positions start at 0.
-  // The restart is taken a cycle late, while the descriptor holds the output.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      payload_restart <= 1'b0;
-    end else begin
-      payload_restart <= pack_reload;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (payload_restart) begin
-      place_address <= '0;
-    end else if (preload) begin
-      place_address <= first_address;
-      address_add <= {2'd0, item.place_count};
-    end else if (decision_go) begin
-      place_address <= (hit && hdgst_ok && !bad_length) ? first_address : '0;
-      address_add <= {1'b0, fill};
-    end else if (address_fix) begin
-      place_address <= place_address + {{(PLACE_ADDR_W-7){1'b0}}, address_add};
+    if (decision_header) begin
+      place_address <= place_after ? first_address_q : '0;
+    end else if (decision_place) begin
+      place_address <= first_address_q + {{(PLACE_ADDR_W-7){1'b0}}, out_hold ? out_bytes : 7'd0};
     end else if (exec && complete) begin
       place_address <= place_address + PLACE_ADDR_W'(LINE_BYTES);
     end else if (flush_go) begin
-      place_address <= place_address + {{(PLACE_ADDR_W-6){1'b0}}, fill};
-    end else if (restore_load) begin
+      place_address <= place_address + {{(PLACE_ADDR_W-7){1'b0}}, fill};
+    end else if (restore_take && !restore_head) begin
       place_address <= restored.address;
     end
   end
@@ -899,24 +866,23 @@ module engine
   end
 
   always_ff @(posedge clk) begin
-    if (lookup_new) begin
-      lookup_index_held <= view_index;
-    end
     if (lookup_flight2) begin
       entry <= lk_data;
     end
   end
 
   // SAVED STATE
-  always_ff @(posedge clk) begin
-    if (restore_wait == 2'd2) begin
-      restored <= rs_data;
-    end
-  end
+  // The restored word is taken from the macro output in the cycle that it is
+  // valid, and the section ends are formed from it a cycle later.
+  assign restored = rs_data;
 
   // Kept a cycle ahead, since the sections do not move once the engine stops.
   always_ff @(posedge clk) begin
-    data_left <= data_last[DATA_LEFT_W-1:0] + 1'b1 - consumed[DATA_LEFT_W-1:0];
+    if (restore_take && !restore_head) begin
+      data_left <= restored.data_left;
+    end else begin
+      data_left <= data_last[DATA_LEFT_W-1:0] + 1'b1 - consumed[DATA_LEFT_W-1:0];
+    end
   end
 
   always_comb begin
@@ -945,11 +911,8 @@ module engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == STOP) begin
-      sv_data <= saving;
-    end
-  end
+  // Nothing that the saved word holds changes from STOP until the save is granted.
+  assign sv_data = saving;
   assign sv_ctx = ctx;
   assign rs_ctx = ctx;
 
@@ -972,7 +935,7 @@ module engine
   end
 
   // STOP CONDITIONS
-  assign quiet = !exec && !status_pending && !flush_pending && !out_hold && !address_fix
+  assign quiet = !exec && !status_pending && !flush_pending && !out_hold
               && !(passed_header && !decided);
   assign blocked = head_valid && rcv_stable && !zone_fresh && !bounds_fresh && !section_fresh
                 && ((!passed_section && (item.in_zone ? !zone_ok : !section_ok))
@@ -996,24 +959,37 @@ module engine
   assign commit = (passed_section || lost) ? consumed : pdu_start;
 
   // CONTROL
+  // The configuration bits are registered, so a change applies a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      digest_on <= 1'b0;
+      lookup_on <= 1'b0;
+    end else begin
+      digest_on <= digest_enable;
+      lookup_on <= lookup_enable;
+    end
+  end
+
   assign reader_start = state == IDLE && gnt_valid;
   assign start_position = gnt_drain;
   assign reader_stop = stop_now;
   // Every grant starts a PDU at the drain pointer, which is also what a context
-  // restored at a PDU boundary holds. A context restored inside a PDU loads its
-  // sections a cycle after its saved state arrives.
+  // restored at a PDU boundary holds. The PDU is set up from the held grant a
+  // cycle later, well before the first beat arrives. A context restored inside
+  // a PDU loads its sections a cycle after its saved state arrives.
   assign grant_load = state == IDLE && gnt_valid;
-  assign restore_head = restore_wait == 2'd2 && rs_data[STATE_W-1 -: 2] == PHASE_HEADER;
+  assign restore_take = restore_wait == 2'd2;
+  assign restore_head = restore_take && restored.phase == PHASE_HEADER;
   assign restore_load = restore_wait == 2'd3;
-  assign proto_at_reset = grant_load ? gnt_proto : proto;
-  assign pdu_reset = grant_load || status_go;
+  assign pdu_reset = grant_setup || status_go;
   assign pdu_reset_upper = pdu_reset_last[31:12] + 20'd1;
   assign pdu_reset_last = pdu_reset_at - 32'd1;
-  assign pdu_reset_at = status_go ? next_start : gnt_drain;
+  assign pdu_reset_at = grant_setup ? gnt_drain_held : next_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
+      grant_setup <= 1'b0;
       sv_req <= 1'b0;
       rs_req <= 1'b0;
       restore_wait <= 2'd0;
@@ -1022,6 +998,7 @@ module engine
     end else begin
       give_back <= 1'b0;
       need_we <= 1'b0;
+      grant_setup <= grant_load;
       if (restore_head) begin
         restore_wait <= 2'd0;
       end else if (restore_wait != 2'd0) begin
@@ -1053,7 +1030,7 @@ module engine
           end
         end
         STOP: begin
-          if (!status_pending && !flush_pending && !out_hold && !address_fix && !data_stage_valid
+          if (!status_pending && !flush_pending && !out_hold
               && !(passed_header && !decided) && !lookup_pending && !lookup_flight1 && !lookup_flight2) begin
             state <= SAVE;
             sv_req <= 1'b1;
@@ -1102,14 +1079,14 @@ module engine
     if (!rst_n) begin
       drain_we <= 1'b0;
     end else begin
-      drain_we <= state inside {RUN, STOP} && commit != drain_value;
+      drain_we <= state inside {RUN, STOP} && !grant_setup && commit != drain_value;
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == IDLE && gnt_valid) begin
       drain_value <= gnt_drain;
-    end else if (state inside {RUN, STOP}) begin
+    end else if (state inside {RUN, STOP} && !grant_setup) begin
       drain_value <= commit;
     end
   end
@@ -1138,7 +1115,7 @@ module engine
 
       if (exec && reach_end) begin
         status_pending <= 1'b1;
-        flush_pending <= !preload && fill_after[5:0] != 6'd0;
+        flush_pending <= decided && fill_after[5:0] != 6'd0;
       end
 
       if (flush_go) begin
@@ -1149,17 +1126,15 @@ module engine
         status_pending <= 1'b1;
         flush_pending <= 1'b0;
       end
-      if (pack_reload && !hdgst_ok) begin
-        status_pending <= 1'b1;
-      end else if (pack_reload && status_pending) begin
+      if (pack_reload && status_pending) begin
         flush_pending <= 1'b1;
       end
 
       if (stop_now && truncate) begin
         status_pending <= 1'b1;
-        flush_pending <= passed_section && fill != 6'd0;
+        flush_pending <= passed_section && fill != 7'd0;
       end else if (stop_now && !lost) begin
-        flush_pending <= passed_section && fill != 6'd0;
+        flush_pending <= passed_section && fill != 7'd0;
       end
 
       if (status_go) begin
@@ -1177,8 +1152,10 @@ module engine
         status_pending <= 1'b0;
         flush_pending <= 1'b0;
       end
-      if (restore_load) begin
+      if (restore_take && !restore_head) begin
         lost <= restored.phase == PHASE_LOST;
+      end
+      if (restore_load) begin
         status_pending <= 1'b0;
         flush_pending <= 1'b0;
         bounds_fresh <= 1'b1;
@@ -1309,21 +1286,10 @@ module engine
     end
 
     // Decision
-    if (preload) begin
-      decided <= 1'b1;
-      placing <= 1'b1;
-      hdgst_checked <= has_hdgst && digest_enable;
-      hdgst_error <= 1'b0;
-    end
-    if (pack_reload) begin
-      placing <= 1'b0;
-      hdgst_error <= !hdgst_ok;
-      lost_after <= !hdgst_ok;
-    end
     if (decision_go) begin
       decided <= 1'b1;
-      placing <= hit && hdgst_ok && !bad_length;
-      hdgst_checked <= has_hdgst && digest_enable;
+      placing <= place_after;
+      hdgst_checked <= has_hdgst && digest_on;
       hdgst_error <= !hdgst_ok;
       if (bad_length || !hdgst_ok) begin
         lost_after <= 1'b1;
@@ -1341,7 +1307,7 @@ module engine
       next_start <= rcv;
     end
 
-    if (data_stage_valid) begin
+    if (exec && item.data_count != 5'd0) begin
       data_crc <= data_crc_next;
     end
 
@@ -1351,7 +1317,8 @@ module engine
       base_last <= pdu_reset_last;
       base_upper_next <= pdu_reset_upper;
       consumed <= pdu_reset_at;
-      zone_last <= pdu_reset_at + {21'd0, (proto_at_reset == PROTO_ISCSI) ? ISCSI_ZONE : NVME_ZONE} - 32'd1;
+      zone_last <= pdu_reset_at + {21'd0, (proto == PROTO_ISCSI) ? ISCSI_ZONE : NVME_ZONE} - 32'd1;
+      tag_low <= pdu_reset_at[11:0] + ((proto == PROTO_ISCSI) ? 12'(ISCSI_TAG_INDEX) : 12'(NVME_TAG_INDEX));
       header_position <= 11'd0;
       known <= 1'b0;
       lengths_pending <= 1'b0;
@@ -1376,6 +1343,18 @@ module engine
     end
 
     // Restore in the middle of a PDU
+    if (restore_take && !restore_head) begin
+      passed_data <= restored.phase == PHASE_TRAILER;
+      data_crc <= restored.crc;
+      placing <= restored.placing;
+      hdgst_checked <= restored.hdgst_checked;
+      long_header <= restored.long_header;
+      pad <= restored.pad;
+      tag <= restored.tag;
+      pdu_type <= restored.pdu_type;
+      pdu_flags <= restored.pdu_flags;
+      has_ddgst <= restored.ddgst;
+    end
     if (restore_load) begin
       consumed <= gnt_drain_held;
       pdu_start <= gnt_drain_held;
@@ -1383,26 +1362,15 @@ module engine
       zone_last <= gnt_drain_held - 32'd1;
       header_last <= gnt_drain_held - 32'd1;
       section_last <= gnt_drain_held - 32'd1;
-      data_last <= gnt_drain_held - 32'd1 + {8'd0, restored.data_left};
-      end_last <= gnt_drain_held - 32'd1 + {8'd0, restored.data_left}
-                + {29'd0, restored.ddgst, restored.pad};
+      data_last <= gnt_drain_held - 32'd1 + {8'd0, data_left};
+      end_last <= gnt_drain_held - 32'd1 + {8'd0, data_left} + {29'd0, has_ddgst, pad};
       known <= 1'b1;
       lengths_pending <= 1'b0;
       passed_zone <= 1'b1;
       passed_header <= 1'b1;
       passed_section <= 1'b1;
-      passed_data <= restored.phase == PHASE_TRAILER;
-      data_crc <= restored.crc;
       decided <= 1'b1;
-      placing <= restored.placing;
-      hdgst_checked <= restored.hdgst_checked;
       hdgst_error <= 1'b0;
-      long_header <= restored.long_header;
-      pad <= restored.pad;
-      tag <= restored.tag;
-      pdu_type <= restored.pdu_type;
-      pdu_flags <= restored.pdu_flags;
-      has_ddgst <= restored.ddgst;
       lookup_done <= 1'b0;
       entry_ok <= 1'b0;
       lost_after <= 1'b0;
@@ -1418,9 +1386,9 @@ module engine
       ev_tag_miss <= 1'b0;
     end else begin
       ev_pdu_done <= status_go && status_code == ST_PDU_DONE;
-      ev_hdgst_error <= (decision_go || pack_reload) && !hdgst_ok;
+      ev_hdgst_error <= decision_go && !hdgst_ok;
       ev_ddgst_error <= status_go && status_code == ST_PDU_DONE && ddgst_error;
-      ev_tag_miss <= (decision_go && candidate && !hit) || (pack_reload && hdgst_ok);
+      ev_tag_miss <= decision_go && candidate && !hit;
     end
   end
 
