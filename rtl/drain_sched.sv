@@ -40,25 +40,35 @@ module drain_sched
   input  logic [NUM_ENGINES-1:0]         give_back
 );
 
-  // The writer keeps rcv_nxt within one window of the drain pointer, and an engine only asks for the rest of a
-  // header that starts at its drain pointer. The undrained length (the lag) and the need, held as an offset
-  // from the drain pointer, therefore fit in LAG_W bits.
+  // The writer holds rcv_nxt at most one window ahead of the drain pointer, so the lag fits in LAG_W bits
+  // and the low LAG_W bits of the drain pointer, with rcv_nxt, give the whole pointer.
   localparam int LAG_W = $clog2(WINDOW_BYTES) + 1;
+  localparam int HIGH_W = SEQ_W - LAG_W;
+
+  // A need lies less than a window from rcv_nxt on either side, so one more bit orders the two.
+  localparam int NEED_W = LAG_W + 1;
 
   // CONTEXT STATE
-  logic [SEQ_W-1:0]       drain_q [NUM_CTX];
-  logic [LAG_W-1:0]       need_offset_q [NUM_CTX];
+  logic [LAG_W-1:0]       drain_low_q [NUM_CTX];
+  logic [NEED_W-1:0]      need_low_q [NUM_CTX];
+  logic [NUM_CTX-1:0]     need_wait_q;
   logic [NUM_CTX-1:0]     fresh_q;
-  logic [NUM_CTX-1:0]     busy_q;
   logic [NUM_CTX-1:0]     ready_q;
-  logic [NUM_CTX-1:0]     ready_next;
+
+  // CONTEXT VIEW
+  logic [LAG_W-1:0]       rcv_low [NUM_CTX];
   logic [LAG_W-1:0]       lag [NUM_CTX];
+  logic [NUM_CTX-1:0]     differs;
+  logic [NUM_CTX-1:0]     behind;  // drain pointer in the 4 KB page below rcv_nxt
+  logic [NUM_CTX-1:0]     need_met;
+  logic [SEQ_W-1:0]       drain_full [NUM_CTX];
+  logic [NUM_CTX-1:0]     busy;
+  logic [NUM_CTX-1:0]     ready_next;
 
   // ENGINE STATE
   logic [NUM_ENGINES-1:0] engine_busy_q;
   logic [NUM_CTX-1:0]     owner_q [NUM_ENGINES];  // one-hot context held
-  logic [LAG_W-1:0]       engine_drain_q [NUM_ENGINES];  // low bits of the held context's drain pointer
-  logic [SEQ_W-1:0]       cur_rcv_nxt_q [NUM_ENGINES];
+  logic [LAG_W-1:0]       rcv_low_q [NUM_ENGINES];
   logic [NUM_ENGINES-1:0] cur_final_q;
 
   // GRANT REGISTERS
@@ -75,6 +85,7 @@ module drain_sched
   // ARBITRATION
   logic [NUM_CTX-1:0]     candidate;
   logic [NUM_CTX-1:0]     context_grant;
+  logic [NUM_CTX-1:0]     granted;
   logic [NUM_ENGINES-1:0] engine_idle;
   logic [NUM_ENGINES-1:0] engine_grant;
   logic                   grant_fire;
@@ -82,7 +93,7 @@ module drain_sched
   // CHOSEN CONTEXT
   logic [CTX_W-1:0]       chosen_ctx;
   logic [SEQ_W-1:0]       chosen_drain;
-  logic [SEQ_W-1:0]       chosen_rcv_nxt;
+  logic [LAG_W-1:0]       chosen_rcv_low;
   logic [CONN_W-1:0]      chosen_conn;
   logic                   chosen_fresh;
   logic                   chosen_proto;
@@ -91,32 +102,55 @@ module drain_sched
   logic                   chosen_final;
 
   // ENGINE WRITES
-  logic [LAG_W-1:0]       drain_base [NUM_ENGINES];
-  logic [NUM_ENGINES-1:0] need_pending_q;
-  logic [LAG_W-1:0]       need_offset_pending_q [NUM_ENGINES];
-  logic [NUM_CTX-1:0]     need_target_q [NUM_ENGINES];
   logic [NUM_CTX-1:0]     drain_hit;
   logic [NUM_CTX-1:0]     need_hit;
   logic [NUM_CTX-1:0]     give_back_hit;
-  logic [SEQ_W-1:0]       drain_write [NUM_CTX];
-  logic [LAG_W-1:0]       need_write [NUM_CTX];
+  logic [LAG_W-1:0]       drain_write [NUM_CTX];
+  logic [NEED_W-1:0]      need_write [NUM_CTX];
 
   // HELD CONTEXT LOOKUP
-  logic [SEQ_W-1:0]       held_rcv_nxt [NUM_ENGINES];
+  logic [LAG_W-1:0]       held_rcv_low [NUM_ENGINES];
   logic [NUM_ENGINES-1:0] held_final;
+  logic [SEQ_W-1:0]       engine_base [NUM_ENGINES];
+  logic [NUM_ENGINES-1:0] engine_carry;
+
+  // DRAIN POINTER FROM ITS LOW BITS
+  always_comb begin
+    for (int c = 0; c < NUM_CTX; c++) begin
+      rcv_low[c] = ctx_rcv_nxt[c*SEQ_W +: LAG_W];
+      lag[c] = rcv_low[c] - drain_low_q[c];
+      differs[c] = rcv_low[c] != drain_low_q[c];
+      behind[c] = drain_low_q[c] > rcv_low[c];
+      drain_full[c] = {ctx_rcv_nxt[c*SEQ_W + LAG_W +: HIGH_W] - HIGH_W'(behind[c]), drain_low_q[c]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CTX; c++) begin
+      if (rst_n && ctx_bound[c] && !ctx_bind[c]) begin
+        assert (lag[c] <= LAG_W'(WINDOW_BYTES));
+      end
+    end
+  end
+
+  // BUSY
+  always_comb begin
+    busy = '0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      busy = busy | owner_q[e];
+    end
+  end
 
   // READY RULE
   // The rule is registered, so the arbiter sees it one cycle late. A context granted in that cycle is already
   // marked busy, and the busy mask below keeps it from a second engine.
   always_comb begin
     for (int c = 0; c < NUM_CTX; c++) begin
-      lag[c] = ctx_rcv_nxt[c*SEQ_W +: LAG_W] - drain_q[c][LAG_W-1:0];
       ready_next[c] = ctx_bound[c]
                    && !ctx_bind[c]
-                   && !busy_q[c]
-                   && !need_hit[c]
-                   && (lag[c] != '0)
-                   && ((lag[c] >= need_offset_q[c]) || ctx_final[c]);
+                   && !busy[c]
+                   && differs[c]
+                   && (!need_wait_q[c] || need_met[c] || ctx_final[c]);
     end
   end
 
@@ -128,19 +162,12 @@ module drain_sched
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < NUM_CTX; c++) begin
-      if (rst_n && ctx_bound[c] && !ctx_bind[c]) begin
-        assert ((ctx_rcv_nxt[c*SEQ_W +: SEQ_W] - drain_q[c]) <= SEQ_W'(WINDOW_BYTES));
-      end
-    end
-  end
-
   // CONTEXT AND ENGINE CHOICE
   // An engine that gives back in this cycle can take its next context at once.
-  assign candidate = ready_q & ~busy_q & ctx_bound;
+  assign candidate = ready_q & ~busy;
   assign engine_idle = ~engine_busy_q | give_back;
   assign grant_fire = (|candidate) && (|engine_idle);
+  assign granted = grant_fire ? context_grant : '0;
 
   rr_arbiter #(
     .WIDTH(NUM_CTX)
@@ -166,7 +193,7 @@ module drain_sched
   always_comb begin
     chosen_ctx = '0;
     chosen_drain = '0;
-    chosen_rcv_nxt = '0;
+    chosen_rcv_low = '0;
     chosen_conn = '0;
     chosen_fresh = 1'b0;
     chosen_proto = 1'b0;
@@ -175,8 +202,8 @@ module drain_sched
     chosen_final = 1'b0;
     for (int c = 0; c < NUM_CTX; c++) begin
       chosen_ctx = chosen_ctx | ({CTX_W{context_grant[c]}} & CTX_W'(c));
-      chosen_drain = chosen_drain | ({SEQ_W{context_grant[c]}} & drain_q[c]);
-      chosen_rcv_nxt = chosen_rcv_nxt | ({SEQ_W{context_grant[c]}} & ctx_rcv_nxt[c*SEQ_W +: SEQ_W]);
+      chosen_drain = chosen_drain | ({SEQ_W{context_grant[c]}} & drain_full[c]);
+      chosen_rcv_low = chosen_rcv_low | ({LAG_W{context_grant[c]}} & rcv_low[c]);
       chosen_conn = chosen_conn | ({CONN_W{context_grant[c]}} & ctx_conn[c*CONN_W +: CONN_W]);
       chosen_fresh = chosen_fresh | (context_grant[c] & fresh_q[c]);
       chosen_proto = chosen_proto | (context_grant[c] & ctx_proto[c]);
@@ -224,37 +251,6 @@ module drain_sched
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < NUM_ENGINES; e++) begin
-      if (grant_fire && engine_grant[e]) begin
-        engine_drain_q[e] <= chosen_drain[LAG_W-1:0];
-      end else if (drain_we[e]) begin
-        engine_drain_q[e] <= drain_value[e*SEQ_W +: LAG_W];
-      end
-    end
-  end
-
-  // NEED AS OFFSET
-  // The offset is formed in the cycle of the need write and reaches the context one cycle later, which keeps the
-  // subtraction apart from the fan-out to every context. The ready rule waits for it.
-  always_comb begin
-    for (int e = 0; e < NUM_ENGINES; e++) begin
-      drain_base[e] = drain_we[e] ? drain_value[e*SEQ_W +: LAG_W] : engine_drain_q[e];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < NUM_ENGINES; e++) begin
-      if (!rst_n) begin
-        need_pending_q[e] <= 1'b0;
-      end else begin
-        need_pending_q[e] <= need_we[e] && engine_busy_q[e];
-      end
-      need_offset_pending_q[e] <= need_value[e*SEQ_W +: LAG_W] - drain_base[e];
-      need_target_q[e] <= owner_q[e];
-    end
-  end
-
   // ENGINE WRITES BY CONTEXT
   always_comb begin
     for (int c = 0; c < NUM_CTX; c++) begin
@@ -265,10 +261,10 @@ module drain_sched
       need_write[c] = '0;
       for (int e = 0; e < NUM_ENGINES; e++) begin
         drain_hit[c] = drain_hit[c] | (owner_q[e][c] & drain_we[e]);
-        need_hit[c] = need_hit[c] | (need_target_q[e][c] & need_pending_q[e]);
+        need_hit[c] = need_hit[c] | (owner_q[e][c] & need_we[e]);
         give_back_hit[c] = give_back_hit[c] | (owner_q[e][c] & give_back[e]);
-        drain_write[c] = drain_write[c] | ({SEQ_W{owner_q[e][c]}} & drain_value[e*SEQ_W +: SEQ_W]);
-        need_write[c] = need_write[c] | ({LAG_W{need_target_q[e][c]}} & need_offset_pending_q[e]);
+        drain_write[c] = drain_write[c] | ({LAG_W{owner_q[e][c]}} & drain_value[e*SEQ_W +: LAG_W]);
+        need_write[c] = need_write[c] | ({NEED_W{owner_q[e][c]}} & need_value[e*SEQ_W +: NEED_W]);
       end
     end
   end
@@ -278,54 +274,57 @@ module drain_sched
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CTX; c++) begin
       if (!ctx_bound[c] || ctx_bind[c]) begin
-        drain_q[c] <= ctx_rcv_nxt[c*SEQ_W +: SEQ_W];
+        drain_low_q[c] <= rcv_low[c];
       end else if (drain_hit[c]) begin
-        drain_q[c] <= drain_write[c];
+        drain_low_q[c] <= drain_write[c];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CTX; c++) begin
-      if (!rst_n || !ctx_bound[c] || ctx_bind[c]) begin
-        need_offset_q[c] <= '0;
-      end else if (drain_hit[c]) begin
-        need_offset_q[c] <= '0;
+      if (!rst_n || !ctx_bound[c] || ctx_bind[c] || granted[c]) begin
+        need_wait_q[c] <= 1'b0;
       end else if (need_hit[c]) begin
-        need_offset_q[c] <= need_write[c];
+        need_wait_q[c] <= 1'b1;
+      end
+      if (need_hit[c]) begin
+        need_low_q[c] <= need_write[c];
       end
     end
   end
 
-  // BUSY AND FRESH
+  always_comb begin
+    for (int c = 0; c < NUM_CTX; c++) begin
+      logic [NEED_W-1:0] beyond;
+      beyond = ctx_rcv_nxt[c*SEQ_W +: NEED_W] - need_low_q[c];
+      need_met[c] = !beyond[NEED_W-1];
+    end
+  end
+
+  // FRESH
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CTX; c++) begin
       if (!rst_n) begin
-        busy_q[c] <= 1'b0;
         fresh_q[c] <= 1'b0;
-      end else begin
-        if (grant_fire && context_grant[c]) begin
-          busy_q[c] <= 1'b1;
-        end else if (give_back_hit[c]) begin
-          busy_q[c] <= 1'b0;
-        end
-        if (ctx_bind[c]) begin
-          fresh_q[c] <= 1'b1;
-        end else if (give_back_hit[c]) begin
-          fresh_q[c] <= 1'b0;
-        end
+      end else if (ctx_bind[c]) begin
+        fresh_q[c] <= 1'b1;
+      end else if (give_back_hit[c]) begin
+        fresh_q[c] <= 1'b0;
       end
     end
   end
 
   // LIVE FRONTIER OF HELD CONTEXT
-  // Registered, so an engine sees rcv_nxt and final one cycle late. rcv_nxt only grows, so the delay is safe.
+  // Only the low bits of rcv_nxt are held, one cycle late. The engine's own drain pointer gives the rest,
+  // because rcv_nxt lies at most one window ahead of it. drain_value holds that pointer from the cycle after
+  // gnt_valid, and the granted pointer stands in for it in the cycle of gnt_valid.
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      held_rcv_nxt[e] = '0;
+      held_rcv_low[e] = '0;
       held_final[e] = 1'b0;
       for (int c = 0; c < NUM_CTX; c++) begin
-        held_rcv_nxt[e] = held_rcv_nxt[e] | ({SEQ_W{owner_q[e][c]}} & ctx_rcv_nxt[c*SEQ_W +: SEQ_W]);
+        held_rcv_low[e] = held_rcv_low[e] | ({LAG_W{owner_q[e][c]}} & rcv_low[c]);
         held_final[e] = held_final[e] | (owner_q[e][c] & ctx_final[c]);
       end
     end
@@ -334,9 +333,9 @@ module drain_sched
   always_ff @(posedge clk) begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
       if (grant_fire && engine_grant[e]) begin
-        cur_rcv_nxt_q[e] <= chosen_rcv_nxt;
+        rcv_low_q[e] <= chosen_rcv_low;
       end else begin
-        cur_rcv_nxt_q[e] <= held_rcv_nxt[e];
+        rcv_low_q[e] <= held_rcv_low[e];
       end
     end
   end
@@ -353,10 +352,17 @@ module drain_sched
     end
   end
 
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      engine_base[e] = gnt_valid_q[e] ? grant_drain_q : drain_value[e*SEQ_W +: SEQ_W];
+      engine_carry[e] = rcv_low_q[e] < engine_base[e][LAG_W-1:0];
+    end
+  end
+
   // OUTPUTS
   always_comb begin
     for (int c = 0; c < NUM_CTX; c++) begin
-      ctx_drain[c*SEQ_W +: SEQ_W] = drain_q[c];
+      ctx_drain[c*SEQ_W +: SEQ_W] = drain_full[c];
     end
     for (int e = 0; e < NUM_ENGINES; e++) begin
       gnt_ctx[e*CTX_W +: CTX_W] = grant_ctx_q;
@@ -367,11 +373,11 @@ module drain_sched
       gnt_hdgst[e] = grant_hdgst_q;
       gnt_ddgst[e] = grant_ddgst_q;
       gnt_final[e] = grant_final_q;
-      cur_rcv_nxt[e*SEQ_W +: SEQ_W] = cur_rcv_nxt_q[e];
+      cur_rcv_nxt[e*SEQ_W +: SEQ_W] = {engine_base[e][SEQ_W-1:LAG_W] + HIGH_W'(engine_carry[e]), rcv_low_q[e]};
     end
   end
 
-  assign ctx_busy = busy_q;
+  assign ctx_busy = busy;
   assign gnt_valid = gnt_valid_q;
   assign cur_final = cur_final_q;
 

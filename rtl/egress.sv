@@ -43,20 +43,12 @@ module egress
   logic [NUM_SOURCES-1:0] source_grant;
   logic [WORD_W-1:0]      source_word [NUM_SOURCES];
   logic [WORD_W-1:0]      chosen_word;
-  logic                   merge_fire;
 
-  // MERGE REGISTER
-  logic                   merge_valid_q;
-  logic [WORD_W-1:0]      merge_word_q;
-  logic                   merge_open;
-
-  // PORT REGISTER AND SKID
+  // PORT REGISTER
   logic                   port_valid_q;
   logic [WORD_W-1:0]      port_word_q;
-  logic                   skid_valid_q;
-  logic [WORD_W-1:0]      skid_word_q;
-  logic                   port_load;
-  logic                   merge_move;
+  logic                   port_open;
+  logic                   port_fire;
 
   // SOURCE WORDS
   // The writer sends status words only, with no address and the whole word counted.
@@ -75,8 +67,11 @@ module egress
   assign source_valid = {ws_valid, ew_valid};
 
   // MERGE ARBITRATION
-  assign merge_open = !merge_valid_q || !skid_valid_q;
-  assign merge_fire = merge_open && (|source_valid);
+  // The port register takes the chosen source word directly. eg_ready therefore reaches the source readies
+  // through one gate and the load enable of the port register, and nothing else, so it stays inside the
+  // port budget without a skid register.
+  assign port_open = !port_valid_q || eg_ready;
+  assign port_fire = port_open && (|source_valid);
 
   rr_arbiter #(
     .WIDTH(NUM_SOURCES)
@@ -84,12 +79,12 @@ module egress
     .clk(clk),
     .rst_n(rst_n),
     .request(source_valid),
-    .advance(merge_fire),
+    .advance(port_fire),
     .grant(source_grant)
   );
 
-  assign ew_ready = merge_open ? source_grant[NUM_ENGINES-1:0] : '0;
-  assign ws_ready = merge_open && source_grant[NUM_ENGINES];
+  assign ew_ready = port_open ? source_grant[NUM_ENGINES-1:0] : '0;
+  assign ws_ready = port_open && source_grant[NUM_ENGINES];
 
   always_comb begin
     chosen_word = '0;
@@ -98,52 +93,18 @@ module egress
     end
   end
 
-  // MERGE REGISTER
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      merge_valid_q <= 1'b0;
-    end else if (merge_open) begin
-      merge_valid_q <= merge_fire;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (merge_open) begin
-      merge_word_q <= chosen_word;
-    end
-  end
-
-  // PORT REGISTER AND SKID
-  // eg_ready arrives late, so it only loads the port register and sets the skid flag. The merge stage runs from
-  // the registered skid flag, and a word that meets a stalled port waits in the skid register.
-  assign merge_move = merge_valid_q && !skid_valid_q;
-  assign port_load = !port_valid_q || eg_ready;
-
+  // PORT REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
-    end else begin
-      if (port_load) begin
-        port_valid_q <= skid_valid_q || merge_move;
-      end
-      if (port_load) begin
-        skid_valid_q <= 1'b0;
-      end else if (merge_move) begin
-        skid_valid_q <= 1'b1;
-      end
+    end else if (port_open) begin
+      port_valid_q <= |source_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (port_load) begin
-      port_word_q <= skid_valid_q ? skid_word_q : merge_word_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!skid_valid_q) begin
-      skid_word_q <= merge_word_q;
+    if (port_open) begin
+      port_word_q <= chosen_word;
     end
   end
 

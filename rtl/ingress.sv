@@ -87,20 +87,19 @@ module ingress
     end
   end
 
+  // The payload registers load in every cycle, because they are read only in the cycle after a take.
   always_ff @(posedge clk) begin
-    if (take) begin
-      port_data_q <= seg_data;
-      port_first_q <= seg_first;
-      port_last_q <= seg_last;
-      port_conn_q <= seg_conn;
-      port_seq_q <= seg_seq;
-      port_len_q <= seg_len;
-      port_open_q <= seg_open;
-      port_close_q <= seg_close;
-      port_proto_q <= seg_proto;
-      port_hdgst_q <= seg_hdgst;
-      port_ddgst_q <= seg_ddgst;
-    end
+    port_data_q <= seg_data;
+    port_first_q <= seg_first;
+    port_last_q <= seg_last;
+    port_conn_q <= seg_conn;
+    port_seq_q <= seg_seq;
+    port_len_q <= seg_len;
+    port_open_q <= seg_open;
+    port_close_q <= seg_close;
+    port_proto_q <= seg_proto;
+    port_hdgst_q <= seg_hdgst;
+    port_ddgst_q <= seg_ddgst;
   end
 
   // BINDING LOOKUP
@@ -196,35 +195,12 @@ module ingress
     end
   end
 
-  // FIFO PUSH STAGE
-  logic               push_desc_q;
-  logic [DESC_W-1:0]  push_desc_data_q;
-  logic               push_beat_q;
-  logic [PORT_DW-1:0] push_data_q;
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      push_desc_q <= 1'b0;
-      push_beat_q <= 1'b0;
-    end else begin
-      push_desc_q <= first;
-      push_beat_q <= keep_beat;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (first) begin
-      push_desc_data_q <= new_desc;
-    end
-    if (port_valid_q) begin
-      push_data_q <= port_data_q;
-    end
-  end
-
-  assign push_desc = push_desc_q;
-  assign push_desc_data = push_desc_data_q;
-  assign push_beat = push_beat_q;
-  assign push_data = push_data_q;
+  // FIFO PUSH
+  // The port registers feed the FIFO directly. The lookup decides the push within the same rx cycle.
+  assign push_desc = first && !clear;
+  assign push_desc_data = new_desc;
+  assign push_beat = keep_beat && !clear;
+  assign push_data = port_data_q;
 
   // DROP REPORT MERGE
   logic              discard;

@@ -204,75 +204,49 @@ module seg_fifo
   end
 
   // CORE BEAT READ
+  // The macro outputs hold between reads and serve as the beat register. The next read is issued only when
+  // the beat shown is popped, so the outputs stay steady while the writer waits.
   logic               data_available;
-  logic               read_pending_q;   // read data waits on the macro outputs
   logic               beat_valid_q;
-  logic [PORT_DW-1:0] beat_data_q;
-  logic               beat_load;
 
-  // A read may wait on the macro outputs, which hold between reads, while the output
-  // register is full.
   assign data_available = (data_wgray_seen != data_rgray_q) && !core_hold;
-  assign beat_load = read_pending_q && (!beat_valid_q || beat_pop);
-  assign read_issue = data_available && (!read_pending_q || beat_load);
+  assign read_issue = data_available && (!beat_valid_q || beat_pop);
 
   always_ff @(posedge core_clk) begin
     if (core_hold) begin
       data_rptr_q <= '0;
       data_rgray_q <= '0;
-      read_pending_q <= 1'b0;
       beat_valid_q <= 1'b0;
     end else begin
       if (read_issue) begin
         data_rptr_q <= data_rptr_q + 1'b1;
         data_rgray_q <= data_gray(data_rptr_q + 1'b1);
       end
-      read_pending_q <= read_issue || (read_pending_q && !beat_load);
-      beat_valid_q <= beat_load || (beat_valid_q && !beat_pop);
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (beat_load) begin
-      beat_data_q <= read_data;
+      beat_valid_q <= read_issue || (beat_valid_q && !beat_pop);
     end
   end
 
   assign beat_valid = beat_valid_q;
-  assign beat_data = beat_data_q;
+  assign beat_data = read_data;
 
   // CORE DESCRIPTOR READ
+  // The head entry is shown straight from the flops. It is written a full rx cycle before its Gray pointer
+  // moves, so it is steady by the time the core can see it.
   logic [DESC_AW:0]  desc_rptr_q;
-  logic              desc_available;
-  logic              desc_load;
-  logic              desc_valid_q;
-  logic [DESC_W-1:0] desc_q;
 
-  assign desc_available = (desc_wgray_seen != desc_rgray_q) && !core_hold;
-  assign desc_load = desc_available && (!desc_valid_q || desc_pop);
+  assign desc_valid = (desc_wgray_seen != desc_rgray_q) && !core_hold;
 
   always_ff @(posedge core_clk) begin
     if (core_hold) begin
       desc_rptr_q <= '0;
       desc_rgray_q <= '0;
-      desc_valid_q <= 1'b0;
-    end else begin
-      if (desc_load) begin
-        desc_rptr_q <= desc_rptr_q + 1'b1;
-        desc_rgray_q <= desc_gray(desc_rptr_q + 1'b1);
-      end
-      desc_valid_q <= desc_load || (desc_valid_q && !desc_pop);
+    end else if (desc_pop && desc_valid) begin
+      desc_rptr_q <= desc_rptr_q + 1'b1;
+      desc_rgray_q <= desc_gray(desc_rptr_q + 1'b1);
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (desc_load) begin
-      desc_q <= desc_mem[desc_rptr_q[DESC_AW-1:0]];
-    end
-  end
-
-  assign desc_valid = desc_valid_q;
-  assign desc = desc_q;
+  assign desc = desc_mem[desc_rptr_q[DESC_AW-1:0]];
 
   // RELEASE CROSSING
   // Releases gather into a mask. The 32 releases after a core reset then cross in one or
