@@ -1,0 +1,1478 @@
+`timescale 1ns/1ps
+
+module eupheme_rxde_tb;
+
+  import rxde_pkg::*;
+  import rxde_ref_pkg::*;
+
+  // RESET LENGTHS AND LIMITS
+  localparam real RX_RESET_MIN_NS = 80.0;
+  localparam real CORE_RESET_MIN_NS = 80.0;
+  localparam real RING_RESET_MIN_NS = 80.0;
+  localparam real POWER_UP_RESET_NS = 120.0;
+  localparam real RX_PERIOD_NS = 1.28;
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real SCAN_PERIOD_NS = 10.0;
+  localparam int WEST_QUEUE_DEPTH = 3;
+
+  // CLOCKS
+  real core_period_ns = 0.709;
+  real core_high_ns;
+  real core_low_ns;
+  logic core_clk = 1'b0;
+  logic rx_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  event core_sample;
+  event rx_sample;
+  event ring_sample;
+
+  // PORTS
+  logic core_rst_n = 1'b0;
+  logic rx_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic occ_core_en = 1'b0;
+  logic occ_rx_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  logic seg_valid = 1'b0;
+  logic seg_ready;
+  logic [511:0] seg_data = '0;
+  logic seg_first = 1'b0;
+  logic seg_last = 1'b0;
+  logic [11:0] seg_conn = '0;
+  logic [31:0] seg_seq = '0;
+  logic [13:0] seg_len = '0;
+  logic seg_open = 1'b0;
+  logic seg_close = 1'b0;
+  logic seg_proto = 1'b0;
+  logic seg_hdgst = 1'b0;
+  logic seg_ddgst = 1'b0;
+  logic seg_drop_valid;
+  logic [11:0] seg_drop_conn;
+  logic [31:0] seg_drop_seq;
+  logic [13:0] seg_drop_len;
+
+  logic eg_valid;
+  logic eg_ready = 1'b0;
+  logic [1:0] eg_kind;
+  logic [511:0] eg_data;
+  logic [63:0] eg_addr;
+  logic [6:0] eg_bytes;
+  logic [4:0] eg_ctx;
+  logic [11:0] eg_conn;
+
+  logic tag_valid = 1'b0;
+  logic tag_ready;
+  logic [7:0] tag_index = '0;
+  logic [63:0] tag_data = '0;
+
+  logic ring_in_valid = 1'b0;
+  logic ring_in_ready;
+  logic [31:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic ring_out_ready = 1'b0;
+  logic [31:0] ring_out_data;
+
+  eupheme_rxde dut (
+    .core_clk(core_clk),
+    .rx_clk(rx_clk),
+    .ring_clk(ring_clk),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .rx_rst_n(rx_rst_n),
+    .ring_rst_n(ring_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .occ_core_en(occ_core_en),
+    .occ_rx_en(occ_rx_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .seg_valid(seg_valid),
+    .seg_ready(seg_ready),
+    .seg_data(seg_data),
+    .seg_first(seg_first),
+    .seg_last(seg_last),
+    .seg_conn(seg_conn),
+    .seg_seq(seg_seq),
+    .seg_len(seg_len),
+    .seg_open(seg_open),
+    .seg_close(seg_close),
+    .seg_proto(seg_proto),
+    .seg_hdgst(seg_hdgst),
+    .seg_ddgst(seg_ddgst),
+    .seg_drop_valid(seg_drop_valid),
+    .seg_drop_conn(seg_drop_conn),
+    .seg_drop_seq(seg_drop_seq),
+    .seg_drop_len(seg_drop_len),
+    .eg_valid(eg_valid),
+    .eg_ready(eg_ready),
+    .eg_kind(eg_kind),
+    .eg_data(eg_data),
+    .eg_addr(eg_addr),
+    .eg_bytes(eg_bytes),
+    .eg_ctx(eg_ctx),
+    .eg_conn(eg_conn),
+    .tag_valid(tag_valid),
+    .tag_ready(tag_ready),
+    .tag_index(tag_index),
+    .tag_data(tag_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_ready(ring_in_ready),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_ready(ring_out_ready),
+    .ring_out_data(ring_out_data)
+  );
+
+  // BENCH STATE
+  string test_name = "workload";
+  int seed = 1;
+  random_source random;
+  reference_model model;
+  ring_model ring;
+
+  segment west_queue[$];
+  segment again_queue[$];
+  byte_range again_ranges[$];
+  connection again_owners[$];
+  connection reopen_queue[$];
+  logic [7:0] tag_queue_index[$];
+  logic [63:0] tag_queue_data[$];
+  logic [31:0] ring_queue[$];
+
+  segment west_current;
+  int west_beat;
+  bit west_hold = 0;
+  bit ingress_off = 0;
+  longint west_accepts = 0;
+
+  // eg_ready: 0 always high, 1 random, 2 long stalls
+  int egress_pattern = 0;
+  int ring_ready_percent = 100;
+
+  bit measuring = 0;
+  longint window_cycles;
+  longint window_accepts;
+  longint window_idle;
+
+  int core_reset_cycles_rx = 0;
+  int core_sweep_cycles = 0;
+  int next_conn = 1;
+  int next_tag_index = 0;
+  longint deadline_ns = 200000;
+  longint last_activity = 0;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  // CLOCK GENERATORS
+  // Each generator raises a sample event 1 ps before its rising edge. Monitors read the
+  // ports there, so that a ready that a reset drops mid-cycle is seen as the edge sees it.
+
+  initial begin : core_clock
+    if ($value$plusargs("period_ns=%f", core_period_ns))
+      $display("core_clk period %0.3f ns", core_period_ns);
+    core_high_ns = $floor(core_period_ns * 500.0) / 1000.0;
+    core_low_ns = core_period_ns - core_high_ns;
+    #0.3;
+    forever begin
+      core_clk = 1'b1;
+      #(core_high_ns);
+      core_clk = 1'b0;
+      #(core_low_ns - 0.001);
+      ->core_sample;
+      #0.001;
+    end
+  end
+
+  initial begin : rx_clock
+    #0.1;
+    forever begin
+      rx_clk = 1'b1;
+      #(RX_PERIOD_NS / 2.0);
+      rx_clk = 1'b0;
+      #(RX_PERIOD_NS / 2.0 - 0.001);
+      ->rx_sample;
+      #0.001;
+    end
+  end
+
+  initial begin : ring_clock
+    #1.7;
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD_NS / 2.0 - 0.001);
+      ->ring_sample;
+      #0.001;
+    end
+  end
+
+  initial begin : scan_clock
+    #3.3;
+    forever begin
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b0;
+      #(SCAN_PERIOD_NS / 2.0);
+    end
+  end
+
+  // WEST PORT
+
+  task automatic drive_west();
+    if (west_current == null || west_hold) begin
+      seg_valid = 1'b0;
+      seg_first = 1'b0;
+      seg_last = 1'b0;
+      return;
+    end
+    seg_valid = 1'b1;
+    seg_data = west_current.beat(west_beat);
+    seg_first = west_beat == 0;
+    seg_last = west_beat == west_current.beats() - 1;
+    seg_conn = west_beat == 0 ? west_current.conn[11:0] : 12'(random.next());
+    seg_seq = west_beat == 0 ? west_current.sequence_number : random.next();
+    seg_len = west_beat == 0 ? west_current.length[13:0] : 14'(random.next());
+    seg_open = west_beat == 0 ? west_current.open : 1'b0;
+    seg_close = west_beat == 0 ? west_current.close : 1'b0;
+    seg_proto = west_current.protocol;
+    seg_hdgst = west_current.header_digest;
+    seg_ddgst = west_current.data_digest;
+  endtask
+
+  task automatic handle_drop_report();
+    int action;
+    connection owner;
+    byte_range entry;
+    longint position;
+    action = model.west_report(int'(seg_drop_conn), seg_drop_seq, int'(seg_drop_len), now_ps());
+    owner = model.reported;
+    if (action == REPORT_PRESENT_AGAIN) begin
+      // A function call inside the constructor's arguments came out as 0 in the simulator.
+      position = sequence_to_position(owner.isn, seg_drop_seq);
+      entry = new(position, int'(seg_drop_len));
+      again_ranges.push_back(entry);
+      again_owners.push_back(owner);
+    end else if (action == REPORT_OPEN_AGAIN) begin
+      reopen_queue.push_back(owner);
+    end
+  endtask
+
+  // Dropped ranges go back once rcv_nxt reaches them, so that a range presented again is
+  // always in order and never meets an undecided window. A range from the initial sequence
+  // opens the connection unless its close was presented, and a range that ends at a
+  // presented close closes it again.
+  task automatic release_again_ranges();
+    connection owner;
+    byte_range entry;
+    longint last;
+    segment item;
+    for (int index = 0; index < again_ranges.size(); index++) begin
+      owner = again_owners[index];
+      entry = again_ranges[index];
+      if (owner.abort_state != ABORT_NONE || owner.released) begin
+        again_ranges.delete(index);
+        again_owners.delete(index);
+        index--;
+      end else if (owner.rcv_nxt >= entry.position) begin
+        for (longint first = entry.position; first < entry.position + entry.length; first += 1460) begin
+          last = first + 1460 < entry.position + entry.length ? first + 1460 : entry.position + entry.length;
+          item = owner.cut(first, int'(last - first), first == 0 && owner.close_state == CLOSE_NONE,
+                           last == owner.close_position && owner.close_state == CLOSE_DATA);
+          item.represented = 1;
+          again_queue.push_back(item);
+        end
+        again_ranges.delete(index);
+        again_owners.delete(index);
+        index--;
+      end
+    end
+  endtask
+
+  initial begin : west_driver
+    bit accepted;
+    forever begin
+      @(rx_sample);
+
+      // resets
+      if (rx_rst_n === 1'b0 && seg_ready === 1'b1)
+        fail("seg_ready is high while rx_rst_n is asserted");
+      if (ingress_off && seg_ready === 1'b1)
+        fail("seg_ready is high while REG_RX_CONTROL holds the ingress off");
+      if (core_reset_cycles_rx > 3 && seg_ready === 1'b1)
+        fail("seg_ready is high during a core reset");
+      if (seg_ready === 1'b1 && core_sweep_cycles < 256)
+        fail($sformatf("seg_ready rose %0d core cycles after a core reset, before the tag sweep can end",
+                       core_sweep_cycles));
+
+      // drop reports
+      if (seg_drop_valid === 1'b1 && rx_rst_n === 1'b1)
+        handle_drop_report();
+
+      // accepted beats
+      accepted = seg_valid === 1'b1 && seg_ready === 1'b1;
+      if (measuring) begin
+        window_cycles++;
+        if (seg_valid !== 1'b1)
+          window_idle++;
+        if (accepted)
+          window_accepts++;
+      end
+      if (accepted) begin
+        west_accepts++;
+        last_activity = now_ps();
+        if (west_beat == 0)
+          model.segment_accepted(west_current, now_ps() + 1);
+        west_beat++;
+        if (west_beat == west_current.beats()) begin
+          west_current = null;
+          west_beat = 0;
+        end
+      end
+      release_again_ranges();
+      model.settle_opens(now_ps());
+
+      @(posedge rx_clk);
+      #0.1;
+      if (west_current == null) begin
+        if (again_queue.size() > 0)
+          west_current = again_queue.pop_front();
+        else if (west_queue.size() > 0)
+          west_current = west_queue.pop_front();
+        west_beat = 0;
+      end
+      drive_west();
+    end
+  end
+
+  // Core cycles since the last core reset ended, for the sweep rule.
+  always @(posedge core_clk)
+    core_sweep_cycles <= core_rst_n === 1'b0 ? 0 : core_sweep_cycles < 100000 ? core_sweep_cycles + 1 : core_sweep_cycles;
+
+  // Core reset length as seen from the rx side, for the seg_ready rule.
+  always @(posedge rx_clk)
+    core_reset_cycles_rx <= core_rst_n === 1'b0 ? core_reset_cycles_rx + 1 : 0;
+
+  // EAST PORT
+
+  longint east_load_time = 0;
+  bit east_held = 0;
+  bit core_reset_seen = 0;
+
+  initial begin : east_monitor
+    forever begin
+      @(core_sample);
+      if (core_rst_n === 1'b0 && tag_ready === 1'b1)
+        fail("tag_ready is high while core_rst_n is asserted");
+      if (tag_ready === 1'b1 && core_sweep_cycles < 256)
+        fail($sformatf("tag_ready rose %0d core cycles after a core reset, before the tag sweep can end",
+                       core_sweep_cycles));
+      if (core_reset_seen && core_rst_n === 1'b0 && eg_valid === 1'b1)
+        fail("eg_valid is high during a core reset");
+      core_reset_seen = core_rst_n === 1'b0;
+
+      if (eg_valid === 1'b1 && !east_held)
+        east_load_time = now_ps() + 1 - longint'(core_period_ns * 1000.0 + 0.5);
+      if (eg_valid === 1'b1 && eg_ready === 1'b1) begin
+        last_activity = now_ps();
+        model.east_word(int'(eg_kind), eg_data, eg_addr, int'(eg_bytes), int'(eg_ctx), int'(eg_conn),
+                        east_load_time);
+        east_held = 0;
+      end else begin
+        east_held = eg_valid === 1'b1;
+      end
+
+      if (tag_valid === 1'b1 && tag_ready === 1'b1) begin
+        model.install_tag(int'(tag_index), tag_data);
+        void'(tag_queue_index.pop_front());
+        void'(tag_queue_data.pop_front());
+      end
+
+      @(posedge core_clk);
+      #0.06;
+      case (egress_pattern)
+        0: eg_ready = 1'b1;
+        1: eg_ready = random.chance(70);
+        default: eg_ready = egress_stall_step();
+      endcase
+      tag_valid = tag_queue_index.size() > 0;
+      if (tag_queue_index.size() > 0) begin
+        tag_index = tag_queue_index[0];
+        tag_data = tag_queue_data[0];
+      end
+    end
+  end
+
+  int egress_stall_left = 0;
+  bit egress_stall_state = 1;
+
+  function automatic bit egress_stall_step();
+    if (egress_stall_left == 0) begin
+      egress_stall_state = !egress_stall_state;
+      egress_stall_left = egress_stall_state ? random.range(40, 300) : random.range(100, 700);
+    end
+    egress_stall_left--;
+    return egress_stall_state;
+  endfunction
+
+  // RING PORTS
+
+  bit ring_reset_seen = 0;
+
+  initial begin : ring_driver
+    forever begin
+      @(ring_sample);
+      if (ring_rst_n === 1'b0 && ring_in_ready === 1'b1)
+        fail("ring_in_ready is high while ring_rst_n is asserted");
+      if (ring_reset_seen && ring_rst_n === 1'b0 && ring_out_valid === 1'b1)
+        fail("ring_out_valid is high during a ring reset");
+      ring_reset_seen = ring_rst_n === 1'b0;
+      if (ring_in_valid === 1'b1 && ring_in_ready === 1'b1) begin
+        ring.request(ring_in_data);
+        void'(ring_queue.pop_front());
+      end
+      if (ring_out_valid === 1'b1 && ring_out_ready === 1'b1) begin
+        last_activity = now_ps();
+        ring.response(ring_out_data);
+      end
+
+      @(posedge ring_clk);
+      #0.5;
+      ring_in_valid = ring_queue.size() > 0;
+      if (ring_queue.size() > 0)
+        ring_in_data = ring_queue[0];
+      ring_out_ready = random.chance(ring_ready_percent);
+    end
+  end
+
+  // CONNECTIONS THAT WAIT FOR A CONTEXT
+
+  initial begin : reopen
+    connection owner;
+    segment item;
+    forever begin
+      #200;
+      if (reopen_queue.size() > 0 && (now_ps() < model.uncertain_until || model.context_free(now_ps()))) begin
+        owner = reopen_queue.pop_front();
+        if (owner.abort_state != ABORT_NONE || owner.open_state != OPEN_REFUSED)
+          continue;
+        owner.open_state = OPEN_NONE;
+        item = owner.cut(owner.open_position, owner.open_length, 1, owner.open_close);
+        item.represented = 1;
+        again_queue.push_back(item);
+      end
+    end
+  end
+
+  // WATCHDOG
+
+  // A run fails at its deadline, or after 10 us in which no port moved while work was due.
+  initial begin : watchdog
+    forever begin
+      #1000;
+      if ($realtime > deadline_ns || now_ps() - last_activity > 10000000) begin
+        foreach (model.everyone[index])
+          if (!model.everyone[index].settled())
+            $display("  %s", model.everyone[index].progress());
+        fail($sformatf("watchdog: run %s stopped at %0d ns", test_name, longint'($realtime)));
+      end
+    end
+  end
+
+  // HELPERS
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_rx(int cycles);
+    repeat (cycles) @(posedge rx_clk);
+  endtask
+
+  function automatic bit queued(connection owner);
+    foreach (west_queue[index])
+      if (west_queue[index].conn == owner.conn)
+        return 1;
+    foreach (again_queue[index])
+      if (again_queue[index].conn == owner.conn)
+        return 1;
+    foreach (again_owners[index])
+      if (again_owners[index] == owner)
+        return 1;
+    if (west_current != null && west_current.conn == owner.conn)
+      return 1;
+    return 0;
+  endfunction
+
+  task automatic present(segment item);
+    while (west_queue.size() >= WEST_QUEUE_DEPTH)
+      @(posedge rx_clk);
+    west_queue.push_back(item);
+  endtask
+
+  // Waits until the model has seen the connection's open accepted and bound.
+  task automatic wait_bound(connection owner);
+    while (owner.open_state != OPEN_BOUND && owner.abort_state == ABORT_NONE)
+      @(posedge rx_clk);
+  endtask
+
+  task automatic wait_idle(connection owner);
+    while (queued(owner) || !owner.settled())
+      @(posedge core_clk);
+  endtask
+
+  function automatic bit bench_idle();
+    return west_queue.size() == 0 && again_queue.size() == 0 && again_ranges.size() == 0 &&
+           reopen_queue.size() == 0 && west_current == null && tag_queue_index.size() == 0 &&
+           ring_queue.size() == 0 && ring_in_valid !== 1'b1;
+  endfunction
+
+  task automatic wait_all_settled();
+    while (!(bench_idle() && model.all_settled() && ring.required() == 0))
+      @(posedge core_clk);
+  endtask
+
+  function automatic logic [31:0] random_isn();
+    logic [31:0] value = random.next();
+    if (random.chance(25))
+      value = 32'hFFFF_F000 + random.range(0, 4095);
+    return value;
+  endfunction
+
+  // Installs a command's tag and returns its value; the low eight bits are unique in the run.
+  function automatic logic [31:0] add_command(connection owner);
+    logic [31:0] tag;
+    longint buffer_address;
+    int index = next_tag_index;
+    next_tag_index = (next_tag_index + 1) % 256;
+    tag = {16'h0, 8'(random.next()), 8'(index)};
+    buffer_address = {11'(random.next()), 32'(random.next()), 6'b0};
+    tag_queue_index.push_back(8'(index));
+    tag_queue_data.push_back(tag_mirror::make_entry(owner.conn, tag, buffer_address));
+    owner.command_tags.push_back(tag);
+    return tag;
+  endfunction
+
+  function automatic connection new_connection(bit protocol, bit header_digest, bit data_digest, int commands);
+    connection owner;
+    owner = model.open_connection(next_conn, protocol, header_digest, data_digest, random_isn());
+    next_conn = next_conn % 4000 + 1;
+    for (int index = 0; index < commands; index++)
+      void'(add_command(owner));
+    return owner;
+  endfunction
+
+  task automatic wait_tags();
+    while (tag_queue_index.size() > 0)
+      @(posedge core_clk);
+  endtask
+
+  // Closes after the PDU in progress, so that the close never cuts a PDU.
+  task automatic close_connection(connection owner);
+    int index;
+    longint last;
+    wait_bound(owner);
+    if (owner.abort_state != ABORT_NONE)
+      return;
+    index = owner.pdu_at(owner.sent);
+    if (index < 0 || owner.pdus[index].start == owner.sent) begin
+      present(owner.cut(owner.sent, 0, 0, 1));
+      return;
+    end
+    last = owner.pdus[index].start + owner.pdus[index].total_length;
+    while (owner.sent < last) begin
+      int length = last - owner.sent > 1460 ? 1460 : int'(last - owner.sent);
+      present(owner.next_segment(length, 0, owner.sent + length == last));
+    end
+  endtask
+
+  function automatic string gbps(longint accepts, longint cycles);
+    return $sformatf("%0.2f", 512.0 * accepts / (cycles * RX_PERIOD_NS));
+  endfunction
+
+  // RESETS
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    rx_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(POWER_UP_RESET_NS);
+    core_rst_n = 1'b1;
+    #0.37;
+    rx_rst_n = 1'b1;
+    #1.1;
+    ring_rst_n = 1'b1;
+    while (tag_ready !== 1'b1)
+      @(posedge core_clk);
+    model.uncertain_until = now_ps() + 2000000;
+    last_activity = now_ps();
+  endtask
+
+  // Flushes the bench's own queues of a connection that a reset has cut off.
+  task automatic forget_aborted(bit rx);
+    segment kept[$];
+    foreach (west_queue[index])
+      if (west_queue[index].owner.abort_state == ABORT_NONE)
+        kept.push_back(west_queue[index]);
+    west_queue = kept;
+    kept.delete();
+    foreach (again_queue[index])
+      if (again_queue[index].owner.abort_state == ABORT_NONE)
+        kept.push_back(again_queue[index]);
+    again_queue = kept;
+    if (rx && west_current != null) begin
+      west_current = null;
+      west_beat = 0;
+    end
+  endtask
+
+  // Asserts the chosen resets together and releases each after its own length.
+  task automatic pulse_resets(bit rx, bit core, bit ring_node, real rx_ns, real core_ns, real ring_ns);
+    longint start = now_ps();
+    west_hold = 1;
+    if (rx)
+      rx_rst_n = 1'b0;
+    if (core)
+      core_rst_n = 1'b0;
+    if (ring_node)
+      ring_rst_n = 1'b0;
+    if (rx)
+      model.rx_reset(start, start + longint'(rx_ns * 1000.0));
+    if (core)
+      model.core_reset(start, start + longint'(core_ns * 1000.0));
+    if (ring_node)
+      ring.reset();
+    ring.domain_reset(rx, core);
+    if (core && !rx && west_beat > 0)
+      model.rx_counts_uncertain = 1;
+    if (rx || core)
+      forget_aborted(rx);
+    if (core) begin
+      tag_queue_index.delete();
+      tag_queue_data.delete();
+    end
+    fork
+      if (rx) begin
+        #(rx_ns);
+        rx_rst_n = 1'b1;
+      end
+      if (core) begin
+        #(core_ns);
+        core_rst_n = 1'b1;
+      end
+      if (ring_node) begin
+        #(ring_ns);
+        ring_rst_n = 1'b1;
+      end
+    join
+    west_hold = 0;
+  endtask
+
+  // TRAFFIC
+
+  // In-order 1,460-byte segments round-robin over the connections until the given time.
+  task automatic run_in_order(connection group[$], int length, real until_ns);
+    int turn = 0;
+    int skipped = 0;
+    while ($realtime < until_ns) begin
+      connection owner = group[turn % group.size()];
+      turn++;
+      if (owner.abort_state == ABORT_NONE && owner.close_state == CLOSE_NONE && owner.sent == 0) begin
+        present(owner.next_segment(length, 1, 0));
+        skipped = 0;
+      end else if (owner.abort_state == ABORT_NONE && owner.close_state == CLOSE_NONE &&
+                   owner.open_state == OPEN_BOUND && !owner.question) begin
+        present(owner.next_segment(length));
+        skipped = 0;
+      end else if (++skipped >= group.size()) begin
+        @(posedge rx_clk);
+        skipped = 0;
+      end
+    end
+  endtask
+
+  task automatic close_all(connection group[$]);
+    foreach (group[index])
+      if (group[index].abort_state == ABORT_NONE && group[index].close_state == CLOSE_NONE &&
+          group[index].sent > 0) begin
+        wait_bound(group[index]);
+        if (group[index].abort_state == ABORT_NONE)
+          close_connection(group[index]);
+      end
+  endtask
+
+  // Runs a measured window of back-to-back offer and prints the rate.
+  task automatic measure(connection group[$], int length, real warm_ns, real window_ns, string figure);
+    real start_ns = $realtime;
+    fork
+      run_in_order(group, length, start_ns + warm_ns + window_ns + 50.0);
+      begin
+        #(warm_ns);
+        @(posedge rx_clk);
+        window_cycles = 0;
+        window_accepts = 0;
+        window_idle = 0;
+        measuring = 1;
+        #(window_ns);
+        measuring = 0;
+        if (window_idle != 0)
+          fail($sformatf("the bench left %0d idle cycles in the measured window", window_idle));
+        $display("FIGURE %s %s", figure, gbps(window_accepts, window_cycles));
+      end
+    join
+  endtask
+
+  // REGISTERS
+
+  // One access at this node; returns the response data, the value before the access.
+  task automatic access_register(logic [7:0] address, bit write, logic [15:0] value, output logic [15:0] result);
+    ring_queue.push_back({1'b0, write, 6'd0, address, write ? value : 16'h0});
+    while (ring_queue.size() > 0 || ring.required() > 0)
+      @(posedge ring_clk);
+    result = ring.last_read[int'(address)];
+  endtask
+
+  task automatic expect_register(logic [7:0] address, int expected, string name);
+    logic [15:0] value;
+    access_register(address, 0, 0, value);
+    if (expected > 16'hFFFF)
+      expected = 16'hFFFF;
+    if (value != 16'(expected))
+      fail($sformatf("register %s (%02h) reads %0d, the run gives %0d", name, address, value, expected));
+  endtask
+
+  // The counters against the words and reports the run has seen, once the block is idle.
+  task automatic check_counters();
+    wait_all_settled();
+    #500;
+    for (int code = 0; code < 7; code++)
+      expect_register(REG_DROP_BASE + 8'(code), model.count_of(8'h10 + 8'(code)), $sformatf("drop %02h", 16 + code));
+    expect_register(8'h17, 0, "reserved");
+    expect_register(REG_PDUS_DONE, model.count_of(ST_PDU_DONE), "PDUs done");
+    expect_register(REG_HDGST_ERRORS, model.header_errors, "header digest errors");
+    expect_register(REG_DDGST_ERRORS, model.data_errors, "data digest errors");
+    expect_register(REG_TAG_MISSES, model.tag_misses, "tag misses");
+    if (!model.rx_counts_uncertain) begin
+      expect_register(REG_RX_ACCEPTED, model.rx_segments - model.rx_unbound - model.rx_refused, "rx accepted");
+      expect_register(REG_RX_UNBOUND, model.rx_unbound, "rx unbound");
+      expect_register(REG_RX_NO_CTX, model.rx_refused, "rx no context");
+    end
+    expect_register(REG_RX_BOUND, model.contexts_held(now_ps(), 0), "rx bound");
+    expect_register(REG_ID, ID_VALUE, "identifier");
+  endtask
+
+  // Writes REG_CONTROL and applies it to the PDUs generated from then on.
+  task automatic set_control(logic [15:0] value);
+    logic [15:0] previous;
+    access_register(REG_CONTROL, 1, value, previous);
+    model.set_control(value);
+  endtask
+
+  // CASES FROM THE PROTOCOL MODELS
+
+  // A segment behind a zero-length close, taken before the release or discarded after it
+  // (model_data_behind_release).
+  task automatic case_data_behind_release();
+    connection owner = new_connection(PROTO_NVME, 1, 1, 1);
+    wait_tags();
+    owner.append(owner.make_data(owner.command_tags[0], 0, 96));
+    owner.append(owner.make_data(owner.command_tags[0], 96, 300));
+    present(owner.cut(0, 128, 1, 0));
+    present(owner.cut(0, 64, 0, 0));
+    present(owner.cut(128, 0, 0, 1));
+    present(owner.cut(64, 128, 0, 0));
+    owner.sent = 192;
+    wait_idle(owner);
+  endtask
+
+  // A late duplicate after the release is reported but never opens the connection again,
+  // and the ID then opens afresh at the same sequence (model_reopen_after_close).
+  task automatic case_reopen_after_close();
+    connection owner = new_connection(PROTO_NVME, 1, 1, 1);
+    connection again;
+    wait_tags();
+    owner.append(owner.make_data(owner.command_tags[0], 0, 32));
+    present(owner.next_segment(64, 1, 0));
+    present(owner.cut(64, 0, 0, 1));
+    wait_idle(owner);
+    #(model.release_settle_ps / 1000.0);
+    present(owner.cut(0, 64, 0, 0));
+    wait_idle(owner);
+    again = model.open_connection(owner.conn, PROTO_NVME, 1, 1, owner.isn);
+    again.command_tags = owner.command_tags;
+    again.append(again.make_data(again.command_tags[0], 0, 32));
+    present(again.next_segment(64, 1, 0));
+    close_connection(again);
+    wait_idle(again);
+  endtask
+
+  // An rx reset closes a context that holds an island, and the island's drop sends no
+  // report to the connection opened again under that ID (model_rx_reset_island_report).
+  task automatic case_rx_reset_island_report();
+    connection owner = new_connection(PROTO_NVME, 1, 1, 1);
+    connection again;
+    wait_tags();
+    owner.append(owner.make_data(owner.command_tags[0], 0, 300));
+    present(owner.cut(0, 64, 1, 0));
+    present(owner.cut(128, 64, 0, 0));
+    owner.sent = 192;
+    while (!owner.island || queued(owner))
+      @(posedge rx_clk);
+    #200;
+    pulse_resets(1, 0, 0, RX_RESET_MIN_NS, 0, 0);
+    again = model.open_connection(owner.conn, PROTO_NVME, 1, 1, random_isn());
+    again.command_tags = owner.command_tags;
+    again.append(again.make_data(again.command_tags[0], 0, 96));
+    present(again.next_segment(128, 1, 0));
+    close_connection(again);
+    wait_all_settled();
+  endtask
+
+  // TESTS
+
+  task automatic test_workload();
+    connection group[$];
+    for (int index = 0; index < 12; index++)
+      group.push_back(new_connection(index % 2 ? PROTO_ISCSI : PROTO_NVME, index % 3 != 0, index % 4 != 1, 4));
+    foreach (group[index]) begin
+      group[index].data_lowest = 1024;
+      group[index].data_highest = 8192;
+    end
+    wait_tags();
+    measure(group, 1460, 3000.0, 6000.0, "ingress_gbps");
+    close_all(group);
+    wait_all_settled();
+  endtask
+
+  task automatic test_latency();
+    for (int protocol = 0; protocol < 2; protocol++)
+      for (int offset = 0; offset < 16; offset++) begin
+        connection owner = new_connection(protocol[0], 1, 1, 1);
+        owner.isn[3:0] = 4'(offset);
+        wait_tags();
+        for (int index = 0; index < 2; index++) begin
+          pdu item = owner.make_data(owner.command_tags[0], index * 256, protocol == 0 ? 256 : 264);
+          owner.append(item);
+          present(owner.next_segment(item.total_length, index == 0, 0));
+          while (owner.head <= index)
+            @(posedge core_clk);
+          wait_core(8);
+        end
+        close_connection(owner);
+        wait_idle(owner);
+      end
+    if (model.latency_count != 64)
+      fail($sformatf("latency measured on %0d PDUs, expected 64", model.latency_count));
+    $display("FIGURE latency_ns %0.3f", model.latency_worst_ps / 1000.0);
+  endtask
+
+  task automatic test_reorder();
+    connection group[$];
+    int running;
+    egress_pattern = 1;
+    for (int index = 0; index < 8; index++)
+      group.push_back(new_connection(index % 2 ? PROTO_ISCSI : PROTO_NVME, index % 3 != 2, 1, 4));
+    wait_tags();
+    running = group.size();
+    foreach (group[index]) begin
+      fork
+        automatic connection owner = group[index];
+        begin
+          present(owner.next_segment(1460, 1, 0));
+          wait_bound(owner);
+          for (int step = 0; step < 14; step++)
+            reorder_step(owner, step);
+          wait_idle(owner);
+          close_connection(owner);
+          running--;
+        end
+      join_none
+    end
+    while (running > 0)
+      @(posedge core_clk);
+    wait_all_settled();
+  endtask
+
+  // One pattern on a connection whose engines have caught up.
+  task automatic reorder_step(connection owner, int step);
+    longint base;
+    int pattern;
+    int first;
+    wait_idle(owner);
+    base = owner.sent;
+    pattern = step < 7 ? step : random.range(0, 6);
+    case (pattern)
+      0: begin // two full segments swapped
+        present(owner.cut(base + 1460, 1460, 0, 0));
+        present(owner.cut(base, 1460, 0, 0));
+        owner.sent = base + 2920;
+      end
+      1: begin // duplicates, before and overlapping rcv_nxt
+        present(owner.next_segment(700));
+        present(owner.cut(base, 700, 0, 0));
+        present(owner.cut(base + 300, 900, 0, 0));
+        owner.sent = base + 1200;
+      end
+      2: begin // island grown from both ends, then filled
+        present(owner.cut(base + 800, 400, 0, 0));
+        present(owner.cut(base + 1200, 300, 0, 0));
+        present(owner.cut(base + 600, 250, 0, 0));
+        present(owner.cut(base, 600, 0, 0));
+        owner.sent = base + 1500;
+      end
+      3: begin // second island
+        present(owner.cut(base + 1000, 500, 0, 0));
+        present(owner.cut(base + 400, 300, 0, 0));
+        present(owner.cut(base, 1000, 0, 0));
+        owner.sent = base + 1500;
+      end
+      4: begin // wholly beyond the window
+        present(owner.cut(base + 2300, 500, 0, 0));
+        present(owner.cut(base, 1460, 0, 0));
+        present(owner.cut(base + 1460, 840, 0, 0));
+        owner.sent = base + 2800;
+      end
+      5: begin // odd sizes, overlapping in order
+        first = random.range(1, 63);
+        present(owner.next_segment(first));
+        present(owner.cut(base, first + 17, 0, 0));
+        present(owner.cut(base + first + 17, 1, 0, 0));
+        owner.sent = base + first + 18;
+        present(owner.next_segment(random.range(64, 1460)));
+      end
+      default: begin // one island at the window edge
+        present(owner.cut(base + 1900, 600, 0, 0));
+        present(owner.cut(base, 1900, 0, 0));
+        owner.sent = base + 2500;
+      end
+    endcase
+  endtask
+
+  // First boundary at or after the position, after the connection has streamed that far.
+  function automatic longint boundary_after(connection owner, longint position);
+    int index;
+    owner.ensure(position + 20000);
+    index = owner.pdu_at(position);
+    if (index < 0 || owner.pdus[index].start == position)
+      return position;
+    return owner.pdus[index].start + owner.pdus[index].total_length;
+  endfunction
+
+  function automatic connection small_connection(bit protocol, int commands);
+    connection owner = new_connection(protocol, 1, 1, commands);
+    owner.data_lowest = 100;
+    owner.data_highest = 400;
+    return owner;
+  endfunction
+
+  task automatic test_contexts();
+    connection group[$];
+    connection busy[$];
+    connection owner;
+    segment late;
+    longint first;
+    longint last;
+
+    // open and close with no data
+    owner = new_connection(PROTO_NVME, 1, 1, 0);
+    present(owner.cut(0, 0, 1, 1));
+    wait_idle(owner);
+    owner = new_connection(PROTO_ISCSI, 1, 0, 1);
+    wait_tags();
+    present(owner.next_segment(1000, 1, 0));
+    close_connection(owner);
+    wait_idle(owner);
+
+    // close behind a hole
+    owner = small_connection(PROTO_NVME, 2);
+    wait_tags();
+    owner.ensure_pdus(5);
+    present(owner.next_segment(int'(owner.pdus[2].start), 1, 0));
+    wait_idle(owner);
+    present(owner.cut(owner.pdus[3].start, 300, 0, 0));
+    owner.sent = owner.pdus[3].start + 300;
+    present(owner.cut(owner.sent, 0, 0, 1));
+    wait_idle(owner);
+
+    // out-of-order close that carries data, then a late duplicate
+    owner = small_connection(PROTO_ISCSI, 2);
+    wait_tags();
+    first = boundary_after(owner, 1000);
+    last = boundary_after(owner, first + 1000);
+    present(owner.next_segment(int'(first), 1, 0));
+    wait_idle(owner);
+    present(owner.cut(first + 600, int'(last - first - 600), 0, 1));
+    present(owner.cut(first, 600, 0, 0));
+    owner.sent = last;
+    late = owner.cut(first, 600, 0, 0);
+    wait_idle(owner);
+    wait_rx(400);
+    present(late);
+    wait_idle(owner);
+
+    case_data_behind_release();
+    case_reopen_after_close();
+
+    // close inside a header
+    owner = small_connection(PROTO_NVME, 2);
+    wait_tags();
+    owner.ensure_pdus(3);
+    present(owner.next_segment(int'(owner.pdus[1].start) + 10, 1, 0));
+    wait_idle(owner);
+    present(owner.cut(owner.sent, 0, 0, 1));
+    wait_idle(owner);
+
+    // mid-stream segments of a connection that was never opened
+    owner = new_connection(PROTO_ISCSI, 0, 0, 0);
+    present(owner.cut(3000, 900, 0, 0));
+    present(owner.cut(3900, 100, 0, 0));
+    present(owner.cut(4000, 0, 0, 1));
+    wait_idle(owner);
+
+    // contexts parked inside a header while others run at rate
+    for (int index = 0; index < 20; index++) begin
+      owner = new_connection(index % 2 ? PROTO_ISCSI : PROTO_NVME, 1, 1, 1);
+      wait_tags();
+      owner.ensure_pdus(3);
+      present(owner.next_segment(int'(owner.pdus[1].start) + 1 + index, 1, 0));
+      group.push_back(owner);
+    end
+    for (int index = 0; index < 8; index++)
+      busy.push_back(new_connection(index % 2 ? PROTO_NVME : PROTO_ISCSI, 1, 1, 2));
+    wait_tags();
+    measure(busy, 1460, 500.0, 2500.0, "parked_gbps");
+    close_all(group);
+    close_all(busy);
+    wait_all_settled();
+
+    // the 33rd connection
+    #(model.release_settle_ps / 1000.0);
+    group.delete();
+    for (int index = 0; index < NUM_CTX; index++) begin
+      owner = new_connection(index % 2 ? PROTO_ISCSI : PROTO_NVME, 0, 1, 1);
+      wait_tags();
+      present(owner.next_segment(200, 1, 0));
+      group.push_back(owner);
+    end
+    foreach (group[index])
+      wait_bound(group[index]);
+    owner = new_connection(PROTO_NVME, 1, 1, 1);
+    wait_tags();
+    owner.ensure_pdus(2);
+    present(owner.next_segment(int'(owner.pdus[0].total_length), 1, 0));
+    while (owner.open_state != OPEN_REFUSED || owner.reports_required.size() != 0)
+      @(posedge rx_clk);
+    close_connection(group[5]);
+    group.push_back(owner);
+    wait_idle(owner);
+    close_all(group);
+    wait_all_settled();
+  endtask
+
+  task automatic test_digests();
+    connection nvme;
+    connection iscsi;
+    connection other;
+    connection nvme_header;
+    connection iscsi_header;
+    connection over_cap;
+    connection group[$];
+    pdu item;
+    logic [31:0] tag;
+    int outcome[$];
+
+    nvme = new_connection(PROTO_NVME, 1, 1, 3);
+    iscsi = new_connection(PROTO_ISCSI, 1, 1, 3);
+    other = new_connection(PROTO_NVME, 1, 1, 0);
+    nvme_header = new_connection(PROTO_NVME, 1, 1, 1);
+    iscsi_header = new_connection(PROTO_ISCSI, 1, 0, 1);
+    over_cap = new_connection(PROTO_NVME, 1, 1, 1);
+    wait_tags();
+
+    // NVMe/TCP: good, bad data digest, unknown tag, other PDU, good
+    nvme.append(nvme.make_data(nvme.command_tags[0], 0, 1000));
+    item = nvme.make_data(nvme.command_tags[1], 0, 777);
+    item.bad_data_digest = 1;
+    item.seal();
+    nvme.append(item);
+    nvme.append(nvme.make_data({16'h0, 8'h5A, 8'hEE}, 0, 300));
+    nvme.append(nvme.make_other());
+    nvme.append(nvme.make_data(nvme.command_tags[2], 64, 2000));
+
+    // iSCSI: good, bad data digest, ITT bits 31:16 set, response with a bad data digest, good
+    iscsi.append(iscsi.make_data(iscsi.command_tags[0], 0, 1001));
+    item = iscsi.make_data(iscsi.command_tags[1], 0, 999);
+    item.bad_data_digest = 1;
+    item.seal();
+    iscsi.append(item);
+    tag = iscsi.command_tags[2];
+    tag[31:16] = 16'h0001;
+    iscsi.append(iscsi.make_data(tag, 0, 128));
+    item = pdu::iscsi(ISCSI_SCSI_RESPONSE, 32'h77, 0, 45, 1, 1, random);
+    item.bad_data_digest = 1;
+    item.seal();
+    iscsi.append(item);
+    iscsi.append(iscsi.make_data(iscsi.command_tags[2], 4096, 1500));
+
+    // another connection on the same low tag bits, with the same and with other high bits
+    other.append(other.make_data(nvme.command_tags[0], 0, 500));
+    tag = nvme.command_tags[1];
+    tag[15:8] = tag[15:8] + 8'd1;
+    other.append(other.make_data(tag, 0, 500));
+
+    // a failed header digest ends what the context sends before its release
+    nvme_header.append(nvme_header.make_data(nvme_header.command_tags[0], 0, 700));
+    item = nvme_header.make_data(nvme_header.command_tags[0], 700, 600);
+    item.bad_header_digest = 1;
+    item.seal();
+    nvme_header.append(item);
+    nvme_header.append(nvme_header.make_data(nvme_header.command_tags[0], 1300, 300));
+    iscsi_header.append(iscsi_header.make_data(iscsi_header.command_tags[0], 0, 333));
+    item = pdu::iscsi(ISCSI_NOP_IN, 32'h1234, 0, 60, 1, 0, random);
+    item.bad_header_digest = 1;
+    item.seal();
+    iscsi_header.append(item);
+    iscsi_header.append(iscsi_header.make_data(iscsi_header.command_tags[0], 333, 90));
+
+    // an NVMe/TCP payload past the bytes-left cap
+    over_cap.append(over_cap.make_data(over_cap.command_tags[0], 0, 500));
+    over_cap.append(pdu::nvme_over_cap(over_cap.command_tags[0][15:0], 300, 1, 1, random));
+
+    group = '{nvme, iscsi, other, nvme_header, iscsi_header, over_cap};
+    fork
+      send_cut_randomly(nvme, 1);
+      send_cut_randomly(iscsi, 1);
+      send_cut_randomly(other, 1);
+      send_cut_randomly(nvme_header, 1);
+      send_cut_randomly(iscsi_header, 1);
+      send_cut_randomly(over_cap, 1);
+    join
+    close_all(group);
+    wait_all_settled();
+
+    // tag lookups, then digest checks, switched off in REG_CONTROL
+    set_control(16'h0001);
+    nvme = new_connection(PROTO_NVME, 1, 1, 1);
+    wait_tags();
+    nvme.append(nvme.make_data(nvme.command_tags[0], 0, 400));
+    nvme.append(nvme.make_other());
+    send_cut_randomly(nvme, 1);
+    close_connection(nvme);
+    wait_idle(nvme);
+    set_control(16'h0002);
+    iscsi = new_connection(PROTO_ISCSI, 1, 1, 2);
+    wait_tags();
+    item = iscsi.make_data(iscsi.command_tags[0], 0, 300);
+    item.bad_data_digest = 1;
+    item.seal();
+    iscsi.append(item);
+    item = iscsi.make_data(iscsi.command_tags[1], 0, 200);
+    item.bad_header_digest = 1;
+    item.seal();
+    iscsi.append(item);
+    iscsi.append(iscsi.make_data(iscsi.command_tags[1], 200, 100));
+    send_cut_randomly(iscsi, 1);
+    close_connection(iscsi);
+    wait_idle(iscsi);
+    set_control(16'h0003);
+
+    // S bit on an iSCSI Data-In that hits: header descriptor marked as placed
+    iscsi = new_connection(PROTO_ISCSI, 1, 1, 1);
+    wait_tags();
+    iscsi.append(pdu::iscsi(ISCSI_DATA_IN, iscsi.command_tags[0], 0, 700, 1, 1, random, 1));
+    iscsi.append(iscsi.make_data(iscsi.command_tags[0], 700, 64));
+    send_cut_randomly(iscsi, 1);
+    close_connection(iscsi);
+    wait_idle(iscsi);
+
+    // NVMe/TCP PDO inside the header
+    nvme = new_connection(PROTO_NVME, 1, 1, 1);
+    wait_tags();
+    nvme.append(nvme.make_data(nvme.command_tags[0], 0, 128));
+    nvme.append(pdu::nvme_malformed(nvme.command_tags[0][15:0], 200, 1, 1, random));
+    nvme.append(nvme.make_data(nvme.command_tags[0], 128, 64));
+    send_cut_randomly(nvme, 1);
+    close_connection(nvme);
+    wait_idle(nvme);
+
+    // install and lookup of one index around the same cycle
+    for (int delay = 0; delay < 40; delay += 2) begin
+      connection owner = new_connection(delay % 4 ? PROTO_ISCSI : PROTO_NVME, 1, 1, 0);
+      longint buffer_address = {11'(random.next()), 32'(random.next()), 6'b0};
+      tag = {16'h0, 8'(random.next()), 8'(next_tag_index)};
+      next_tag_index = (next_tag_index + 1) % 256;
+      item = owner.make_data(tag, 0, 192);
+      item.tag_either = 1;
+      owner.append(item);
+      item.buffer_address = buffer_address;
+      present(owner.next_segment(item.total_length, 1, 0));
+      while (item.accept_time < 0)
+        @(posedge core_clk);
+      wait_core(delay);
+      tag_queue_index.push_back(tag[7:0]);
+      tag_queue_data.push_back(tag_mirror::make_entry(owner.conn, tag, buffer_address));
+      while (owner.head == 0)
+        @(posedge core_clk);
+      outcome.push_back(item.tag_hit_seen);
+      close_connection(owner);
+      wait_idle(owner);
+    end
+    foreach (outcome[index])
+      if (index > 0 && outcome[index] && !outcome[index - 1])
+        fail("a lookup hit an entry installed later than one that missed");
+    if (!outcome[0] || outcome[outcome.size() - 1])
+      fail("the install sweep did not cross the lookup");
+    wait_all_settled();
+  endtask
+
+  // Presents a whole stream in order, cut at random sizes.
+  task automatic send_cut_randomly(connection owner, bit open);
+    longint total = owner.stream.size();
+    bit first = open;
+    while (owner.sent < total) begin
+      int length = random.range(1, 1460);
+      if (owner.sent + length > total)
+        length = int'(total - owner.sent);
+      present(owner.next_segment(length, first, 0));
+      if (first)
+        wait_bound(owner);
+      first = 0;
+    end
+  endtask
+
+  task automatic test_handoff();
+    connection group[$];
+    for (int index = 0; index < 8; index++) begin
+      connection owner = new_connection(index % 2 ? PROTO_ISCSI : PROTO_NVME, index % 3 != 0, 1, 3);
+      owner.data_lowest = 6000;
+      owner.data_highest = 16000;
+      owner.other_percent = 0;
+      owner.pdus_per_command = 3;
+      group.push_back(owner);
+    end
+    wait_tags();
+    egress_pattern = 2;
+    run_in_order(group, 1460, $realtime + 6000.0);
+    close_all(group);
+    wait_all_settled();
+    egress_pattern = 0;
+  endtask
+
+  task automatic ring_traffic(int count);
+    for (int index = 0; index < count; index++) begin
+      logic [31:0] word;
+      int kind = random.range(0, 9);
+      word = random.next();
+      word[31] = kind == 9;
+      word[29:24] = kind < 6 ? 6'd0 : 6'(random.range(1, 5));
+      word[30] = 1'b0;
+      ring_queue.push_back(word);
+      while (ring_queue.size() > 0)
+        @(posedge ring_clk);
+      repeat (random.range(0, 3)) @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic test_ring();
+    connection group[$];
+    connection owner;
+    logic [15:0] previous;
+    for (int index = 0; index < 8; index++)
+      group.push_back(new_connection(index % 2 ? PROTO_ISCSI : PROTO_NVME, 1, 1, 2));
+    wait_tags();
+    ring_ready_percent = 60;
+    egress_pattern = 1;
+    fork
+      ring_traffic(60);
+      run_in_order(group, 1460, $realtime + 5000.0);
+    join
+    close_all(group);
+    wait_all_settled();
+
+    // REG_RX_CONTROL bit 0 clear holds seg_ready low
+    access_register(REG_RX_CONTROL, 1, 16'h0000, previous);
+    ingress_off = 1;
+    owner = new_connection(PROTO_ISCSI, 1, 1, 1);
+    wait_tags();
+    present(owner.next_segment(1460, 1, 0));
+    wait_rx(100);
+    ingress_off = 0;
+    access_register(REG_RX_CONTROL, 1, 16'h0001, previous);
+    close_connection(owner);
+    wait_idle(owner);
+    if (ring.answered < 60)
+      fail($sformatf("only %0d of 60 ring words came back", ring.answered));
+  endtask
+
+  // A short check that every port works again: a complete PDU on fresh connections, a
+  // tag install and a ring read.
+  task automatic recovery_check();
+    connection group[$];
+    for (int index = 0; index < 2; index++) begin
+      connection owner = small_connection(index ? PROTO_ISCSI : PROTO_NVME, 1);
+      group.push_back(owner);
+    end
+    ring_queue.push_back({1'b0, 1'b0, 6'd0, 8'(random.range(0, 255)), 16'h0});
+    wait_tags();
+    foreach (group[index]) begin
+      longint last = boundary_after(group[index], 1);
+      present(group[index].next_segment(int'(last), 1, 1));
+    end
+    wait_all_settled();
+  endtask
+
+  // Traffic on every port, a reset of the chosen domains in the middle of it, then an
+  // access on the segment, tag and ring ports in the first cycle after the reset ends.
+  task automatic reset_case(bit rx, bit core, bit ring_node, real rx_ns, real core_ns, real ring_ns,
+                            real traffic_ns, real after_ns);
+    connection group[$];
+    connection fresh[$];
+    connection again;
+    for (int index = 0; index < 6; index++)
+      group.push_back(new_connection(index % 2 ? PROTO_ISCSI : PROTO_NVME, 1, index != 3, 2));
+    wait_tags();
+    fork
+      run_in_order(group, random.range(200, 1460), $realtime + traffic_ns + after_ns);
+      ring_traffic(int'((traffic_ns + after_ns) / 150.0));
+      begin
+        #(traffic_ns);
+        pulse_resets(rx, core, ring_node, rx_ns, core_ns, ring_ns);
+        if (rx || core)
+          again_queue.push_back(group[0].cut(group[0].sent, 256, 0, 0));
+        for (int index = 0; index < 3; index++)
+          fresh.push_back(new_connection(index % 2 ? PROTO_ISCSI : PROTO_NVME, 1, 1, 1));
+
+        // The sweep must have removed the tags of the connections that the core reset cut
+        // off, so a connection opened again under one of their IDs misses on them.
+        if (core && !rx) begin
+          again = model.open_connection(group[1].conn, group[1].protocol, 1, 1, random_isn());
+          again.command_tags = group[1].command_tags;
+          fresh.push_back(again);
+        end
+        ring_queue.push_back({1'b0, 1'b0, 6'd0, 8'h80 + 8'(random.range(0, 15)), 16'h0});
+      end
+    join
+    wait_tags();
+    run_in_order(fresh, 1000, $realtime + after_ns);
+    close_all(group);
+    close_all(fresh);
+    wait_all_settled();
+  endtask
+
+  task automatic test_reset_min();
+    bit choice[7][3] = '{'{1, 0, 0}, '{0, 1, 0}, '{0, 0, 1}, '{1, 1, 0}, '{1, 0, 1}, '{0, 1, 1}, '{1, 1, 1}};
+
+    // each set of resets at its minimum length, from the state that random traffic leaves
+    for (int index = 0; index < 7; index++)
+      reset_case(choice[index][0], choice[index][1], choice[index][2], RX_RESET_MIN_NS, CORE_RESET_MIN_NS,
+                 RING_RESET_MIN_NS, 300.0 + random.range(0, 600), 600.0);
+
+    // a segment crossing from rx to core, cut by a reset in each cycle of the crossing
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      connection owner = small_connection(PROTO_NVME, 1);
+      wait_tags();
+      present(owner.next_segment(int'(boundary_after(owner, 1)), 1, 0));
+      while (west_queue.size() > 0 || west_current != null)
+        @(posedge rx_clk);
+      wait_core(cycle);
+      if (cycle % 2)
+        pulse_resets(1, 0, 0, RX_RESET_MIN_NS, 0, 0);
+      else
+        pulse_resets(0, 1, 0, 0, CORE_RESET_MIN_NS, 0);
+      recovery_check();
+    end
+
+    // a ring access to a core or rx register, cut by a reset in each ring cycle
+    for (int cycle = 0; cycle < 6; cycle++) begin
+      ring_queue.push_back({1'b0, 1'b0, 6'd0, cycle % 2 ? 8'h81 : 8'h01, 16'h0});
+      while (ring_queue.size() > 0)
+        @(posedge ring_clk);
+      repeat (cycle) @(posedge ring_clk);
+      case (cycle % 3)
+        0: pulse_resets(0, 0, 1, 0, 0, RING_RESET_MIN_NS);
+        1: pulse_resets(0, 1, 0, 0, CORE_RESET_MIN_NS, 0);
+        default: pulse_resets(1, 0, 0, RX_RESET_MIN_NS, 0, 0);
+      endcase
+      recovery_check();
+    end
+  endtask
+
+  task automatic test_envelope();
+    connection group[$];
+    group.push_back(new_connection(PROTO_NVME, 1, 1, 4));
+    wait_tags();
+    measure(group, 1460, 1500.0, 3000.0, "single_conn_gbps");
+    close_all(group);
+    wait_all_settled();
+    group.delete();
+    for (int index = 0; index < 4; index++) begin
+      connection owner = new_connection(index % 2 ? PROTO_ISCSI : PROTO_NVME, 1, 1, 2);
+      owner.data_lowest = 8000;
+      owner.data_highest = 16000;
+      group.push_back(owner);
+    end
+    wait_tags();
+    measure(group, 9216, 2000.0, 3000.0, "jumbo_gbps");
+    close_all(group);
+    wait_all_settled();
+  endtask
+
+  // RUN
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(longint'(seed));
+    model = new(random);
+    ring = new();
+    model.rx_period_ps = longint'(RX_PERIOD_NS * 1000.0);
+    #0.001;
+    model.core_period_ps = longint'(core_period_ns * 1000.0 + 0.5);
+    $display("run %s seed %0d", test_name, seed);
+
+    power_up();
+    case (test_name)
+      "workload": begin deadline_ns = 60000; test_workload(); end
+      "latency": begin deadline_ns = 60000; test_latency(); end
+      "reorder": begin deadline_ns = 80000; test_reorder(); end
+      "contexts": begin deadline_ns = 80000; test_contexts(); end
+      "digests": begin deadline_ns = 60000; test_digests(); end
+      "handoff": begin deadline_ns = 80000; test_handoff(); end
+      "ring": begin deadline_ns = 60000; test_ring(); end
+      "reset_rx": begin
+        deadline_ns = 60000;
+        reset_case(1, 0, 0, 3.0 * RX_RESET_MIN_NS, 0, 0, 3000.0, 2000.0);
+        case_rx_reset_island_report();
+      end
+      "reset_core": begin
+        deadline_ns = 60000;
+        reset_case(0, 1, 0, 0, 3.0 * CORE_RESET_MIN_NS, 0, 3000.0, 2000.0);
+      end
+      "reset_ring": begin
+        deadline_ns = 60000;
+        reset_case(0, 0, 1, 0, 0, 3.0 * RING_RESET_MIN_NS, 3000.0, 2000.0);
+      end
+      "reset_min": begin deadline_ns = 150000; test_reset_min(); end
+      "envelope": begin deadline_ns = 80000; test_envelope(); end
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    check_counters();
+    model.final_check();
+    $display("%0d beats accepted, %0d east words, %0d drop reports, %0d ring words", west_accepts,
+             model.words_seen, model.reports_seen, ring.answered);
+    if (mismatch_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
