@@ -1,0 +1,49 @@
+set design_in $::env(BUILD)/4_pdn.odb
+source flow/setup.tcl
+
+# CELLS FOR REPAIR
+# Repair buffers and sizes only with cells that keep the scan swap possible and route
+# cleanly, and it leaves the clock cells of the OCCs as they are.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*}
+set_dont_touch [get_cells -hierarchical {*.u_icg *.u_mux *.u_select_inv}]
+
+# The platform's clock wire figure is the M1 to M3 mean, while the trunks run on M5.
+set_wire_rc -clock -layer M5
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.62
+
+# Chains are stitched again by place before the cells are legalized.
+source flow/scan_stitch.tcl
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# TIMING
+estimate_parasitics -placement
+foreach mode {func shift capture} {
+    set scene ${mode}_slow
+    set worst [dict create]
+    foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1] {
+        set clock [get_property $path endpoint_clock]
+        set clock [expr {[llength $clock] ? [get_name $clock] : "unclocked"}]
+        set slack [get_property $path slack]
+        if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
+            dict set worst $clock $slack
+        }
+    }
+    set groups [lmap {clock slack} $worst { format "%s %.1f" $clock $slack }]
+    puts [format "timing %s: setup %.1f (tns %.1f), hold %.1f, by clock: %s" $mode \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene] [join $groups ", "]]
+    report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew capacitance fanout} \
+        > $build/5_place_${mode}_setup.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 5 > $build/5_place_${mode}_hold.rpt
+}
+report_design_area
+
+write_db $build/5_place.odb
+write_def $build/5_place.def

@@ -1,0 +1,94 @@
+include = "signoff/eupheme_rxde.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/eupheme_rxde/1_synth.v"
+def = "build/eupheme_rxde/final.def"
+gds = "build/eupheme_rxde/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# OCC CLOCKS IN SHIFT
+# core_clk and rx_clk keep running in shift mode for the OCC control flops alone.
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 0.709
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = "rx_clk"
+modes = ["shift"]
+period_ns = 1.28
+uncertainty_ns = [0.008, 0.038]
+
+# PORT DRIVERS AND LOADS
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# WEST OUTPUTS
+# seg_ready and the drop report take the inputs' budget, since the offload engine
+# registers them on rx_clk as the block registers its segments.
+[[timing.port]]
+name = "seg_*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.570]
+
+# RING PORTS IN TEST MODES
+[[timing.port]]
+name = "ring_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# DATA PORTS IN SHIFT
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_32x46.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_32x46.lib" }
+model = ["tb/macros/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops replace plain flops after the floorplan and the chains are stitched by place after global placement"
