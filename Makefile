@@ -1,6 +1,6 @@
 DESIGN := eupheme_rxde
 BUILD := build/$(DESIGN)
-NUM_ENGINES ?= 4
+NUM_ENGINES ?= 3
 THREADS ?= 8
 CPUS ?= 0-7
 PIN = taskset -c $(CPUS)

@@ -2,7 +2,7 @@
 module eupheme_rxde
   import rxde_pkg::*;
 #(
-  parameter int NUM_ENGINES = 4
+  parameter int NUM_ENGINES = 3
 ) (
   // SEGMENTS IN
   input  logic                seg_valid,
