@@ -35,8 +35,8 @@ if {[file extension $design_in] eq ".v"} {
 
 # WIRES
 source $kit/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.2e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.2e-1
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 
 # MODES
 foreach mode {func shift capture} {

@@ -86,6 +86,40 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["tb/macros/fakeregfile_64x64.v"]
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_seg_fifo.data_wgray_q", "u_seg_fifo.data_rgray_q", "u_seg_fifo.desc_wgray_q", "u_seg_fifo.desc_rgray_q",
+        "u_seg_fifo.u_release_mailbox.request", "u_seg_fifo.u_release_mailbox.acknowledge",
+        "u_seg_fifo.u_drop_mailbox.request", "u_seg_fifo.u_drop_mailbox.acknowledge",
+        "u_seg_fifo.u_peer_reset.core_request", "u_seg_fifo.u_peer_reset.core_acknowledge",
+        "u_seg_fifo.u_peer_reset.rx_request", "u_seg_fifo.u_peer_reset.rx_acknowledge",
+        "u_core_regs.ack_q", "u_rx_regs.ack_q"]
+reason = "Gray pointers of both segment FIFOs, and the four-phase requests and acknowledges of the release and drop mailboxes, the peer reset handshake and the ring register accesses"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_seg_fifo.desc_mem", "u_seg_fifo.u_release_mailbox.held", "u_seg_fifo.u_drop_mailbox.held",
+        "u_core_regs.rdata_q", "u_rx_regs.rdata_q", "u_ring_node.in_word_q"]
+reason = "words held stable until the pointer or request that guards them has crossed through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "rx_rst_n", "ring_rst_n"]
+reason = "asynchronous resets at the pins, each entering only its own two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["core_rst_n", "rx_rst_n", "ring_rst_n"]
+reason = "in test modes test_mode holds every synchronized reset inactive, so a reset pin reaches only its synchroniser flops"
+
+[[crossing]]
+scheme = "static"
+from = ["occ_core_en", "occ_rx_en"]
+reason = "each OCC enable is set before a test and held for the whole of it"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
