@@ -1,0 +1,68 @@
+# LATE STAGES
+# Clock trees, routing, finish and the ECO. The layout scripts take options that only
+# the layout tool knows from tools/hooks.
+late_layout = $(PIN) env BUILD=$(BUILD) THREADS=$(THREADS) LAYOUT_HOOKS=tools/hooks laypnr -exit $(1) \
+	> $(BUILD)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(2).log; exit 1; }
+
+.PHONY: cts route finish views eco check-clocks
+cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/7_route.odb
+finish: $(BUILD)/final.gds $(BUILD)/final.png views
+views: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib
+eco: $(BUILD)/eco.gds
+
+LATE_SETUP := $(FLOW_SETUP) flow/fast_corner.tcl flow/clock_tree.tcl flow/report.tcl flow/constraints.tcl $(wildcard tools/hooks/*.tcl) \
+	$(wildcard constraints/*.sdc) tools/late.mk
+INPUTS_cts := $(BUILD)/5_place.odb flow/cts.tcl $(LATE_SETUP)
+INPUTS_route := $(BUILD)/6_cts.odb flow/route.tcl $(LATE_SETUP)
+INPUTS_finish := $(BUILD)/7_route.odb flow/finish.tcl $(LATE_SETUP)
+ECO_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+INPUTS_eco := $(BUILD)/final.odb flow/eco.tcl $(wildcard $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef) $(LATE_SETUP)
+
+$(BUILD)/cts.stamp: $(BUILD)/5_place.odb
+$(BUILD)/route.stamp: $(BUILD)/6_cts.odb
+$(BUILD)/finish.stamp: $(BUILD)/7_route.odb
+$(BUILD)/eco.stamp: $(BUILD)/final.odb
+
+$(BUILD)/6_cts.odb: $(BUILD)/cts.stamp
+	$(call late_layout,flow/cts.tcl,6_cts)
+
+$(BUILD)/7_route.odb: $(BUILD)/route.stamp
+	$(call late_layout,flow/route.tcl,7_route)
+
+$(BUILD)/final.odb: $(BUILD)/finish.stamp
+	$(call late_layout,flow/finish.tcl,final)
+
+$(BUILD)/eco.odb: export ECO_PARASITICS := $(ECO_PARASITICS)
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	$(call late_layout,flow/eco.tcl,eco)
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session that loads its own corner alone.
+$(BUILD)/$(DESIGN).lef: $(BUILD)/final.odb
+$(BUILD)/$(DESIGN)_%.lib: $(BUILD)/final.odb flow/views.tcl
+	$(PIN) env BUILD=$(BUILD) THREADS=$(THREADS) VIEW_CORNER=$* laypnr -exit flow/views.tcl \
+		> $(BUILD)/views_$*.log 2>&1 || { tail -30 $(BUILD)/views_$*.log; exit 1; }
+
+# GDS AND PICTURE
+# KLayout merges the cells' layouts into the routed DEF, and OpenROAD draws the
+# picture from the DEF, since it can't read the layout tool's database.
+$(BUILD)/%.gds: $(BUILD)/%.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/$*.def $@ > $(BUILD)/$*_gds.log 2>&1 || { tail -30 $(BUILD)/$*_gds.log; exit 1; }
+
+$(BUILD)/final.png: $(BUILD)/final.odb
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ openroad -no_splash -exit flow/picture.tcl \
+		> $(BUILD)/picture.log 2>&1 || { tail -30 $(BUILD)/picture.log; exit 1; }
+
+# CLOCK TREES
+# Insertion delay and skew of the core_clk and rx_clk trees in every mode, from the
+# routed layout and its extracted parasitics.
+CLOCK_DB ?= $(BUILD)/7_route.odb
+CLOCK_SPEF ?= $(BUILD)/7_route.spef
+CLOCK_LATENCY_LIMIT ?= 380
+CLOCK_SKEW_LIMIT ?= 60
+check-clocks: $(CLOCK_DB)
+	$(PIN) env BUILD=$(BUILD) THREADS=$(THREADS) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
+		CLOCK_LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+		laypnr -exit scripts/clock_report.tcl > $(BUILD)/check_clocks.log 2>&1; \
+		status=$$?; grep -E "^(mode|func|shift|capture|PASS|FAIL)" $(BUILD)/check_clocks.log; exit $$status
