@@ -15,7 +15,6 @@
   "rtl/egress.sv",
   "rtl/engine.sv",
   "rtl/eupheme_rxde.sv",
-  "rtl/header_parser.sv",
   "rtl/ingress.sv",
   "rtl/line_rotator.sv",
   "rtl/occ.sv",
@@ -54,7 +53,7 @@
   },
   {
    "port": "scan_clk",
-   "period_ns": null,
+   "period_ns": 10.0,
    "target_ns": 10.0
   }
  ],

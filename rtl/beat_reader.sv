@@ -33,7 +33,11 @@ module beat_reader (
   output logic         empty           // nothing queued or in flight for this context
 );
 
-  localparam int DEPTH = 3;            // behind the head register
+  // A read returns at least three cycles after its grant and the head holds it
+  // one more, so five beats in hand keep one beat a cycle going.
+  localparam int HELD = 5;
+  localparam int DEPTH = HELD - 1;     // behind the head register
+  localparam int FLIGHT = 4;           // granted reads not yet returned
 
   // Beats are read in sequence order, so a beat's sequence follows from the
   // one before it and only its byte range is carried along.
@@ -48,19 +52,10 @@ module beat_reader (
   logic [4:0]  read_ctx;
   logic        request_live;
   meta_t       request_meta;
-
-  logic        flight1_valid;
-  logic        flight1_live;
-  meta_t       flight1_meta;
-  logic        flight2_valid;
-  logic        flight2_live;
-  meta_t       flight2_meta;
-
-  logic        arrive;
-  logic [2:0]  queued;
-  logic [2:0]  held_next;
+  logic [2:0]  held;                   // live beats requested, in flight, queued or in the head
   logic        issue;
   logic        slot_free;
+  logic        granted;
 
   logic [11:0] available;
   logic [4:0]  span;
@@ -77,16 +72,15 @@ module beat_reader (
   assign group = line[1:0] + read_ctx[1:0];
 
   assign slot_free = !rd_req || rd_gnt;
-  assign arrive = rd_valid && flight2_valid && flight2_live;
-  assign held_next = queued + {2'd0, head_valid} + {2'd0, flight1_valid && flight1_live}
-                   + {2'd0, arrive} + {2'd0, rd_req && rd_gnt && request_live} - {2'd0, pop};
-  assign issue = running && !stop && !caught_up && slot_free && held_next < 3'(DEPTH + 1);
+  assign granted = rd_req && rd_gnt;
+  assign issue = running && !stop && !caught_up && slot_free && (held != 3'(HELD) || pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
       rd_req <= 1'b0;
       request_live <= 1'b0;
+      held <= 3'd0;
     end else begin
       if (start) begin
         running <= 1'b1;
@@ -101,6 +95,9 @@ module beat_reader (
       end
       if (stop) begin
         request_live <= 1'b0;
+        held <= 3'd0;
+      end else begin
+        held <= held + {2'd0, issue} - {2'd0, pop};
       end
     end
   end
@@ -121,21 +118,43 @@ module beat_reader (
   end
 
   // IN FLIGHT
+  // The bank holds a granted read until it wins the bank, and returns reads in
+  // grant order, so each rd_valid belongs to the oldest entry here. Reads that a
+  // stop leaves behind still return and are dropped.
+  meta_t      flight_meta [FLIGHT];
+  logic       flight_live [FLIGHT];
+  logic [1:0] flight_write;
+  logic [1:0] flight_read;
+  logic [2:0] flight_count;
+  meta_t      return_meta;
+  logic       arrive;
+
+  assign return_meta = flight_meta[flight_read];
+  assign arrive = rd_valid && flight_live[flight_read];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flight1_valid <= 1'b0;
-      flight2_valid <= 1'b0;
+      flight_write <= 2'd0;
+      flight_read <= 2'd0;
+      flight_count <= 3'd0;
     end else begin
-      flight1_valid <= rd_req && rd_gnt;
-      flight2_valid <= flight1_valid;
+      flight_write <= flight_write + {1'b0, granted};
+      flight_read <= flight_read + {1'b0, rd_valid};
+      flight_count <= flight_count + {2'd0, granted} - {2'd0, rd_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    flight1_live <= request_live && !stop;
-    flight1_meta <= request_meta;
-    flight2_live <= flight1_live && !stop;
-    flight2_meta <= flight1_meta;
+    for (int f = 0; f < FLIGHT; f++) begin
+      if (!rst_n || stop) begin
+        flight_live[f] <= 1'b0;
+      end else if (granted && flight_write == 2'(f)) begin
+        flight_live[f] <= request_live;
+      end
+    end
+    if (granted) begin
+      flight_meta[flight_write] <= request_meta;
+    end
   end
 
   // QUEUE
@@ -143,24 +162,22 @@ module beat_reader (
   meta_t        slot_meta [DEPTH];
   logic [1:0]   read_slot;
   logic [1:0]   write_slot;
+  logic [2:0]   queued;
   logic         refill;
-  logic [127:0] oldest_data;
-  meta_t        oldest_meta;
   logic         from_slot;
   logic         to_slot;
+  meta_t        oldest_meta;
   logic [4:0]   advance_end;
   logic [27:0]  front_base;          // sequence of the beat after the head
 
-  // Slot 3 does not exist, and read_slot never reaches it.
-  assign oldest_data = (read_slot == 2'd1) ? slot_data[1] : ((read_slot == 2'd2) ? slot_data[2] : slot_data[0]);
-  assign oldest_meta = (read_slot == 2'd1) ? slot_meta[1] : ((read_slot == 2'd2) ? slot_meta[2] : slot_meta[0]);
+  assign oldest_meta = slot_meta[read_slot];
 
   assign refill = !head_valid || pop;
   assign from_slot = refill && queued != 3'd0;
   assign to_slot = arrive && !(refill && queued == 3'd0);
   assign advance = from_slot || (refill && arrive);
-  assign advance_end = from_slot ? oldest_meta.end_ : flight2_meta.end_;
-  assign next_data = from_slot ? oldest_data : rd_data;
+  assign advance_end = from_slot ? oldest_meta.end_ : return_meta.end_;
+  assign next_data = from_slot ? slot_data[read_slot] : rd_data;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -178,12 +195,8 @@ module beat_reader (
       head_valid <= 1'b0;
     end else begin
       queued <= queued + {2'd0, to_slot} - {2'd0, from_slot};
-      if (from_slot) begin
-        read_slot <= (read_slot == 2'(DEPTH - 1)) ? 2'd0 : read_slot + 2'd1;
-      end
-      if (to_slot) begin
-        write_slot <= (write_slot == 2'(DEPTH - 1)) ? 2'd0 : write_slot + 2'd1;
-      end
+      read_slot <= read_slot + {1'b0, from_slot};
+      write_slot <= write_slot + {1'b0, to_slot};
       if (refill) begin
         head_valid <= from_slot || arrive;
       end
@@ -193,24 +206,28 @@ module beat_reader (
   always_ff @(posedge clk) begin
     if (to_slot) begin
       slot_data[write_slot] <= rd_data;
-      slot_meta[write_slot] <= flight2_meta;
+      slot_meta[write_slot] <= return_meta;
     end
     if (advance) begin
       head_base <= front_base;
       head_end <= advance_end;
-    end
-    if (advance) begin
       head_data <= next_data;
     end
   end
 
-
-  assign empty = !head_valid && queued == 3'd0 && !(flight1_valid && flight1_live)
-               && !(flight2_valid && flight2_live) && !(rd_req && request_live);
+  assign empty = held == 3'd0;
 
   assign next_valid = (queued != 3'd0) || arrive;
   assign next_base = front_base;
-  assign next_first = (queued != 3'd0) ? oldest_meta.first : flight2_meta.first;
-  assign next_end = (queued != 3'd0) ? oldest_meta.end_ : flight2_meta.end_;
+  assign next_first = (queued != 3'd0) ? oldest_meta.first : return_meta.first;
+  assign next_end = (queued != 3'd0) ? oldest_meta.end_ : return_meta.end_;
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!rd_valid || flight_count != 3'd0) else $error("bank return with no read in flight");
+      assert (!granted || flight_count != 3'(FLIGHT) || rd_valid) else $error("too many reads in flight");
+    end
+  end
 
 endmodule

@@ -152,6 +152,7 @@ module engine
   logic              section_at_zone;
   logic              data_at_zone;
   logic              end_at_zone;
+  logic              data_at_section;
   logic              passed_zone;
   logic              passed_header;
   logic              passed_section;
@@ -491,7 +492,7 @@ module engine
     tag_at = {1'b0, first} + 5'(tag_position - position);
     piece.covers_tag = !header_done && position <= tag_position && tag_position < position + 11'd16
                     && tag_at < header_tail;
-    piece.ok = stop > {1'b0, first};
+    piece.ok = stop > {1'b0, first} || piece.reach_data_end || piece.reach_end;
     piece.beat_done = stop == end_;
     return piece;
   endfunction
@@ -503,8 +504,8 @@ module engine
   // sections that end there too are taken as reached with it.
   assign reach_header = item.reach_header || (item.reach_zone && header_at_zone);
   assign reach_data = item.reach_data || (item.reach_zone && section_at_zone);
-  assign reach_data_end = item.reach_data_end || (item.reach_zone && data_at_zone);
-  assign reach_end = item.reach_end || (item.reach_zone && end_at_zone);
+  assign reach_data_end = item.reach_data_end || (item.reach_zone && data_at_zone) || (item.reach_data && data_at_section);
+  assign reach_end = item.reach_end || (item.reach_zone && end_at_zone) || (item.reach_data && data_at_section);
 
   // Plans for the piece as it stands, its rest, and the next beat
   always_comb begin
@@ -1175,7 +1176,7 @@ module engine
       passed_section <= passed_section || reach_data;
       passed_data <= passed_data || reach_data_end;
       if (reach_end) begin
-        next_start <= end_last + 32'd1;
+        next_start <= item.reach_end ? end_last + 32'd1 : ((item.reach_data && data_at_section) ? section_last + 32'd1 : zone_last + 32'd1);
         status_code <= ST_PDU_DONE;
       end
     end
@@ -1187,6 +1188,7 @@ module engine
       crc_trailer_length <= iscsi_crc_length + {8'd0, iscsi_ddgst, iscsi_pad};
       data_offset_length <= nvme_pdo;
       span_length <= (proto == PROTO_ISCSI) ? {8'd0, iscsi_dsl} : nvme_plen;
+      data_at_section <= proto == PROTO_ISCSI && iscsi_dsl == '0;
       nvme_body <= !nvme_header_only;
       if (proto == PROTO_ISCSI) begin
         known <= 1'b1;
@@ -1398,5 +1400,6 @@ module engine
       assert (state == IDLE) else $error("grant to a busy engine");
     end
   end
+
 
 endmodule

@@ -101,6 +101,7 @@ module eupheme_rxde
   logic core_reset_n;
   logic rx_reset_n;
   logic ring_reset_n;
+  logic core_reset_rx_n;   // core reset on rx_clk, for seg_ready only
 
   sync_reset u_core_reset_sync (
     .clk       (core_root_clk),
@@ -114,6 +115,15 @@ module eupheme_rxde
     .test_mode (test_mode),
     .arst_n    (rx_rst_n),
     .rst_n     (rx_reset_n)
+  );
+
+  // seg_ready must fall as soon as the core reset starts, long before the peer reset
+  // handshake reaches the rx side, so the core reset also has a synchronizer on rx_clk.
+  sync_reset u_core_reset_rx_sync (
+    .clk       (rx_root_clk),
+    .test_mode (test_mode),
+    .arst_n    (core_rst_n),
+    .rst_n     (core_reset_rx_n)
   );
 
   sync_reset u_ring_reset_sync (
@@ -149,6 +159,7 @@ module eupheme_rxde
   ingress u_ingress (
     .clk             (rx_root_clk),
     .rst_n           (rx_reset_n),
+    .core_rst_n      (core_reset_rx_n),
     .accept_enable   (accept_enable),
     .seg_valid       (seg_valid),
     .seg_ready       (seg_ready),

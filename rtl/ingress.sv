@@ -4,6 +4,7 @@ module ingress
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  core_rst_n,     // core reset synchronized to clk
   input  logic                  accept_enable,
 
   // WEST PORT
@@ -73,8 +74,9 @@ module ingress
   logic               port_hdgst_q;
   logic               port_ddgst_q;
 
-  // The reset masks seg_ready directly because the ready flop clears a cycle later.
-  assign seg_ready = seg_ready_q && !clear;
+  // Both resets mask seg_ready directly because the ready flop clears a cycle later. The
+  // core reset reaches clear only through the peer reset handshake, a few cycles after it starts.
+  assign seg_ready = seg_ready_q && !clear && core_rst_n;
   assign take = seg_valid && seg_ready;
 
   always_ff @(posedge clk) begin

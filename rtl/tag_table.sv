@@ -83,7 +83,9 @@ module tag_table
     install_data_q <= tag_data;
   end
 
-  assign tag_ready = tag_ready_q;
+  // The synchronized reset asserts between edges, so it also gates the ready at once. Otherwise an install
+  // offered in the cycle that the reset begins would be taken by a table in reset.
+  assign tag_ready = tag_ready_q && rst_n;
 
   // INSTALLS BEFORE LOOKUPS
   assign lookup_request = (sweep_busy_q || install_valid_q) ? '0 : lk_req;

@@ -21,7 +21,6 @@ rtl/bank_array.sv
 rtl/drain_sched.sv
 rtl/beat_reader.sv
 rtl/crc32c_beat.sv
-rtl/header_parser.sv
 rtl/placement_packer.sv
 rtl/engine.sv
 rtl/ctx_state.sv
