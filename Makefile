@@ -4,14 +4,12 @@ NUM_ENGINES ?= 3
 THREADS ?= 8
 CPUS ?= 0-7
 PIN = taskset -c $(CPUS)
+PYTHON_EXE ?= python3
 
 RTL := rtl/rxde_pkg.sv $(filter-out rtl/rxde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIGNOFF := signoff/$(DESIGN).toml
 
-include tools/tools.mk
--include model/model.mk
-
-.PHONY: all synth floorplan scan pdn place early check-floorplan check-slvt picture clean FORCE
+.PHONY: all synth floorplan scan pdn place finish early check-floorplan check-slvt picture clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -19,6 +17,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_place.odb
+finish: $(BUILD)/final.gds $(BUILD)/final.png views
 
 $(BUILD):
 	mkdir -p $@
@@ -30,9 +29,9 @@ FLOW_SETUP := flow/setup.tcl tools/tools.mk
 INPUTS_synth := $(RTL) tools/synth.tcl $(wildcard constraints/*.sdc) tools/tools.mk
 SETTINGS_synth := NUM_ENGINES=$(NUM_ENGINES)
 INPUTS_floorplan := $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SETUP)
-INPUTS_scan := $(BUILD)/2_floorplan.odb flow/scan_swap.tcl $(FLOW_SETUP)
+INPUTS_scan := $(BUILD)/2_floorplan.odb flow/scan_swap.tcl flow/scan_stitch.tcl $(FLOW_SETUP)
 INPUTS_pdn := $(BUILD)/3_scan.odb flow/pdn.tcl $(FLOW_SETUP)
-INPUTS_place := $(BUILD)/4_pdn.odb flow/place.tcl $(wildcard constraints/*.sdc) $(FLOW_SETUP)
+INPUTS_place := $(BUILD)/4_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(wildcard constraints/*.sdc) $(FLOW_SETUP)
 
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v
 $(BUILD)/scan.stamp: $(BUILD)/2_floorplan.odb
@@ -42,6 +41,12 @@ $(BUILD)/place.stamp: $(BUILD)/4_pdn.odb
 $(BUILD)/%.stamp: FORCE | $(BUILD)
 	@{ sha256sum $(INPUTS_$*); echo "$(SETTINGS_$*)"; } > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$* inputs changed"; fi
+
+include tools/tools.mk
+include tools/late.mk
+include tools/checks.mk
+-include tools/equiv.mk
+-include model/model.mk
 
 # STAGES
 $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
@@ -59,26 +64,99 @@ $(BUILD)/4_pdn.odb: $(BUILD)/pdn.stamp
 $(BUILD)/5_place.odb: $(BUILD)/place.stamp
 	$(call layout,flow/place.tcl,5_place)
 
+$(BUILD)/5_place.def: $(BUILD)/5_place.odb
+$(BUILD)/7_route.def: $(BUILD)/7_route.odb
+$(BUILD)/final.def: $(BUILD)/final.odb
+
+# GDS AND PICTURES
+# KLayout merges the cells' layouts into the routed DEF. OpenROAD draws the pictures
+# from a DEF, since it can't read the layout database.
+$(BUILD)/%.gds: $(BUILD)/%.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/$*.def $@ > $(BUILD)/$*_gds.log 2>&1 || { tail -30 $(BUILD)/$*_gds.log; exit 1; }
+
+draw = env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) openroad -no_splash -exit flow/picture.tcl \
+	> $(3) 2>&1 || { tail -30 $(3); exit 1; }
+
+$(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
+	$(call draw,$(BUILD)/final.def,$@,$(BUILD)/final_picture.log)
+
+picture: $(BUILD)/5_place.odb
+	$(call draw,$(BUILD)/5_place.def,$(BUILD)/5_place.png,$(BUILD)/picture.log)
+
 # CHECKS
 early: $(BUILD)/5_place.odb
 	signoff run $(SIGNOFF) --early $(BUILD)/5_place.def
 
 CHECK_DEF ?= $(BUILD)/5_place.def
-$(BUILD)/5_place.def: $(BUILD)/5_place.odb
 
-check-floorplan: export CHECK_DEF := $(CHECK_DEF)
 check-floorplan: $(CHECK_DEF)
-	$(call layout,scripts/check_floorplan.tcl,check_floorplan)
+	export CHECK_DEF=$(CHECK_DEF); $(call layout,scripts/check_floorplan.tcl,check_floorplan)
 	@grep -E "^(PASS|FAIL)" $(BUILD)/check_floorplan.log
 
-check-slvt: $(BUILD)/1_synth.v
-	python3 scripts/check_slvt.py $(BUILD)/1_synth.v
+SLVT_NETLIST ?= $(BUILD)/1_synth.v
+check-slvt: $(SLVT_NETLIST)
+	python3 scripts/check_slvt.py $(SLVT_NETLIST)
+
+# CI
+# The function runs and the early sign-off run on their own cores while the flow runs
+# through detailed routing. CI_MUTANTS becomes ",mutants" once the bench passes.
+CI_MUTANTS ?=
+SIGNOFF_CPUS ?= 8-14
+CI_OUT := build/signoff
+SIGNOFF_PIN = taskset -c $(SIGNOFF_CPUS)
+
+# Only PASS, OPEN and PARTIAL let a run through. A run that ends without its verdict fails.
+signoff_verdict = grep -E "^SIGNOFF (PASS|OPEN|PARTIAL)" $(1) || { tail -40 $(1); exit 1; }
+
+.PHONY: ci ci-function ci-route ci-early ci-gate signoff signoff-run signoff-scripts
+ci:
+	mkdir -p $(CI_OUT)
+	$(MAKE) -k -j3 ci-function ci-early ci-route
+	$(MAKE) check-floorplan
+	$(MAKE) ci-gate
+	$(MAKE) equiv
+
+ci-function:
+	mkdir -p $(CI_OUT)
+	$(SIGNOFF_PIN) signoff run $(SIGNOFF) --only lock,design,bench$(CI_MUTANTS) --out $(CI_OUT)/ci_function \
+		> $(CI_OUT)/ci_function.log 2>&1; status=$$?; \
+		$(call signoff_verdict,$(CI_OUT)/ci_function.log); exit $$status
+
+ci-early: $(BUILD)/5_place.odb
+	mkdir -p $(CI_OUT)
+	$(SIGNOFF_PIN) signoff run $(SIGNOFF) --early $(BUILD)/5_place.def --out $(CI_OUT)/ci_early \
+		> $(CI_OUT)/ci_early.log 2>&1; status=$$?; \
+		$(call signoff_verdict,$(CI_OUT)/ci_early.log); exit $$status
+
+ci-route: $(BUILD)/7_route.odb
+
+ci-gate: $(BUILD)/7_route.odb
+	python3 scripts/flow_gate.py $(BUILD)/7_route.figures signoff/pending
+
+# SIGN-OFF
+# A clean build to GDS and the hand-off views, the whole sign-off run, then the
+# project's own scripts. The run's memory grows with the cell count (about 36 GB at
+# 90,000 cells), so two checks run at a time.
+SIGNOFF_JOBS ?= 2
+
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) finish
+	$(MAKE) signoff-run
+	$(MAKE) -k signoff-scripts
+
+signoff-run:
+	mkdir -p $(CI_OUT)
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) > $(CI_OUT)/$(DESIGN).log 2>&1; status=$$?; \
+		tail -30 $(CI_OUT)/$(DESIGN).log; exit $$status
+
+signoff-scripts:
+	$(MAKE) -k check-occ check-xprop check-scan check-clocks check-floorplan check-slvt \
+		SCAN_NETLIST=$(BUILD)/final.v \
+		CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef CHECK_DEF=$(BUILD)/final.def \
+		SLVT_NETLIST=$(BUILD)/final.def
 
 FORCE:
-
-picture: $(BUILD)/5_place.def
-	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/5_place.png QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
 clean:
 	rm -rf $(BUILD)

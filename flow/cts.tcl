@@ -7,7 +7,6 @@ source flow/constraints.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*}
 
 # Options that only the layout tool takes come from its hook, where there is one.
 set tree_options {}

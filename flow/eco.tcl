@@ -5,7 +5,6 @@ source flow/report.tcl
 source flow/constraints.tcl
 
 set block [ord::get_db_block]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*}
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 read_constraints_with_tree {func shift capture}

@@ -13,6 +13,10 @@ foreach vt {LVT RVT SLVT} {
 foreach library $fast_libraries {
     read_liberty -corner func_slow $library
 }
+
+# The bar covers only the libraries read before it, so it is set again for these.
+set_dont_use $repair_dont_use
+
 foreach macro $macro_masters {
     lappend fast_libraries $kit/lib/NLDM/$macro.lib
 }

@@ -218,8 +218,13 @@ set die_bottom 0
 set rx_pin_x [expr {$fifo_x + $fifo_width / 2}]
 place_pin -pin_name core_clk -layer M5 -location [list $core_pin_x $die_bottom] -force_to_die_boundary
 place_pin -pin_name rx_clk -layer M5 -location [list $rx_pin_x $die_bottom] -force_to_die_boundary
-place_pin -pin_name scan_clk -layer M5 -location [list [expr {($core_pin_x + $rx_pin_x) / 2}] $die_bottom] \
-    -force_to_die_boundary
+
+# scan_clk stands just west of core_clk. With scan_clk halfway between the OCCs the
+# shift-mode core tree came to 377.5 ps against 380, while the rx tree had 28 ps to
+# spare, so the longer branch now goes to the rx OCC. Three microns keep the pin
+# clear of chain 7's scan pins further west.
+set scan_pin_x [expr {$core_pin_x - 3.0}]
+place_pin -pin_name scan_clk -layer M5 -location [list $scan_pin_x $die_bottom] -force_to_die_boundary
 
 # Each chain's scan_in and scan_out stand side by side, the pairs spread evenly along
 # the south edge, since every chain starts and ends at the south end of its strip.

@@ -1,10 +1,7 @@
 set design_in $::env(BUILD)/4_pdn.odb
 source flow/setup.tcl
 
-# CELLS FOR REPAIR
-# Repair buffers and sizes only with cells that keep the scan swap possible and route
-# cleanly, and it leaves the clock cells of the OCCs as they are.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*}
+# OCC CLOCK CELLS
 set_dont_touch [get_cells -hierarchical {*.u_icg *.u_mux *.u_select_inv}]
 
 # The platform's clock wire figure is the M1 to M3 mean, while the trunks run on M5.
@@ -15,6 +12,20 @@ global_placement -timing_driven -density 0.62
 
 # Chains are stitched again by place before the cells are legalized.
 source flow/scan_stitch.tcl
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. The clock ports feed their OCCs
+# directly and are left out. test_mode is held by case analysis in every mode and
+# reaches the kept clock mux cells, which buffer_ports will not drive from a new cell,
+# so it and any other port left bare takes one by hand. Trees grow behind these
+# buffers after the clock tree.
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set loads [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {[llength $loads] == 1 && [get_property [get_cells [[lindex $loads 0] getName]] is_buffer]} continue
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -buffer_name ${port}_port
+}
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

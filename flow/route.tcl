@@ -4,7 +4,6 @@ source flow/fast_corner.tcl
 source flow/report.tcl
 source flow/constraints.tcl
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*}
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 read_constraints_with_tree {func shift capture}
@@ -13,15 +12,20 @@ read_constraints_with_tree {func shift capture}
 # The buses run west to east, and over the macros, whose obstructions reach M4, M6 is
 # the only horizontal layer. With 45% of M2, 30% of M3 and 15% of the rest held back,
 # the overflow lay on M6, M2 and M4 (1630, 1217 and 465 tracks) while the vertical
-# layers were about 40% used, so the horizontal layers keep less in reserve. Detailed
-# routing left no violation on signal nets with either setting.
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.10
+# layers were about 40% used. With 20% of M2, 25% of M3 and 5% of M4 held back, 13
+# tracks still overflowed in the bank channels, where the router saw free tracks.
+# Holding back less on those layers left one M3 edge in a channel one track over, at
+# 15% and 20%, so M3 keeps 5%. The router also gets twice its usual rounds, since it
+# was still gaining when it stopped.
+set_global_routing_layer_adjustment M2 0.10
+set_global_routing_layer_adjustment M3 0.05
+set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.15
-global_route -congestion_report_file $build/7_route_congestion.rpt -verbose
+set congestion_report $build/7_route_congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -congestion_iterations 100 -verbose
 
 estimate_parasitics -global_routing
 report_stage_timing global_route
@@ -32,10 +36,37 @@ repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
+file delete $congestion_report
 global_route -end_incremental
+
+# The incremental update reroutes only near the repairs and once left one M4 edge
+# over by a track in the west band, where a full route had none. The whole design is
+# then routed again.
+if {[file exists $congestion_report]} {
+    file delete $congestion_report
+    global_route -congestion_report_file $congestion_report -congestion_iterations 100
+}
 
 estimate_parasitics -global_routing
 report_stage_timing repaired
+
+# OVERFLOW
+# The router writes the congestion report only while gcell edges are over capacity,
+# one entry an edge, so no file means no overflow. A few tracks of overflow go on to
+# detailed routing, which has cleared single-edge hot spots in bank channels, and are
+# recorded for the flow gate. More stop the stage.
+set overflow 0
+if {[file exists $congestion_report]} {
+    set report [open $congestion_report]
+    foreach {all tracks} [regexp -all -inline {congestion:(\d+)} [read $report]] {
+        incr overflow $tracks
+    }
+    close $report
+}
+puts "route overflow $overflow"
+if {$overflow > 8} {
+    error "global route overflows by $overflow tracks, see $congestion_report"
+}
 
 # ANTENNAS
 # The kit's technology LEF states no antenna rule and the library has no diode, so the
@@ -47,6 +78,7 @@ if {$antenna_violations > 0} {
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/7_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+global_connect
 
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $build/7_route.odb
@@ -58,3 +90,5 @@ write_spef $build/7_route.spef
 read_spef $build/7_route.spef
 report_stage_timing routed
 report_design_area
+
+source flow/route_figures.tcl

@@ -181,6 +181,9 @@ foreach entry [lsort -integer -index 0 $assigned] {
     lappend report [format "chain %2d %-9s %5d flops" $chain $root [llength $strip]]
 }
 puts [join $report \n]
+set chain_list [open $::env(BUILD)/scan_chains.txt w]
+puts $chain_list [join $report \n]
+close $chain_list
 
 # Tie cells whose constant no longer reaches any pin are removed.
 foreach inst [$block getInsts] {

@@ -38,6 +38,12 @@ source $kit/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# CELLS FOR REPAIR
+# Repair buffers and sizes only with cells that keep the scan swap possible and route
+# cleanly, and it never adds clock gates or latches.
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*}
+set_dont_use $repair_dont_use
+
 # MODES
 foreach mode {func shift capture} {
     read_sdc -mode $mode constraints/$mode.sdc
