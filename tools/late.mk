@@ -4,17 +4,16 @@
 late_layout = $(PIN) env BUILD=$(BUILD) THREADS=$(THREADS) LAYOUT_HOOKS=tools/hooks laypnr -exit $(1) \
 	> $(BUILD)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(2).log; exit 1; }
 
-.PHONY: cts route finish views eco check-clocks
+.PHONY: cts route views eco check-clocks
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
-finish: $(BUILD)/final.gds $(BUILD)/final.png views
 views: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib
-eco: $(BUILD)/eco.gds
+eco: $(BUILD)/eco.odb
 
 LATE_SETUP := $(FLOW_SETUP) flow/fast_corner.tcl flow/clock_tree.tcl flow/report.tcl flow/constraints.tcl $(wildcard tools/hooks/*.tcl) \
-	$(wildcard constraints/*.sdc) tools/late.mk
+	$(wildcard constraints/*.sdc)
 INPUTS_cts := $(BUILD)/5_place.odb flow/cts.tcl $(LATE_SETUP)
-INPUTS_route := $(BUILD)/6_cts.odb flow/route.tcl $(LATE_SETUP)
+INPUTS_route := $(BUILD)/6_cts.odb flow/route.tcl flow/route_figures.tcl $(LATE_SETUP)
 INPUTS_finish := $(BUILD)/7_route.odb flow/finish.tcl $(LATE_SETUP)
 ECO_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
 INPUTS_eco := $(BUILD)/final.odb flow/eco.tcl $(wildcard $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef) $(LATE_SETUP)
@@ -43,16 +42,6 @@ $(BUILD)/$(DESIGN).lef: $(BUILD)/final.odb
 $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/final.odb flow/views.tcl
 	$(PIN) env BUILD=$(BUILD) THREADS=$(THREADS) VIEW_CORNER=$* laypnr -exit flow/views.tcl \
 		> $(BUILD)/views_$*.log 2>&1 || { tail -30 $(BUILD)/views_$*.log; exit 1; }
-
-# GDS AND PICTURE
-# KLayout merges the cells' layouts into the routed DEF, and OpenROAD draws the
-# picture from the DEF, since it can't read the layout tool's database.
-$(BUILD)/%.gds: $(BUILD)/%.odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(BUILD)/$*.def $@ > $(BUILD)/$*_gds.log 2>&1 || { tail -30 $(BUILD)/$*_gds.log; exit 1; }
-
-$(BUILD)/final.png: $(BUILD)/final.odb
-	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ openroad -no_splash -exit flow/picture.tcl \
-		> $(BUILD)/picture.log 2>&1 || { tail -30 $(BUILD)/picture.log; exit 1; }
 
 # CLOCK TREES
 # Insertion delay and skew of the core_clk and rx_clk trees in every mode, from the
