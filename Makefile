@@ -99,8 +99,8 @@ check-slvt: $(SLVT_NETLIST)
 
 # CI
 # The function runs and the early sign-off run on their own cores while the flow runs
-# through detailed routing. CI_MUTANTS becomes ",mutants" once the bench passes.
-CI_MUTANTS ?=
+# through detailed routing. The bench passes, so mutants run too.
+CI_MUTANTS ?= ,mutants
 SIGNOFF_CPUS ?= 8-14
 CI_OUT := build/signoff
 SIGNOFF_PIN = taskset -c $(SIGNOFF_CPUS)

@@ -1,0 +1,94 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at the SS corner with 5% OCV and the
+specification's uncertainties, in ps. Placement timing uses ideal clocks. Cell counts are of the
+synthesized netlist unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - core_clk WNS
+     - core_clk TNS (ns)
+     - Hold WNS
+     - Overflow
+     - Router DRC
+     - Cells / area (um2)
+   * - R1
+     - 59b1279 (RTL of fc57a17 to 026137b)
+     - synthesis
+     - -488 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 184,955 / 50,630
+   * - R2
+     - as R1
+     - placement
+     - -830
+     - -3,160
+     - -5.7
+     - n/a
+     - n/a
+     - 184,955, 65.5% utilization
+   * - R3
+     - as R1, new RTL
+     - placement
+     - -307
+     - -343
+     - +26
+     - n/a
+     - n/a
+     - 189,930
+   * - R4
+     - 59b1279
+     - placement
+     - -476
+     - -402
+     - +2.7
+     - n/a
+     - n/a
+     - 192,010 / 51,727, 65.3% utilization
+   * - R5
+     - 82b700d
+     - synthesis, NUM_ENGINES 3 and 4
+     - -180 (3), -219 (4), estimate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 124,374 (3) and 150,716 (4)
+   * - R6
+     - 82b700d
+     - placement, NUM_ENGINES 3
+     - -286.7
+     - -383
+     - +3.7
+     - n/a
+     - n/a
+     - 124,863, 64% utilization
+   * - R7
+     - RTL of about 11:50, flow of 0c96453
+     - global-route repair
+     - -51.3
+     - -15.4
+     - +9.9 (FF)
+     - 1 track
+     - not reached
+     - 128,766, core 239.6 x 299.7 um
+   * - R8
+     - cfdb864
+     - bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 runs pass, mutants 80% and 65%
+
+
+Records of the runs that changed the design are in this folder.
