@@ -7,7 +7,7 @@ worked concrete cases through it. R1 to R14 are that review's findings. S1 to S5
 the plan that held. M1 to M3 are the counterexamples of the message model, each kept as a case in ``tests/cases``.
 Each fix below is in the Eupheme-RXDE specification and, where it shows at a port, in the Eupheme-RXDE interface.
 The last column names the testbench runs (the ``+test`` names), and the message and pipeline models are the two
-Murphi models run by ``make model``. A run marked planned is not yet in the testbench.
+Murphi models run by ``make model``. A run marked planned is not yet in the testbench, and a weakness of a run is named beside it.
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +137,9 @@ Murphi models run by ``make model``. A run marked planned is not yet in the test
        island, and its drop report reaches an offload engine that has started A again.
      - Serious
      - Drops of a context closed by an rx reset send status words only, with no drop report.
-     - message model. Testbench run of ``model_rx_reset_island_report`` planned (reset_rx does not check reports of
-       a connection cut by the reset)
+     - message model. The reset_rx run plays the sequence, but its reference model ignores reports of a connection
+       cut by the reset, so a stray report would pass. The writer sends no such report only while the rx side is in
+       reset, and a release after the handshake is not covered.
    * - M2
      - A opens with 128 bytes at S, then a duplicate of S, a zero-length close and 128 bytes at S+64. The writer
        releases the context while the last segment is still in the FIFO and then meets a data descriptor for an
@@ -146,11 +147,12 @@ Murphi models run by ``make model``. A run marked planned is not yet in the test
      - Serious
      - Such a segment is discarded as unbound with a drop report. A segment taken before the release holds the
        release until it has drained.
-     - message model. Testbench run of ``model_data_behind_release`` planned
+     - message model. The contexts run plays the sequence and passes at commit cfdb864.
    * - M3
      - A opens with 64 bytes at S and closes with a zero-length close. After the release a late duplicate of S is
        reported, presented again with ``seg_open``, and A is bound again and delivers its first PDU twice.
      - Serious
      - The offload engine never sets ``seg_open`` after presenting a close. The block cannot tell, so the rule is
        the offload engine's.
-     - message model. Testbench run of ``model_reopen_after_close`` planned (the discard and the report only)
+     - message model. The contexts run plays the sequence (the discard and the report only) and passes at commit
+       cfdb864.
