@@ -89,6 +89,15 @@ synthesized netlist unless noted.
      - n/a
      - n/a
      - 12 of 12 runs pass, mutants 80% and 65%
+   * - R9
+     - 916b0cc
+     - clock trees and repair
+     - -48.5
+     - -6.8
+     - +27.4 (SS), +10.0 (FF)
+     - n/a
+     - n/a
+     - netlist of cfdb864; the tree builder reports core_clk registers 302 ps apart over all ways and edges, not yet read with the clock report
 
 
 Records of the runs that changed the design are in this folder.
