@@ -98,6 +98,15 @@ synthesized netlist unless noted.
      - n/a
      - n/a
      - netlist of cfdb864; the tree builder reports core_clk registers 302 ps apart over all ways and edges, not yet read with the clock report
+   * - R10
+     - 2087946
+     - detailed routing
+     - -37.6
+     - -4.4
+     - +6.2 (FF, shift)
+     - 3 tracks at global route
+     - 0, no unrouted net
+     - netlist of cfdb864
 
 
 Records of the runs that changed the design are in this folder.
