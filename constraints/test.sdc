@@ -1,8 +1,8 @@
 # SCAN PORTS OUTSIDE SHIFT
 # scan_in reaches only the scan inputs of the first flops of the chains, which take
-# it only while scan_en is 1. scan_out shows the last flop of its chain, which the
-# tester reads only in shift. Both are bounded to one core_clk period in the other
-# modes, and hold is not checked there.
+# it only while scan_en is 1. scan_out passes the last flop of its chain only while
+# scan_en is 1 and is held low otherwise. Both are bounded to one core_clk period in
+# the other modes, and hold is not checked there.
 if {$mode ne "shift"} {
     set_max_delay 709 -ignore_clock_latency -from [get_ports scan_in*]
     set_false_path -hold -from [get_ports scan_in*]

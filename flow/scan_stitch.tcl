@@ -137,7 +137,10 @@ foreach chain $chains {
 
 # STITCH
 # ASAP7's SDFH has only QN, so each flop shifts the inverse of its predecessor. The last
-# flop drives its scan_out pin through the buffer that synthesis left on the tied output.
+# flop reaches its scan_out pin through an AND gate with scan_en. Outside shift the pin
+# is then held low as in the RTL, so no flop without a reset drives an unknown value
+# out of the block after reset, and equivalence with scan held off sees the tie.
+set scan_enable [[$block findBTerm scan_en] getNet]
 set report {}
 foreach entry [lsort -integer -index 0 $assigned] {
     lassign $entry chain root strip
@@ -154,29 +157,25 @@ foreach entry [lsort -integer -index 0 $assigned] {
         set previous [[$inst findITerm QN] getNet]
     }
 
+    # The buffer or tie that synthesis left on the output gives way to the gate.
     set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set driver ""
     foreach iterm [$out_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+        } else {
+            $iterm disconnect
         }
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        if {$driver ne ""} {
-            $driver disconnect
-        }
-        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
-        [$buffer findITerm Y] connect $out_net
-    } else {
-        set buffer [$driver getInst]
-    }
-    set buffer_input [$buffer findITerm A]
-    $buffer_input disconnect
-    $buffer_input connect $previous
+    set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+    [$gate findITerm Y] connect $out_net
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
     set out_x [port_x "scan_out\[$chain\]"]
     if {[[lindex $strip end] isPlaced] && $out_x ne ""} {
-        $buffer setLocation $out_x [[$block getCoreArea] yMin]
-        $buffer setPlacementStatus PLACED
+        $gate setLocation $out_x [[$block getCoreArea] yMin]
+        $gate setPlacementStatus PLACED
     }
     lappend report [format "chain %2d %-9s %5d flops" $chain $root [llength $strip]]
 }
