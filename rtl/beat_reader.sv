@@ -126,11 +126,16 @@ module beat_reader (
   logic [1:0] flight_write;
   logic [1:0] flight_read;
   logic [2:0] flight_count;
-  meta_t      return_meta;
+  logic [1:0] flight_read_next;
+  logic       oldest_written;        // the oldest entry is written in this cycle
+  meta_t      return_meta;           // the oldest entry, kept in flops
+  logic       return_live;
   logic       arrive;
 
-  assign return_meta = flight_meta[flight_read];
-  assign arrive = rd_valid && flight_live[flight_read];
+  assign arrive = rd_valid && return_live;
+
+  assign flight_read_next = flight_read + {1'b0, rd_valid};
+  assign oldest_written = granted && flight_write == flight_read_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,8 +144,26 @@ module beat_reader (
       flight_count <= 3'd0;
     end else begin
       flight_write <= flight_write + {1'b0, granted};
-      flight_read <= flight_read + {1'b0, rd_valid};
+      flight_read <= flight_read_next;
       flight_count <= flight_count + {2'd0, granted} - {2'd0, rd_valid};
+    end
+  end
+
+  // OLDEST ENTRY
+  // A copy of the entry that the next return belongs to keeps the queue
+  // select off the path into the piece planning.
+  always_ff @(posedge clk) begin
+    if (!rst_n || stop) begin
+      return_live <= 1'b0;
+    end else if (oldest_written) begin
+      return_live <= request_live;
+    end else begin
+      return_live <= flight_live[flight_read_next];
+    end
+    if (oldest_written) begin
+      return_meta <= request_meta;
+    end else begin
+      return_meta <= flight_meta[flight_read_next];
     end
   end
 

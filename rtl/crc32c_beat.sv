@@ -1,8 +1,9 @@
 // One-cycle CRC32C residue update over the bytes of a 16-byte beat.
 module crc32c_beat (
+  input  logic         clk,
   input  logic [127:0] data,
-  input  logic [4:0]   lead,       // beat bytes after the last byte taken
-  input  logic [4:0]   count,      // bytes taken, ending before the lead
+  input  logic [4:0]   lead_next,  // beat bytes after the last byte taken, a cycle ahead
+  input  logic [4:0]   count_next, // bytes taken, ending before the lead, a cycle ahead
   input  logic [31:0]  crc_in,
   output logic [31:0]  crc_out
 );
@@ -32,6 +33,22 @@ module crc32c_beat (
 
   localparam matrix_t FRAME_ROWS = zero_frame_matrix();
 
+  // SELECT COPIES
+  // Each half of the frame has its own copy of the piece bounds, which takes
+  // a buffer stage off the residue loop.
+  localparam int COPIES = 2;
+  localparam int GROUP = 16 / COPIES;   // frame bytes per copy
+
+  logic [4:0] lead [COPIES];
+  logic [4:0] count [COPIES];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COPIES; c++) begin
+      lead[c] <= lead_next;
+      count[c] <= count_next;
+    end
+  end
+
   // ALIGN TAKEN BYTES TO THE FRAME END
   // The taken bytes end at frame byte 15, and the frame's leading bytes are zero,
   // so a zero residue passes through them unchanged.
@@ -40,10 +57,14 @@ module crc32c_beat (
   logic [31:0]  carried;
 
   always_comb begin
-    aligned = data << {lead, 3'd0};
-    for (int q = 0; q < 16; q++) begin
-      if (q < 16 - int'(count)) begin
-        aligned[8*q +: 8] = 8'd0;
+    logic [127:0] shifted;
+    for (int c = 0; c < COPIES; c++) begin
+      shifted = data << {lead[c], 3'd0};
+      aligned[8*GROUP*c +: 8*GROUP] = shifted[8*GROUP*c +: 8*GROUP];
+      for (int q = GROUP * c; q < GROUP * (c + 1); q++) begin
+        if (q < 16 - int'(count[c])) begin
+          aligned[8*q +: 8] = 8'd0;
+        end
       end
     end
   end
@@ -55,15 +76,17 @@ module crc32c_beat (
     frame = aligned;
     for (int b = 0; b < 4; b++) begin
       for (int c = 0; c <= 16; c++) begin
-        if (int'(count) == c && 16 - c + b < 16) begin
-          frame[8*(16 - c + b) +: 8] = aligned[8*(16 - c + b) +: 8] ^ crc_in[8*b +: 8];
+        if (16 - c + b < 16) begin
+          if (int'(count[(16 - c + b) / GROUP]) == c) begin
+            frame[8*(16 - c + b) +: 8] = aligned[8*(16 - c + b) +: 8] ^ crc_in[8*b +: 8];
+          end
         end
       end
     end
   end
 
   always_comb begin
-    case (count)
+    case (count[0])
       5'd0:    carried = crc_in;
       5'd1:    carried = {8'd0, crc_in[31:8]};
       5'd2:    carried = {16'd0, crc_in[31:16]};

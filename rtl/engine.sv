@@ -187,6 +187,7 @@ module engine
 
   // DECISION
   logic              decided;
+  logic              decided_copy;   // drives the exec gates, while decided drives the packer
   logic              placing;
   logic              hdgst_checked;
   logic              hdgst_error;
@@ -202,7 +203,11 @@ module engine
   logic              lookup_flight1;
   logic              lookup_flight2;
   logic [TAG_DW-1:0] entry;
-  logic              entry_ok;
+  logic              entry_ok;       // entry holds this PDU's table word
+  logic              entry_checked;  // entry_hit holds its compare
+  logic              entry_hit;
+  logic              header_settled; // header_good follows the last header byte
+  logic              header_good;
 
   // EVENTS
   logic              status_pending;
@@ -256,6 +261,8 @@ module engine
 
   // HEADER FIELDS
   logic [383:0] header_next;
+  logic [63:0]  lead_next;       // header bytes 0 to 7, for the length fields
+  logic [3:0]   header_rotation;
   logic [7:0]   nvme_type;
   logic [1:0]   nvme_flags;
   logic [7:0]   nvme_hlen;
@@ -283,7 +290,6 @@ module engine
   logic         pack_write;
   logic         pack_flush;
   logic         pack_reload;
-  logic [3:0]   pack_first;
   logic [4:0]   pack_count;
   logic [6:0]   fill;
   logic         complete;
@@ -329,7 +335,6 @@ module engine
   logic       place_now;       // first words become placement words
   logic       place_after;     // later words of the PDU are placement words
   logic [PLACE_ADDR_W-1:0] first_address;
-  logic [TAG_ADDR_W-1:0] entry_now;
   logic [PLACE_ADDR_W-1:0] entry_address;
 
   // EXECUTE
@@ -356,6 +361,7 @@ module engine
   saved_t saving;
   saved_t restored;
   logic [DATA_LEFT_W-1:0] data_left;
+  logic [DATA_LEFT_W-1:0] data_after;   // one past the data section, low bits
 
   // STOP CONDITIONS
   logic quiet;
@@ -367,9 +373,10 @@ module engine
 
   // CONTROL
   logic [SEQ_W-1:0] gnt_drain_held;  // drain pointer of the context held
+  logic [SEQ_W-1:0] drain_last;      // byte before it
   logic             grant_setup;
-  logic restore_take;
-  logic restore_load;
+  logic restore_take;               // restore_wait is 2
+  logic restore_load;               // restore_wait is 3
   logic restore_head;
   logic grant_load;
   logic pdu_reset;
@@ -547,17 +554,19 @@ module engine
 
   // DIGESTS
   crc32c_beat u_header_crc (
-    .data    (head_data),
-    .lead    (item.header_lead),
-    .count   (item.header_count),
+    .clk        (clk),
+    .data       (head_data),
+    .lead_next  (item_next.header_lead),
+    .count_next (item_next.header_count),
     .crc_in  (header_crc),
     .crc_out (header_crc_next)
   );
 
   crc32c_beat u_data_crc (
-    .data    (head_data),
-    .lead    (item.data_lead),
-    .count   (item.data_count),
+    .clk        (clk),
+    .data       (head_data),
+    .lead_next  (item_next.data_lead),
+    .count_next (item_next.data_count),
     .crc_in  (data_crc),
     .crc_out (data_crc_next)
   );
@@ -570,7 +579,6 @@ module engine
   assign header_room = (header_position >= {4'd0, header_limit}) ? 7'd0 : header_limit - header_position[6:0];
   assign header_keep = ({2'd0, item.header_count} > header_room) ? header_room[4:0] : item.header_count;
 
-  assign pack_first = decided ? item.data_first[3:0] : item.first;
   assign pack_count = decided ? item.place_count : header_keep;
 
   placement_packer u_packer (
@@ -579,8 +587,10 @@ module engine
     .header_mode  (!decided),
     .write        (pack_write),
     .data         (head_data),
-    .first        (pack_first),
+    .header_rotation (header_rotation),
+    .data_first   (item.data_first[3:0]),
     .count        (pack_count),
+    .data_count   (item.place_count),
     .flush        (pack_flush),
     .reload       (pack_reload),
     .reload_data  (out_data[127:0]),
@@ -589,7 +599,8 @@ module engine
     .complete     (complete),
     .word         (pack_word),
     .word_bytes   (pack_bytes),
-    .view         (header_next)
+    .view         (header_next),
+    .lead_view    (lead_next)
   );
 
   assign fill_after = fill + {2'd0, item.place_count};
@@ -604,18 +615,18 @@ module engine
   end
 
   // HEADER FIELDS
-  assign nvme_type = header_next[7:0];
-  assign nvme_flags = header_next[11:10];
-  assign nvme_hlen = header_next[23:16];
-  assign nvme_pdo = header_next[31:24];
-  assign nvme_plen = {header_next[63:56], header_next[55:48], header_next[47:40], header_next[39:32]};
+  assign nvme_type = lead_next[7:0];
+  assign nvme_flags = lead_next[11:10];
+  assign nvme_hlen = lead_next[23:16];
+  assign nvme_pdo = lead_next[31:24];
+  assign nvme_plen = {lead_next[63:56], lead_next[55:48], lead_next[47:40], lead_next[39:32]};
   assign nvme_cccid = {header_next[79:72], header_next[71:64]};
   assign nvme_datao = {header_next[127:120], header_next[119:112], header_next[111:104], header_next[103:96]};
 
-  assign iscsi_opcode = header_next[5:0];
-  assign iscsi_flags = {header_next[15], header_next[8]};
-  assign iscsi_ahs_words = header_next[39:32];
-  assign iscsi_dsl = {header_next[47:40], header_next[55:48], header_next[63:56]};
+  assign iscsi_opcode = lead_next[5:0];
+  assign iscsi_flags = {lead_next[15], lead_next[8]};
+  assign iscsi_ahs_words = lead_next[39:32];
+  assign iscsi_dsl = {lead_next[47:40], lead_next[55:48], lead_next[63:56]};
   assign iscsi_itt = {header_next[135:128], header_next[143:136], header_next[151:144], header_next[159:152]};
   assign iscsi_offset = {header_next[327:320], header_next[335:328], header_next[343:336], header_next[351:344]};
 
@@ -672,31 +683,41 @@ module engine
   end
 
   // DECISION INPUTS
+  // The digest and tag compares are registered a cycle after their inputs
+  // settle, so the decision that gates exec is formed from flops alone.
+  always_ff @(posedge clk) begin
+    header_good <= header_crc == CRC_GOOD;
+    header_settled <= passed_header && !pdu_reset && !restore_load;
+    entry_hit <= entry[TAG_VALID_BIT]
+              && entry[TAG_CONN_LSB +: CONN_W] == conn
+              && entry[TAG_HIGH_LSB +: 8] == tag[15:8]
+              && tag_high_zero;
+    entry_checked <= entry_ok && !pdu_reset && !restore_load;
+  end
+
   assign candidate = is_data && lookup_done;
-  assign hdgst_ok = !(has_hdgst && digest_on) || header_crc == CRC_GOOD;
-  assign hit = candidate && entry_ok && entry[TAG_VALID_BIT]
-            && entry[TAG_CONN_LSB +: CONN_W] == conn
-            && entry[TAG_HIGH_LSB +: 8] == tag[15:8]
-            && tag_high_zero;
+  assign hdgst_ok = !(has_hdgst && digest_on) || header_good;
+  assign hit = candidate && entry_checked && entry_hit;
   assign bad_length = malformed || over_cap;
   assign place_after = hit && hdgst_ok && !bad_length;
   assign place_now = place_after && !status_bit;
-  assign entry_now = entry_ok ? entry[TAG_ADDR_W-1:0] : lk_data[TAG_ADDR_W-1:0];
-  assign entry_address = {1'b0, entry_now, 6'd0};
+  assign entry_address = {1'b0, entry[TAG_ADDR_W-1:0], 6'd0};
   assign first_address = entry_address + {{(PLACE_ADDR_W-32){1'b0}}, data_offset};
 
-  // The entry can arrive in the cycle of the first data piece, so its sum is
-  // registered at once, and the held word shows the register at ew_addr.
+  // The table word is registered before the sum, and the held word shows the
+  // registered sum at ew_addr.
   always_ff @(posedge clk) begin
     first_address_q <= first_address;
-    address_ready <= !pdu_reset && (entry_ok || lookup_flight2) && offset_ok;
+    address_ready <= !pdu_reset && entry_ok && offset_ok;
   end
 
   // EXECUTE
   assign head_gate = passed_section || (item.in_zone ? (zone_ok && !zone_fresh)
                                                      : (section_ok && !section_fresh));
-  assign hold_wait = !decided && item.place_count != 5'd0 && out_valid;
-  assign word_block = decided && fill_after[6] && out_valid;
+  assign hold_wait = !decided_copy && item.place_count != 5'd0 && out_valid;
+  // Any data piece may complete the word once the fill reaches 48, so the
+  // block is taken from the fill alone and the sum stays off exec.
+  assign word_block = decided_copy && fill[5:4] == 2'b11 && out_valid;
 
   // A piece planned before the state was loaded is planned again first.
   assign exec = state == RUN && head_valid && item.ok && head_gate && !lost && !zone_fresh
@@ -704,7 +725,7 @@ module engine
              && !out_hold && !decision_go;
 
   // Data bytes before the decision are always the first of the PDU.
-  assign preload = exec && !decided && item.place_count != 5'd0;
+  assign preload = exec && !decided_copy && item.place_count != 5'd0;
 
   assign pack_write = exec && pack_count != 5'd0;
 
@@ -720,15 +741,15 @@ module engine
 
   // A placement decision waits for the first data piece, so that it leaves
   // at once with the header digest check.
-  assign decision_go = state inside {RUN, STOP} && passed_header && !decided && (!out_valid || out_hold)
-                    && (!lookup_done || entry_ok) && (!place_after || address_ready)
+  assign decision_go = state inside {RUN, STOP} && header_settled && !decided_copy && (!out_valid || out_hold)
+                    && (!lookup_done || entry_checked) && (!place_after || address_ready)
                     && (!candidate || status_bit || bad_length || !hit || !hdgst_ok
                         || out_hold || passed_data || reader_idle);
   assign decision_place = decision_go && place_now;
   assign decision_header = decision_go && !place_now;
 
-  assign flush_go = flush_pending && !decision_go && !(passed_header && !decided) && !out_valid && !out_hold;
-  assign status_go = status_pending && !flush_pending && !(passed_header && !decided) && !out_valid && !out_hold;
+  assign flush_go = flush_pending && !decision_go && !(passed_header && !decided_copy) && !out_valid && !out_hold;
+  assign status_go = status_pending && !flush_pending && !(passed_header && !decided_copy) && !out_valid && !out_hold;
 
   assign pack_reload = decision_header && out_hold && !bad_length && hdgst_ok;
   assign pack_flush = (flush_go && fill != 7'd0) || (decision_go && !pack_reload) || pdu_reset || restore_load;
@@ -877,12 +898,15 @@ module engine
   // valid, and the section ends are formed from it a cycle later.
   assign restored = rs_data;
 
-  // Kept a cycle ahead, since the sections do not move once the engine stops.
+  // Kept two cycles behind the section end and one behind consumed. The
+  // sections are set at least three cycles before a save can be granted, and
+  // nothing moves once the engine stops.
   always_ff @(posedge clk) begin
+    data_after <= data_last[DATA_LEFT_W-1:0] + 1'b1;
     if (restore_take && !restore_head) begin
       data_left <= restored.data_left;
     end else begin
-      data_left <= data_last[DATA_LEFT_W-1:0] + 1'b1 - consumed[DATA_LEFT_W-1:0];
+      data_left <= data_after - consumed[DATA_LEFT_W-1:0];
     end
   end
 
@@ -937,7 +961,7 @@ module engine
 
   // STOP CONDITIONS
   assign quiet = !exec && !status_pending && !flush_pending && !out_hold
-              && !(passed_header && !decided);
+              && !(passed_header && !decided_copy);
   assign blocked = head_valid && rcv_stable && !zone_fresh && !bounds_fresh && !section_fresh
                 && ((!passed_section && (item.in_zone ? !zone_ok : !section_ok))
                     || (passed_data && !trailer_ok));
@@ -979,9 +1003,7 @@ module engine
   // cycle later, well before the first beat arrives. A context restored inside
   // a PDU loads its sections a cycle after its saved state arrives.
   assign grant_load = state == IDLE && gnt_valid;
-  assign restore_take = restore_wait == 2'd2;
   assign restore_head = restore_take && restored.phase == PHASE_HEADER;
-  assign restore_load = restore_wait == 2'd3;
   assign pdu_reset = grant_setup || status_go;
   assign pdu_reset_upper = pdu_reset_last[31:12] + 20'd1;
   assign pdu_reset_last = pdu_reset_at - 32'd1;
@@ -994,11 +1016,15 @@ module engine
       sv_req <= 1'b0;
       rs_req <= 1'b0;
       restore_wait <= 2'd0;
+      restore_take <= 1'b0;
+      restore_load <= 1'b0;
       give_back <= 1'b0;
       need_we <= 1'b0;
     end else begin
       give_back <= 1'b0;
       need_we <= 1'b0;
+      restore_take <= restore_wait == 2'd1;
+      restore_load <= restore_take && !restore_head;
       grant_setup <= grant_load;
       if (restore_head) begin
         restore_wait <= 2'd0;
@@ -1032,7 +1058,7 @@ module engine
         end
         STOP: begin
           if (!status_pending && !flush_pending && !out_hold
-              && !(passed_header && !decided) && !lookup_pending && !lookup_flight1 && !lookup_flight2) begin
+              && !(passed_header && !decided_copy) && !lookup_pending && !lookup_flight1 && !lookup_flight2) begin
             state <= SAVE;
             sv_req <= 1'b1;
           end
@@ -1053,6 +1079,12 @@ module engine
         default: state <= IDLE;
       endcase
     end
+  end
+
+  // A restore loads its sections at least four cycles after the grant, so the
+  // decrement has settled by then.
+  always_ff @(posedge clk) begin
+    drain_last <= gnt_drain_held - 32'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -1290,6 +1322,7 @@ module engine
     // Decision
     if (decision_go) begin
       decided <= 1'b1;
+      decided_copy <= 1'b1;
       placing <= place_after;
       hdgst_checked <= has_hdgst && digest_on;
       hdgst_error <= !hdgst_ok;
@@ -1320,6 +1353,7 @@ module engine
       base_upper_next <= pdu_reset_upper;
       consumed <= pdu_reset_at;
       zone_last <= pdu_reset_at + {21'd0, (proto == PROTO_ISCSI) ? ISCSI_ZONE : NVME_ZONE} - 32'd1;
+      header_rotation <= 4'd0 - pdu_reset_at[3:0];
       tag_low <= pdu_reset_at[11:0] + ((proto == PROTO_ISCSI) ? 12'(ISCSI_TAG_INDEX) : 12'(NVME_TAG_INDEX));
       header_position <= 11'd0;
       known <= 1'b0;
@@ -1331,6 +1365,7 @@ module engine
       header_crc <= CRC_SEED;
       data_crc <= CRC_SEED;
       decided <= 1'b0;
+      decided_copy <= 1'b0;
       placing <= 1'b0;
       hdgst_checked <= 1'b0;
       hdgst_error <= 1'b0;
@@ -1360,18 +1395,19 @@ module engine
     if (restore_load) begin
       consumed <= gnt_drain_held;
       pdu_start <= gnt_drain_held;
-      base_last <= gnt_drain_held - 32'd1;
-      zone_last <= gnt_drain_held - 32'd1;
-      header_last <= gnt_drain_held - 32'd1;
-      section_last <= gnt_drain_held - 32'd1;
-      data_last <= gnt_drain_held - 32'd1 + {8'd0, data_left};
-      end_last <= gnt_drain_held - 32'd1 + {8'd0, data_left} + {29'd0, has_ddgst, pad};
+      base_last <= drain_last;
+      zone_last <= drain_last;
+      header_last <= drain_last;
+      section_last <= drain_last;
+      data_last <= drain_last + {8'd0, data_left};
+      end_last <= drain_last + {8'd0, data_left} + {29'd0, has_ddgst, pad};
       known <= 1'b1;
       lengths_pending <= 1'b0;
       passed_zone <= 1'b1;
       passed_header <= 1'b1;
       passed_section <= 1'b1;
       decided <= 1'b1;
+      decided_copy <= 1'b1;
       hdgst_error <= 1'b0;
       lookup_done <= 1'b0;
       entry_ok <= 1'b0;
@@ -1398,6 +1434,13 @@ module engine
   always_ff @(posedge clk) begin
     if (rst_n && gnt_valid) begin
       assert (state == IDLE) else $error("grant to a busy engine");
+    end
+    if (rst_n) begin
+      assert (restore_take == (restore_wait == 2'd2) && restore_load == (restore_wait == 2'd3))
+        else $error("restore flags off their count");
+    end
+    if (rst_n && pack_write && !decided) begin
+      assert (header_rotation == fill[3:0] - item.first) else $error("header piece off its rotation");
     end
   end
 

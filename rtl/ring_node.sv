@@ -73,7 +73,8 @@ module ring_node
 
   // LOCAL ACCESS
   access_state_t     state_q;
-  logic              request_q;
+  logic              core_request_q;
+  logic              rx_request_q;
   logic [REG_DW-1:0] response_data_q;
   logic              out_free;
   logic              forward;
@@ -84,22 +85,26 @@ module ring_node
   assign respond = (state_q == ACCESS_DONE) && out_free;
 
   // An access to a domain in reset waits for its acknowledge with the word in the input
-  // buffer, which keeps ring_in_ready low.
+  // buffer, which keeps ring_in_ready low. Each domain's request has its own flop, so
+  // that its synchronizer is fed by a flop and by no gate.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= ACCESS_IDLE;
-      request_q <= 1'b0;
+      core_request_q <= 1'b0;
+      rx_request_q <= 1'b0;
     end else begin
       case (state_q)
         ACCESS_IDLE: begin
           if (in_valid_q && is_local && !target_ack) begin
-            request_q <= 1'b1;
+            core_request_q <= !to_rx;
+            rx_request_q <= to_rx;
             state_q <= ACCESS_WAIT;
           end
         end
         ACCESS_WAIT: begin
           if (target_ack) begin
-            request_q <= 1'b0;
+            core_request_q <= 1'b0;
+            rx_request_q <= 1'b0;
             state_q <= ACCESS_DONE;
           end
         end
@@ -121,8 +126,8 @@ module ring_node
     end
   end
 
-  assign core_req = request_q && !to_rx;
-  assign rx_req = request_q && to_rx;
+  assign core_req = core_request_q;
+  assign rx_req = rx_request_q;
 
   // INPUT BUFFER
   logic in_valid_next;

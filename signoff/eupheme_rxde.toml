@@ -94,7 +94,7 @@ from = ["u_seg_fifo.data_wgray_q", "u_seg_fifo.data_rgray_q", "u_seg_fifo.desc_w
         "u_seg_fifo.u_drop_mailbox.request", "u_seg_fifo.u_drop_mailbox.acknowledge",
         "u_seg_fifo.u_peer_reset.core_request", "u_seg_fifo.u_peer_reset.core_acknowledge",
         "u_seg_fifo.u_peer_reset.rx_request", "u_seg_fifo.u_peer_reset.rx_acknowledge",
-        "u_core_regs.ack_q", "u_rx_regs.ack_q"]
+        "u_ring_node.core_request_q", "u_ring_node.rx_request_q", "u_core_regs.ack_q", "u_rx_regs.ack_q"]
 reason = "Gray pointers of both segment FIFOs, and the four-phase requests and acknowledges of the release and drop mailboxes, the peer reset handshake and the ring register accesses"
 
 [[crossing]]
