@@ -157,12 +157,13 @@ foreach entry [lsort -integer -index 0 $assigned] {
         set previous [[$inst findITerm QN] getNet]
     }
 
-    # The buffer or tie that synthesis left on the output gives way to the gate.
+    # The buffer or tie that synthesis left on the output, or the gate of an earlier
+    # stitch, gives way to a new gate.
     set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     foreach iterm [$out_net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set driver [$iterm getInst]
-        if {[string match BUF* [[$driver getMaster] getName]]} {
+        if {[string match BUF* [[$driver getMaster] getName]] || [string match scan_out_gate_* [$driver getName]]} {
             odb::dbInst_destroy $driver
         } else {
             $iterm disconnect
