@@ -157,22 +157,27 @@ foreach entry [lsort -integer -index 0 $assigned] {
         set previous [[$inst findITerm QN] getNet]
     }
 
-    # The buffer or tie that synthesis left on the output, or the gate of an earlier
-    # stitch, gives way to a new gate.
-    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    foreach iterm [$out_net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {[string match BUF* [[$driver getMaster] getName]] || [string match scan_out_gate_* [$driver getName]]} {
-            odb::dbInst_destroy $driver
-        } else {
-            $iterm disconnect
+    # The buffer or tie that synthesis left on the output gives way to the gate. A gate
+    # from an earlier stitch is kept, with any buffer that placement put behind it.
+    set gate [$block findInst "scan_out_gate_$chain"]
+    if {$gate eq "NULL"} {
+        set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        foreach iterm [$out_net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[string match BUF* [[$driver getMaster] getName]]} {
+                odb::dbInst_destroy $driver
+            } else {
+                $iterm disconnect
+            }
         }
+        set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+        [$gate findITerm Y] connect $out_net
+        [$gate findITerm B] connect $scan_enable
     }
-    set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
-    [$gate findITerm Y] connect $out_net
-    [$gate findITerm A] connect $previous
-    [$gate findITerm B] connect $scan_enable
+    set gate_input [$gate findITerm A]
+    $gate_input disconnect
+    $gate_input connect $previous
     set out_x [port_x "scan_out\[$chain\]"]
     if {[[lindex $strip end] isPlaced] && $out_x ne ""} {
         $gate setLocation $out_x [[$block getCoreArea] yMin]
