@@ -150,7 +150,7 @@ module eupheme_rxde_tb;
   bit ingress_off = 0;
   longint west_accepts = 0;
 
-  // eg_ready: 0 always high, 1 random, 2 long stalls
+  // eg_ready: 0 always high, 1 random, 2 long stalls, 3 held low
   int egress_pattern = 0;
   int ring_ready_percent = 100;
 
@@ -158,6 +158,12 @@ module eupheme_rxde_tb;
   longint window_cycles;
   longint window_accepts;
   longint window_idle;
+
+  longint rx_reset_start = -1;
+  longint rx_reset_end = -1;
+  longint core_reset_start = -1;
+  longint core_reset_end = -1;
+  bit rx_reset_seen = 0;
 
   int core_reset_cycles_rx = 0;
   int core_sweep_cycles = 0;
@@ -313,6 +319,9 @@ module eupheme_rxde_tb;
                        core_sweep_cycles));
 
       // drop reports
+      if (rx_reset_seen && rx_rst_n === 1'b0 && seg_drop_valid === 1'b1)
+        fail("seg_drop_valid is high during an rx reset");
+      rx_reset_seen = rx_rst_n === 1'b0;
       if (seg_drop_valid === 1'b1 && rx_rst_n === 1'b1)
         handle_drop_report();
 
@@ -400,7 +409,8 @@ module eupheme_rxde_tb;
       case (egress_pattern)
         0: eg_ready = 1'b1;
         1: eg_ready = random.chance(70);
-        default: eg_ready = egress_stall_step();
+        2: eg_ready = egress_stall_step();
+        default: eg_ready = 1'b0;
       endcase
       tag_valid = tag_queue_index.size() > 0;
       if (tag_queue_index.size() > 0) begin
@@ -435,12 +445,13 @@ module eupheme_rxde_tb;
         fail("ring_out_valid is high during a ring reset");
       ring_reset_seen = ring_rst_n === 1'b0;
       if (ring_in_valid === 1'b1 && ring_in_ready === 1'b1) begin
-        ring.request(ring_in_data);
+        ring.request(ring_in_data, now_ps());
         void'(ring_queue.pop_front());
       end
       if (ring_out_valid === 1'b1 && ring_out_ready === 1'b1) begin
         last_activity = now_ps();
         ring.response(ring_out_data);
+        check_quiet_period();
       end
 
       @(posedge ring_clk);
@@ -451,6 +462,24 @@ module eupheme_rxde_tb;
       ring_out_ready = random.chance(ring_ready_percent);
     end
   end
+
+  // After its reset ends a register unit takes no access for 64 rx_clk or 128 core_clk
+  // cycles, so an access taken at the ring port since the reset began answers no earlier.
+  function automatic void check_quiet_period();
+    bit to_rx;
+    longint start;
+    longint finish;
+    longint quiet;
+    if (!ring.last_local)
+      return;
+    to_rx = ring.last_address[7];
+    start = to_rx ? rx_reset_start : core_reset_start;
+    finish = to_rx ? rx_reset_end : core_reset_end;
+    quiet = to_rx ? 64 * model.rx_period_ps : 128 * model.core_period_ps;
+    if (finish >= 0 && ring.last_request_time >= start && now_ps() < finish + quiet)
+      fail($sformatf("register %02h answered %0d ps after its reset ended, inside the quiet period",
+                     ring.last_address, now_ps() - finish));
+  endfunction
 
   // CONNECTIONS THAT WAIT FOR A CONTEXT
 
@@ -643,6 +672,14 @@ module eupheme_rxde_tb;
       core_rst_n = 1'b0;
     if (ring_node)
       ring_rst_n = 1'b0;
+    if (rx) begin
+      rx_reset_start = start;
+      rx_reset_end = -1;
+    end
+    if (core) begin
+      core_reset_start = start;
+      core_reset_end = -1;
+    end
     if (rx)
       model.rx_reset(start, start + longint'(rx_ns * 1000.0));
     if (core)
@@ -662,10 +699,12 @@ module eupheme_rxde_tb;
       if (rx) begin
         #(rx_ns);
         rx_rst_n = 1'b1;
+        rx_reset_end = now_ps();
       end
       if (core) begin
         #(core_ns);
         core_rst_n = 1'b1;
+        core_reset_end = now_ps();
       end
       if (ring_node) begin
         #(ring_ns);
@@ -708,8 +747,10 @@ module eupheme_rxde_tb;
       end
   endtask
 
-  // Runs a measured window of back-to-back offer and prints the rate.
-  task automatic measure(connection group[$], int length, real warm_ns, real window_ns, string figure);
+  // Runs a measured window of back-to-back offer and prints the rate, which must reach the
+  // given minimum where the rate is a goal.
+  task automatic measure(connection group[$], int length, real warm_ns, real window_ns, string figure,
+                         real minimum = 0.0);
     real start_ns = $realtime;
     fork
       run_in_order(group, length, start_ns + warm_ns + window_ns + 50.0);
@@ -725,6 +766,9 @@ module eupheme_rxde_tb;
         if (window_idle != 0)
           fail($sformatf("the bench left %0d idle cycles in the measured window", window_idle));
         $display("FIGURE %s %s", figure, gbps(window_accepts, window_cycles));
+        if (512.0 * window_accepts / (window_cycles * RX_PERIOD_NS) < minimum)
+          fail($sformatf("%s is %s Gb/s, below its goal of %0.0f", figure, gbps(window_accepts, window_cycles),
+                         minimum));
       end
     join
   endtask
@@ -815,11 +859,15 @@ module eupheme_rxde_tb;
 
   // An rx reset closes a context that holds an island, and the island's drop sends no
   // report to the connection opened again under that ID (model_rx_reset_island_report).
-  task automatic case_rx_reset_island_report();
+  // With the egress held from the first segment on, the engine that holds the context cannot
+  // give it back, so the release and the island drop come after the reset handshake ends.
+  task automatic case_rx_reset_island_report(bit hold_egress);
     connection owner = new_connection(PROTO_NVME, 1, 1, 1);
     connection again;
     wait_tags();
     owner.append(owner.make_data(owner.command_tags[0], 0, 300));
+    if (hold_egress)
+      egress_pattern = 3;
     present(owner.cut(0, 64, 1, 0));
     present(owner.cut(128, 64, 0, 0));
     owner.sent = 192;
@@ -827,6 +875,10 @@ module eupheme_rxde_tb;
       @(posedge rx_clk);
     #200;
     pulse_resets(1, 0, 0, RX_RESET_MIN_NS, 0, 0);
+    if (hold_egress) begin
+      #400;
+      egress_pattern = 0;
+    end
     again = model.open_connection(owner.conn, PROTO_NVME, 1, 1, random_isn());
     again.command_tags = owner.command_tags;
     again.append(again.make_data(again.command_tags[0], 0, 96));
@@ -846,7 +898,7 @@ module eupheme_rxde_tb;
       group[index].data_highest = 8192;
     end
     wait_tags();
-    measure(group, 1460, 3000.0, 6000.0, "ingress_gbps");
+    measure(group, 1460, 3000.0, 6000.0, "ingress_gbps", 399.0);
     close_all(group);
     wait_all_settled();
   endtask
@@ -907,7 +959,7 @@ module eupheme_rxde_tb;
     int first;
     wait_idle(owner);
     base = owner.sent;
-    pattern = step < 7 ? step : random.range(0, 6);
+    pattern = step < 8 ? step : random.range(0, 7);
     case (pattern)
       0: begin // two full segments swapped
         present(owner.cut(base + 1460, 1460, 0, 0));
@@ -946,6 +998,13 @@ module eupheme_rxde_tb;
         present(owner.cut(base + first + 17, 1, 0, 0));
         owner.sent = base + first + 18;
         present(owner.next_segment(random.range(64, 1460)));
+      end
+      6: begin // back-to-back drops past the window, whose reports queue behind each other
+        for (int piece = 0; piece < 4; piece++)
+          present(owner.cut(base + 2200 + 64 * piece, 64, 0, 0));
+        present(owner.cut(base, 1460, 0, 0));
+        present(owner.cut(base + 1460, 740, 0, 0));
+        owner.sent = base + 2456;
       end
       default: begin // one island at the window edge
         present(owner.cut(base + 1900, 600, 0, 0));
@@ -1047,7 +1106,7 @@ module eupheme_rxde_tb;
     for (int index = 0; index < 8; index++)
       busy.push_back(new_connection(index % 2 ? PROTO_NVME : PROTO_ISCSI, 1, 1, 2));
     wait_tags();
-    measure(busy, 1460, 500.0, 2500.0, "parked_gbps");
+    measure(busy, 1460, 500.0, 2500.0, "parked_gbps", 399.0);
     close_all(group);
     close_all(busy);
     wait_all_settled();
@@ -1104,6 +1163,8 @@ module eupheme_rxde_tb;
     nvme.append(item);
     nvme.append(nvme.make_data({16'h0, 8'h5A, 8'hEE}, 0, 300));
     nvme.append(nvme.make_other());
+    nvme.append(pdu::nvme(NVME_CAPSULE_RESPONSE, nvme.command_tags[0][15:0], 0, 0, 1, 1, random));
+    nvme.append(pdu::nvme(NVME_R2T, nvme.command_tags[1][15:0], 0, 0, 1, 1, random));
     nvme.append(nvme.make_data(nvme.command_tags[2], 64, 2000));
 
     // iSCSI: good, bad data digest, ITT bits 31:16 set, response with a bad data digest, good
@@ -1119,6 +1180,9 @@ module eupheme_rxde_tb;
     item.bad_data_digest = 1;
     item.seal();
     iscsi.append(item);
+    iscsi.append(pdu::iscsi(ISCSI_SCSI_RESPONSE, iscsi.command_tags[0], 0, 24, 1, 1, random));
+    iscsi.append(pdu::iscsi(ISCSI_R2T, iscsi.command_tags[1], 0, 0, 1, 1, random));
+    iscsi.append(pdu::iscsi(ISCSI_NOP_IN, iscsi.command_tags[2], 0, 8, 1, 1, random));
     iscsi.append(iscsi.make_data(iscsi.command_tags[2], 4096, 1500));
 
     // another connection on the same low tag bits, with the same and with other high bits
@@ -1230,6 +1294,27 @@ module eupheme_rxde_tb;
     if (!outcome[0] || outcome[outcome.size() - 1])
       fail("the install sweep did not cross the lookup");
     wait_all_settled();
+
+    // a burst of installs to other indices around a lookup of an older entry, which must hit
+    for (int delay = 0; delay < 42; delay += 3) begin
+      connection owner = new_connection(delay % 2 ? PROTO_ISCSI : PROTO_NVME, 1, 1, 1);
+      wait_tags();
+      item = owner.make_data(owner.command_tags[0], 0, 128);
+      owner.append(item);
+      present(owner.next_segment(item.total_length, 1, 0));
+      while (item.accept_time < 0)
+        @(posedge core_clk);
+      wait_core(delay);
+      for (int index = 0; index < 5; index++) begin
+        tag = {16'h0, 8'(random.next()), 8'(next_tag_index)};
+        next_tag_index = (next_tag_index + 1) % 256;
+        tag_queue_index.push_back(tag[7:0]);
+        tag_queue_data.push_back(tag_mirror::make_entry(4095, tag, 64'h40));
+      end
+      close_connection(owner);
+      wait_idle(owner);
+    end
+    wait_all_settled();
   endtask
 
   // Presents a whole stream in order, cut at random sizes.
@@ -1263,6 +1348,31 @@ module eupheme_rxde_tb;
     close_all(group);
     wait_all_settled();
     egress_pattern = 0;
+    long_pdus();
+  endtask
+
+  // C2HData PDUs that claim 2^k + 3,000 bytes, saved in mid-data with each high bit of the
+  // bytes left set and restored for more bytes than the rest below that bit. The last built
+  // byte carries the close, so the engine cuts the PDU when it drains there.
+  task automatic long_pdus();
+    connection group[$];
+    repeat (4)
+      group.push_back(new_connection(PROTO_NVME, 1, 0, 1));
+    wait_tags();
+    foreach (group[index])
+      group[index].append(pdu::nvme_long(group[index].command_tags[0][15:0], (1 << (20 + index)) + 3000, 5000, 1,
+                                         random));
+    foreach (group[index])
+      present(group[index].next_segment(1460, 1, 0));
+    foreach (group[index])
+      wait_idle(group[index]);
+    foreach (group[index])
+      present(group[index].next_segment(2000));
+    foreach (group[index])
+      wait_idle(group[index]);
+    foreach (group[index])
+      present(group[index].next_segment(int'(group[index].stream.size() - group[index].sent), 0, 1));
+    wait_all_settled();
   endtask
 
   task automatic ring_traffic(int count);
@@ -1449,7 +1559,8 @@ module eupheme_rxde_tb;
       "reset_rx": begin
         deadline_ns = 60000;
         reset_case(1, 0, 0, 3.0 * RX_RESET_MIN_NS, 0, 0, 3000.0, 2000.0);
-        case_rx_reset_island_report();
+        case_rx_reset_island_report(0);
+        case_rx_reset_island_report(1);
       end
       "reset_core": begin
         deadline_ns = 60000;

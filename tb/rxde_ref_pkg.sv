@@ -310,6 +310,19 @@ package rxde_ref_pkg;
       return item;
     endfunction
 
+    // NVMe/TCP C2HData whose header claims more data than is built. Only the first bytes
+    // exist, so the stream must be closed at their end.
+    static function pdu nvme_long(logic [15:0] command_id, int claimed, int built, bit header_digest,
+                                  random_source random);
+      pdu item = nvme(NVME_C2H_DATA, command_id, 0, built, header_digest, 0, random);
+      item.put32_le(4, 32'(item.data_start + claimed));
+      item.put32_le(16, 32'(claimed));
+      item.seal();
+      item.data_length = claimed;
+      item.total_length = item.data_start + claimed;
+      return item;
+    endfunction
+
     // NVMe/TCP C2HData whose PDO lies inside its header
     static function pdu nvme_malformed(logic [15:0] command_id, int length, bit header_digest, bit data_digest,
                                        random_source random);
@@ -1069,7 +1082,14 @@ package rxde_ref_pkg;
           return action;
         end
       foreach (history[conn][index])
-        if (history[conn][index].abort_state == ABORT_CORE)
+        if (history[conn][index].abort_state == ABORT_RX)
+          fail($sformatf("drop report of %s, which the rx reset at %0d ns cut: sequence %h (position %0d) length %0d",
+                         history[conn][index].name(), history[conn][index].abort_time / 1000, sequence_number,
+                         sequence_to_position(history[conn][index].isn, sequence_number), length));
+
+      // Reports already queued on the rx side when a core reset begins still leave.
+      foreach (history[conn][index])
+        if (history[conn][index].abort_state == ABORT_CORE && now - history[conn][index].abort_time < 2000000)
           return REPORT_IGNORE;
       fail($sformatf("unexpected drop report of %s: sequence %h (position %0d) length %0d; %s",
                      by_conn[conn].name(), sequence_number,
@@ -1211,7 +1231,7 @@ package rxde_ref_pkg;
         owner = writer_owner(conn, data, load_time);
         writer_word(owner, data, address, count, ctx, load_time);
       end else begin
-        owner = engine_owner(conn, kind, data, ctx);
+        owner = engine_owner(conn, kind, data, address, count, ctx);
         engine_word(owner, kind, data, address, count, ctx, load_time);
       end
     endfunction
@@ -1235,12 +1255,36 @@ package rxde_ref_pkg;
       return by_conn[conn];
     endfunction
 
+    // Whether a word can be the next of a binding that has shown no word yet.
+    function bit first_word_fits(connection owner, int kind, logic [511:0] data, logic [63:0] address, int count);
+      pdu source;
+      if (owner.items.size() > 0)
+        return kind == owner.items[0].kind && (kind == KIND_HEADER ? address == owner.items[0].header_field :
+                                               bytes_match(data, count, owner.items[0]));
+      if (owner.head >= owner.pdus.size())
+        return 0;
+      source = owner.pdus[owner.head];
+      if (kind == KIND_HEADER)
+        return address[HD_SEQ_LSB +: 32] == position_to_sequence(owner.isn, source.start);
+      if (kind == KIND_PLACE)
+        return address == source.buffer_address + longint'(source.data_offset);
+      return 0;
+    endfunction
+
     // The binding that holds the context, or else the newest one still waiting for its
     // first word. A truncated status with neither goes to a binding that an rx reset cut.
-    function connection engine_owner(int conn, int kind, logic [511:0] data, int ctx);
+    // A binding cut by an rx reset may still show its queued words before the new binding
+    // of its ID shows any, so a data word goes to the one it fits.
+    function connection engine_owner(int conn, int kind, logic [511:0] data, logic [63:0] address, int count,
+                                     int ctx);
       foreach (history[conn][index])
         if (history[conn][index].ctx == ctx && !history[conn][index].released)
           return history[conn][index];
+      if (kind != KIND_STATUS)
+        foreach (history[conn][index])
+          if (history[conn][index].ctx < 0 && history[conn][index].abort_state == ABORT_RX &&
+              !history[conn][index].released && first_word_fits(history[conn][index], kind, data, address, count))
+            return history[conn][index];
       if (kind == KIND_STATUS && data[7:0] == ST_PDU_TRUNCATED)
         foreach (history[conn][index])
           if (history[conn][index].ctx < 0 && history[conn][index].abort_state == ABORT_RX &&
@@ -1428,13 +1472,15 @@ package rxde_ref_pkg;
       cut = source.total_length;
       if (owner.extent >= 0 && source.start + cut > owner.extent)
         cut = owner.extent - source.start;
+      if (cut > source.bytes.size())
+        cut = source.bytes.size();
       truncated = cut < source.total_length;
       if (source.data_pdu && source.lookups_enabled && !placed && !source.stops_stream() && !truncated)
         tag_misses++;
 
       // header cut short
       if (cut < source.data_start) begin
-        owner.items.push_back(make_status(owner, source, ST_PDU_TRUNCATED, 0, 0, owner.extent));
+        owner.items.push_back(make_status(owner, source, ST_PDU_TRUNCATED, 0, 0, source.start + cut));
         return;
       end
 
@@ -1459,7 +1505,7 @@ package rxde_ref_pkg;
         owner.items.push_back(item);
       end
       if (truncated)
-        owner.items.push_back(make_status(owner, source, ST_PDU_TRUNCATED, placed, 1, owner.extent));
+        owner.items.push_back(make_status(owner, source, ST_PDU_TRUNCATED, placed, 1, source.start + cut));
       else
         owner.items.push_back(make_status(owner, source, ST_PDU_DONE, placed, 1,
                                           source.start + source.total_length));
@@ -1654,7 +1700,11 @@ package rxde_ref_pkg;
     bit data_known[$];
     bit may_vanish[$];
     bit local_access[$];
+    longint request_time[$];
     int answered;
+    bit last_local;
+    logic [7:0] last_address;
+    longint last_request_time;
     logic [15:0] control;
     logic [15:0] rx_control;
     logic [15:0] last_read[int];
@@ -1679,9 +1729,10 @@ package rxde_ref_pkg;
       return 1;
     endfunction
 
-    function void request(logic [31:0] word);
+    function void request(logic [31:0] word, longint now);
       logic [15:0] value;
       bit certain;
+      request_time.push_back(now);
       if (word[RING_RESPONSE_BIT]) begin
         due.push_back(word);
         data_known.push_back(1);
@@ -1714,6 +1765,7 @@ package rxde_ref_pkg;
       void'(data_known.pop_front());
       void'(may_vanish.pop_front());
       void'(local_access.pop_front());
+      void'(request_time.pop_front());
     endfunction
 
     // A domain reset restores its control register.
@@ -1736,6 +1788,9 @@ package rxde_ref_pkg;
       end
       if (local_access[0])
         last_read[int'(due[0][23:16])] = word[15:0];
+      last_local = local_access[0];
+      last_address = due[0][23:16];
+      last_request_time = request_time[0];
       pop();
       answered++;
     endfunction
