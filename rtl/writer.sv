@@ -920,8 +920,8 @@ module writer
   assign release_start = release_idle && release_wanted && release_wanted_q && !s0_valid;
 
   assign release_island_push = release_state == RELEASE_ISLAND && s1_island_valid && status_room && !abort_pending &&
-                               (report_room || rx_side_reset);
-  assign release_report_push = release_island_push && !rx_side_reset;
+                               (report_room || rx_side_reset || s1_close_reset);
+  assign release_report_push = release_island_push && !rx_side_reset && !s1_close_reset;
   assign release_close_push = release_state == RELEASE_CLOSE && status_room && !abort_pending;
   assign release_apply = release_close_push;
 
