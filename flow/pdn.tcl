@@ -28,10 +28,22 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM GRID
+# SRAM GRIDS
 # The SRAM supply pins are M4 bars across the whole macro, which the M5 straps cross.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters -halo {1.08 1.08 1.08 1.08}
+# The context state SRAMs and the FIFO register files are 6.1 and 8.4 um wide, so the
+# core's 5.4 um strap period gave each of them one M5 strap of its own, and sign-off
+# read 22.7 mV of drop (3.25%) at a context state SRAM. Those two get M5 straps at a
+# quarter of the period, tied to the M6 straps above them. Their grid keeps a narrow
+# halo, since the wider one cut the core straps off the rails beside them (PDN-0257).
+set large_macros {fakeram_256x128 fakeram_256x64}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $large_macros -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+set small_macros {fakeram_32x46 fakeregfile_64x64}
+define_pdn_grid -name small_sram -voltage_domains CORE -macro -cells $small_macros -halo {0.27 0.27 0.27 0.27}
+add_pdn_stripe -grid small_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_connect -grid small_sram -layers {M4 M5}
+add_pdn_connect -grid small_sram -layers {M5 M6}
 
 pdngen
 
