@@ -137,9 +137,10 @@ Murphi models run by ``make model``. A run marked planned is not yet in the test
        island, and its drop report reaches an offload engine that has started A again.
      - Serious
      - Drops of a context closed by an rx reset send status words only, with no drop report.
-     - message model. The reset_rx run plays the sequence, but its reference model ignores reports of a connection
-       cut by the reset, so a stray report would pass. The writer sends no such report only while the rx side is in
-       reset, and a release after the handshake is not covered.
+     - message model, reset_rx. The reference model fails any drop report of a connection that an rx reset cut,
+       and reset_rx holds egress back so that one such context is released after the reset handshake. That case
+       failed at commit e17780c, since the writer held the report back only while the rx side was in reset. The
+       writer now also holds it back for a context that the reset closed, and the run passes at commit 3a89863.
    * - M2
      - A opens with 128 bytes at S, then a duplicate of S, a zero-length close and 128 bytes at S+64. The writer
        releases the context while the last segment is still in the FIFO and then meets a data descriptor for an
