@@ -204,30 +204,43 @@ module seg_fifo
   end
 
   // CORE BEAT READ
-  // The macro outputs hold between reads and serve as the beat register. The next read is issued only when
-  // the beat shown is popped, so the outputs stay steady while the writer waits.
+  // Each beat is registered before the writer sees it because the macro's clock-to-output
+  // leaves no time for the rotator. While that register is full the next beat waits on the
+  // macro outputs, which hold between reads.
   logic               data_available;
+  logic               read_held_q;     // macro outputs hold a beat not yet registered
   logic               beat_valid_q;
+  logic               beat_move;
+  logic [PORT_DW-1:0] beat_q;
 
   assign data_available = (data_wgray_seen != data_rgray_q) && !core_hold;
-  assign read_issue = data_available && (!beat_valid_q || beat_pop);
+  assign beat_move = read_held_q && (!beat_valid_q || beat_pop);
+  assign read_issue = data_available && (!read_held_q || beat_move);
 
   always_ff @(posedge core_clk) begin
     if (core_hold) begin
       data_rptr_q <= '0;
       data_rgray_q <= '0;
+      read_held_q <= 1'b0;
       beat_valid_q <= 1'b0;
     end else begin
       if (read_issue) begin
         data_rptr_q <= data_rptr_q + 1'b1;
         data_rgray_q <= data_gray(data_rptr_q + 1'b1);
       end
-      beat_valid_q <= read_issue || (beat_valid_q && !beat_pop);
+      read_held_q <= read_issue || (read_held_q && !beat_move);
+      beat_valid_q <= beat_move || (beat_valid_q && !beat_pop);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (beat_move) begin
+      beat_q <= read_data;
     end
   end
 
   assign beat_valid = beat_valid_q;
-  assign beat_data = read_data;
+  assign beat_data = beat_q;
 
   // CORE DESCRIPTOR READ
   // The head entry is shown straight from the flops. It is written a full rx cycle before its Gray pointer
