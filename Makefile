@@ -99,8 +99,8 @@ check-slvt: $(SLVT_NETLIST)
 
 # CI
 # The function runs and the early sign-off run on their own cores while the flow runs
-# through detailed routing. The bench passes, so mutants run too.
-CI_MUTANTS ?= ,mutants
+# through detailed routing. The bench passes, so mutants and coverage run too.
+CI_BENCH_CHECKS ?= ,mutants,coverage
 SIGNOFF_CPUS ?= 8-14
 CI_OUT := build/signoff
 SIGNOFF_PIN = taskset -c $(SIGNOFF_CPUS)
@@ -118,7 +118,7 @@ ci:
 
 ci-function:
 	mkdir -p $(CI_OUT)
-	$(SIGNOFF_PIN) signoff run $(SIGNOFF) --only lock,design,bench$(CI_MUTANTS) --out $(CI_OUT)/ci_function \
+	$(SIGNOFF_PIN) signoff run $(SIGNOFF) --only lock,design,bench$(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_function \
 		> $(CI_OUT)/ci_function.log 2>&1; status=$$?; \
 		$(call signoff_verdict,$(CI_OUT)/ci_function.log); exit $$status
 
