@@ -36,6 +36,13 @@ proc driving_logic {insts} {
     return $found
 }
 
+# core_clk and rx_clk met their OCC's gates straight from the pin, which sign-off
+# rejects, so each takes a buffer at the pin, placed first beside it.
+foreach port {core_clk rx_clk} {
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [[[$block findBTerm $port] getNet] getName] \
+        -buffer_name ${port}_port
+}
+
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach port {core_clk rx_clk ring_clk} {
@@ -45,6 +52,11 @@ foreach port {core_clk rx_clk ring_clk} {
         if {[lindex [split [$inst getName] .] 0] ne $prefix} continue
         set inst
     }]
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$iterm getInst] ni $cells} {
+            set cells [linsert $cells 0 [$iterm getInst]]
+        }
+    }
     lappend cells {*}[driving_logic $cells]
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]

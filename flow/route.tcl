@@ -31,7 +31,10 @@ estimate_parasitics -global_routing
 report_stage_timing global_route
 
 # REPAIR ON GLOBAL ROUTES
+# Sign-off's extraction read a hold buffer's input at 322.5 ps against the 320 ps limit
+# on the layout of a84ef9d, so slew and load are repaired with a margin first.
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
