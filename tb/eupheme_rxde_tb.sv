@@ -148,6 +148,7 @@ module eupheme_rxde_tb;
   int west_beat;
   bit west_hold = 0;
   bit ingress_off = 0;
+  bit west_manual = 0;
   longint west_accepts = 0;
 
   // eg_ready: 0 always high, 1 random, 2 long stalls, 3 held low
@@ -326,7 +327,7 @@ module eupheme_rxde_tb;
         handle_drop_report();
 
       // accepted beats
-      accepted = seg_valid === 1'b1 && seg_ready === 1'b1;
+      accepted = !west_manual && seg_valid === 1'b1 && seg_ready === 1'b1;
       if (measuring) begin
         window_cycles++;
         if (seg_valid !== 1'b1)
@@ -357,7 +358,8 @@ module eupheme_rxde_tb;
           west_current = west_queue.pop_front();
         west_beat = 0;
       end
-      drive_west();
+      if (!west_manual)
+        drive_west();
     end
   end
 
@@ -1221,6 +1223,25 @@ module eupheme_rxde_tb;
     close_all(group);
     wait_all_settled();
 
+    // one context at a time, so that every engine meets a non-data iSCSI PDU whose task tag
+    // is live and an over-cap PDU with more of the stream behind it
+    for (int index = 0; index < 6; index++) begin
+      connection response = new_connection(PROTO_ISCSI, 1, 1, 1);
+      connection capped = new_connection(PROTO_NVME, 1, 1, 1);
+      wait_tags();
+      response.append(pdu::iscsi(ISCSI_SCSI_RESPONSE, response.command_tags[0], 0, 40, 1, 1, random));
+      response.append(pdu::iscsi(ISCSI_NOP_IN, response.command_tags[0], 0, 16, 1, 1, random));
+      present(response.next_segment(int'(response.stream.size()), 1, 0));
+      close_connection(response);
+      wait_idle(response);
+      capped.append(pdu::nvme_over_cap(capped.command_tags[0][15:0], 200, 1, 1, random));
+      capped.append(capped.make_data(capped.command_tags[0], 0, 300));
+      present(capped.next_segment(int'(capped.stream.size()), 1, 0));
+      close_connection(capped);
+      wait_idle(capped);
+    end
+    wait_all_settled();
+
     // tag lookups, then digest checks, switched off in REG_CONTROL
     set_control(16'h0001);
     nvme = new_connection(PROTO_NVME, 1, 1, 1);
@@ -1305,7 +1326,7 @@ module eupheme_rxde_tb;
       while (item.accept_time < 0)
         @(posedge core_clk);
       wait_core(delay);
-      for (int index = 0; index < 5; index++) begin
+      for (int index = 0; index < 10; index++) begin
         tag = {16'h0, 8'(random.next()), 8'(next_tag_index)};
         next_tag_index = (next_tag_index + 1) % 256;
         tag_queue_index.push_back(tag[7:0]);
@@ -1352,16 +1373,18 @@ module eupheme_rxde_tb;
   endtask
 
   // C2HData PDUs that claim 2^k + 3,000 bytes, saved in mid-data with each high bit of the
-  // bytes left set and restored for more bytes than the rest below that bit. The last built
-  // byte carries the close, so the engine cuts the PDU when it drains there.
+  // bytes left set and restored for more bytes than the rest below that bit. The first four
+  // carry the close on their last built byte, so the engine cuts the PDU when it drains there.
+  // The last two are drained to rcv_nxt in mid-data and given back before a zero-length close,
+  // which must still end the PDU with ST_PDU_TRUNCATED ahead of ST_CTX_CLOSED.
   task automatic long_pdus();
     connection group[$];
-    repeat (4)
+    repeat (6)
       group.push_back(new_connection(PROTO_NVME, 1, 0, 1));
     wait_tags();
     foreach (group[index])
-      group[index].append(pdu::nvme_long(group[index].command_tags[0][15:0], (1 << (20 + index)) + 3000, 5000, 1,
-                                         random));
+      group[index].append(pdu::nvme_long(group[index].command_tags[0][15:0], (1 << (20 + index % 4)) + 3000, 5000,
+                                         1, random));
     foreach (group[index])
       present(group[index].next_segment(1460, 1, 0));
     foreach (group[index])
@@ -1371,7 +1394,14 @@ module eupheme_rxde_tb;
     foreach (group[index])
       wait_idle(group[index]);
     foreach (group[index])
-      present(group[index].next_segment(int'(group[index].stream.size() - group[index].sent), 0, 1));
+      present(group[index].next_segment(int'(group[index].stream.size() - group[index].sent), 0, index < 4));
+
+    // zero-length close after the give-back
+    for (int index = 4; index < group.size(); index++) begin
+      wait_idle(group[index]);
+      wait_core(64);
+      present(group[index].cut(group[index].sent, 0, 0, 1));
+    end
     wait_all_settled();
   endtask
 
@@ -1419,6 +1449,54 @@ module eupheme_rxde_tb;
     wait_idle(owner);
     if (ring.answered < 60)
       fail($sformatf("only %0d of 60 ring words came back", ring.answered));
+    capture_entry();
+  endtask
+
+  // Waits for an rx edge at which ring_clk and scan_clk are both low, so that the ring
+  // clock mux and the OCC muxes may switch.
+  task automatic wait_mux_quiet();
+    do
+      @(posedge rx_clk);
+    while (ring_clk !== 1'b0 || scan_clk !== 1'b0);
+    #0.1;
+  endtask
+
+  // test_mode rises with scan_en low and both OCC enables clear, so no capture window is
+  // armed and neither fast domain may see an edge. A close of an unknown connection held on
+  // the west port meanwhile must not be taken, or it gives a drop report once test_mode falls.
+  task automatic capture_entry();
+    wait_all_settled();
+    west_manual = 1;
+    seg_valid = 1'b0;
+    occ_core_en = 1'b0;
+    occ_rx_en = 1'b0;
+    wait_mux_quiet();
+    test_mode = 1'b1;
+
+    // offer while the domains stand
+    seg_data = '0;
+    seg_first = 1'b1;
+    seg_last = 1'b1;
+    seg_conn = 12'd4095;
+    seg_seq = random.next();
+    seg_len = '0;
+    seg_open = 1'b0;
+    seg_close = 1'b1;
+    seg_valid = 1'b1;
+    wait_rx(16);
+    seg_valid = 1'b0;
+    seg_first = 1'b0;
+    seg_last = 1'b0;
+    seg_close = 1'b0;
+    wait_rx(4);
+
+    // back to functional mode
+    wait_mux_quiet();
+    test_mode = 1'b0;
+    wait_rx(200);
+    west_manual = 0;
+    wait_all_settled();
+    expect_register(REG_RX_CONTROL, 16'h0001, "REG_RX_CONTROL after a capture-mode entry");
   endtask
 
   // A short check that every port works again: a complete PDU on fresh connections, a
