@@ -692,7 +692,9 @@ Where requests meet
      - An engine reads rcv_nxt and the final flag as of the previous cycle, and bytes behind that rcv_nxt are
        written. Bytes that arrive later make the context ready again after its give-back. A release needs the drain
        pointer at rcv_nxt and no engine holding the context, and a grant needs them apart, so a release and a grant
-       cannot meet.
+       cannot meet. The one exception is a final context whose saved state lies inside a PDU, which is granted once
+       with the two equal to send ``ST_PDU_TRUNCATED``. It counts as held by an engine until that give-back, so the
+       release waits for it.
    * - Save and restore of one context
      - A save wins. A context is not handed out again until its save is written, so a restore always reads the last
        save. Saves of two engines, or restores of two engines, go round-robin.

@@ -349,6 +349,11 @@ A context is ready when all of the following hold:
 - its drain pointer differs from ``rcv_nxt``
 - ``rcv_nxt`` has reached its need sequence, or the context is final
 
+A close can also find the drain pointer already at ``rcv_nxt`` while the saved state lies inside a PDU. Such a final
+context is ready once more, so that an engine restores it and sends ``ST_PDU_TRUNCATED``, and the writer holds its
+release until that give-back. The close that an rx reset forces is left out, and its context is freed without the
+status.
+
 The scheduler hands ready contexts to idle engines round-robin, at most one grant a cycle, decided from the
 registered busy flags, drain pointers, ``rcv_nxt`` and need sequences. A context is busy from the edge of its grant
 to the edge of its give-back, and the need sequence is written with the give-back. The engine restores the saved

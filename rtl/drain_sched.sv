@@ -16,6 +16,7 @@ module drain_sched
   input  logic [NUM_CTX-1:0]             ctx_hdgst,
   input  logic [NUM_CTX-1:0]             ctx_ddgst,
   input  logic [NUM_CTX-1:0]             ctx_bind,
+  input  logic [NUM_CTX-1:0]             ctx_close_reset,
   output logic [NUM_CTX*SEQ_W-1:0]       ctx_drain,
   output logic [NUM_CTX-1:0]             ctx_busy,
 
@@ -37,7 +38,8 @@ module drain_sched
   input  logic [NUM_ENGINES*SEQ_W-1:0]   drain_value,
   input  logic [NUM_ENGINES-1:0]         need_we,
   input  logic [NUM_ENGINES*SEQ_W-1:0]   need_value,
-  input  logic [NUM_ENGINES-1:0]         give_back
+  input  logic [NUM_ENGINES-1:0]         give_back,
+  input  logic [NUM_ENGINES-1:0]         give_back_open
 );
 
   // The writer holds rcv_nxt at most one window ahead of the drain pointer, so the lag fits in LAG_W bits
@@ -53,6 +55,7 @@ module drain_sched
   logic [NEED_W-1:0]      need_low_q [NUM_CTX];
   logic [NUM_CTX-1:0]     need_wait_q;
   logic [NUM_CTX-1:0]     fresh_q;
+  logic [NUM_CTX-1:0]     open_q;  // saved state inside a PDU
   logic [NUM_CTX-1:0]     ready_q;
 
   // CONTEXT VIEW
@@ -63,6 +66,7 @@ module drain_sched
   logic [NUM_CTX-1:0]     need_met;
   logic [SEQ_W-1:0]       drain_full [NUM_CTX];
   logic [NUM_CTX-1:0]     busy;
+  logic [NUM_CTX-1:0]     cut_due;
   logic [NUM_CTX-1:0]     ready_next;
 
   // ENGINE STATE
@@ -105,6 +109,7 @@ module drain_sched
   logic [NUM_CTX-1:0]     drain_hit;
   logic [NUM_CTX-1:0]     need_hit;
   logic [NUM_CTX-1:0]     give_back_hit;
+  logic [NUM_CTX-1:0]     give_back_open_hit;
   logic [LAG_W-1:0]       drain_write [NUM_CTX];
   logic [NEED_W-1:0]      need_write [NUM_CTX];
 
@@ -141,6 +146,12 @@ module drain_sched
     end
   end
 
+  // CUT PDU
+  // A close can find the drain already at rcv_nxt with the saved state inside a PDU. The context is then made
+  // ready once more, so that an engine restores it and sends ST_PDU_TRUNCATED, and it counts as busy to the
+  // writer so that the release waits for that give-back. The close that an rx reset forces is left out.
+  assign cut_due = ctx_final & ~ctx_close_reset & open_q;
+
   // READY RULE
   // The rule is registered, so the arbiter sees it one cycle late. A context granted in that cycle is already
   // marked busy, and the busy mask below keeps it from a second engine.
@@ -149,8 +160,7 @@ module drain_sched
       ready_next[c] = ctx_bound[c]
                    && !ctx_bind[c]
                    && !busy[c]
-                   && differs[c]
-                   && (!need_wait_q[c] || need_met[c] || ctx_final[c]);
+                   && ((differs[c] && (!need_wait_q[c] || need_met[c] || ctx_final[c])) || cut_due[c]);
     end
   end
 
@@ -257,12 +267,14 @@ module drain_sched
       drain_hit[c] = 1'b0;
       need_hit[c] = 1'b0;
       give_back_hit[c] = 1'b0;
+      give_back_open_hit[c] = 1'b0;
       drain_write[c] = '0;
       need_write[c] = '0;
       for (int e = 0; e < NUM_ENGINES; e++) begin
         drain_hit[c] = drain_hit[c] | (owner_q[e][c] & drain_we[e]);
         need_hit[c] = need_hit[c] | (owner_q[e][c] & need_we[e]);
         give_back_hit[c] = give_back_hit[c] | (owner_q[e][c] & give_back[e]);
+        give_back_open_hit[c] = give_back_open_hit[c] | (owner_q[e][c] & give_back[e] & give_back_open[e]);
         drain_write[c] = drain_write[c] | ({LAG_W{owner_q[e][c]}} & drain_value[e*SEQ_W +: LAG_W]);
         need_write[c] = need_write[c] | ({NEED_W{owner_q[e][c]}} & need_value[e*SEQ_W +: NEED_W]);
       end
@@ -311,6 +323,17 @@ module drain_sched
         fresh_q[c] <= 1'b1;
       end else if (give_back_hit[c]) begin
         fresh_q[c] <= 1'b0;
+      end
+    end
+  end
+
+  // OPEN PDU
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CTX; c++) begin
+      if (!rst_n || !ctx_bound[c] || ctx_bind[c]) begin
+        open_q[c] <= 1'b0;
+      end else if (give_back_hit[c]) begin
+        open_q[c] <= give_back_open_hit[c];
       end
     end
   end
@@ -377,7 +400,7 @@ module drain_sched
     end
   end
 
-  assign ctx_busy = busy;
+  assign ctx_busy = busy | cut_due;
   assign gnt_valid = gnt_valid_q;
   assign cur_final = cur_final_q;
 

@@ -24,6 +24,7 @@ module engine
   output logic                  need_we,
   output logic [SEQ_W-1:0]      need_value,
   output logic                  give_back,
+  output logic                  give_back_open,  // saved state lies inside a PDU
 
   // BANK READ PORT
   output logic                  rd_req,
@@ -1019,6 +1020,7 @@ module engine
       restore_take <= 1'b0;
       restore_load <= 1'b0;
       give_back <= 1'b0;
+      give_back_open <= 1'b0;
       need_we <= 1'b0;
     end else begin
       give_back <= 1'b0;
@@ -1072,6 +1074,7 @@ module engine
         RETURN: begin
           if (!out_valid) begin
             give_back <= 1'b1;
+            give_back_open <= passed_section && !lost;
             need_we <= 1'b1;
             state <= IDLE;
           end

@@ -263,6 +263,7 @@ module eupheme_rxde
   logic [NUM_CTX-1:0]          ctx_hdgst;
   logic [NUM_CTX-1:0]          ctx_ddgst;
   logic [NUM_CTX-1:0]          ctx_bind;
+  logic [NUM_CTX-1:0]          ctx_close_reset;
   logic [NUM_CTX*SEQ_W-1:0]    ctx_drain;
   logic [NUM_CTX-1:0]          ctx_busy;
   logic                        wr_valid;
@@ -299,6 +300,7 @@ module eupheme_rxde
     .ctx_hdgst     (ctx_hdgst),
     .ctx_ddgst     (ctx_ddgst),
     .ctx_bind      (ctx_bind),
+    .ctx_close_reset (ctx_close_reset),
     .ctx_hole      (),
     .ctx_drain     (ctx_drain),
     .ctx_busy      (ctx_busy),
@@ -374,6 +376,7 @@ module eupheme_rxde
   logic [NUM_ENGINES-1:0]        need_we;
   logic [NUM_ENGINES*SEQ_W-1:0]  need_value;
   logic [NUM_ENGINES-1:0]        give_back;
+  logic [NUM_ENGINES-1:0]        give_back_open;
 
   drain_sched #(
     .NUM_ENGINES (NUM_ENGINES)
@@ -388,6 +391,7 @@ module eupheme_rxde
     .ctx_hdgst   (ctx_hdgst),
     .ctx_ddgst   (ctx_ddgst),
     .ctx_bind    (ctx_bind),
+    .ctx_close_reset (ctx_close_reset),
     .ctx_drain   (ctx_drain),
     .ctx_busy    (ctx_busy),
     .gnt_valid   (gnt_valid),
@@ -405,7 +409,8 @@ module eupheme_rxde
     .drain_value (drain_value),
     .need_we     (need_we),
     .need_value  (need_value),
-    .give_back   (give_back)
+    .give_back   (give_back),
+    .give_back_open (give_back_open)
   );
 
   // ENGINES
@@ -464,6 +469,7 @@ module eupheme_rxde
       .need_we        (need_we[e]),
       .need_value     (need_value[e*SEQ_W +: SEQ_W]),
       .give_back      (give_back[e]),
+      .give_back_open (give_back_open[e]),
       .sv_req         (sv_req[e]),
       .sv_ctx         (sv_ctx[e*CTX_W +: CTX_W]),
       .sv_data        (sv_data[e*STATE_W +: STATE_W]),

@@ -23,6 +23,7 @@ module writer
   output logic [NUM_CTX-1:0]              ctx_hdgst,
   output logic [NUM_CTX-1:0]              ctx_ddgst,
   output logic [NUM_CTX-1:0]              ctx_bind,
+  output logic [NUM_CTX-1:0]              ctx_close_reset,
   output logic [NUM_CTX*WINDOW_LINES-1:0] ctx_hole,
   input  logic [NUM_CTX*SEQ_W-1:0]        ctx_drain,
   input  logic [NUM_CTX-1:0]              ctx_busy,
@@ -1234,6 +1235,7 @@ module writer
   assign ctx_hdgst = hdgst;
   assign ctx_ddgst = ddgst;
   assign ctx_bind = bind_pulse;
+  assign ctx_close_reset = close_reset;
 
   for (genvar c = 0; c < NUM_CTX; c++) begin : g_context_out
     assign ctx_rcv_nxt[c*SEQ_W +: SEQ_W] = rcv_nxt[c];
