@@ -107,6 +107,42 @@ synthesized netlist unless noted.
      - 3 tracks at global route
      - 0, no unrouted net
      - netlist of cfdb864
+   * - R11
+     - a84ef9d
+     - finish and the whole sign-off run
+     - -38.9 (sign-off)
+     - -2.50
+     - met at every corner
+     - as R10
+     - sign-off DRC about 86,000 markers in the windows read (not ended)
+     - netlist of cfdb864; fails crossings, ir (3.25%), slack, electrical
+   * - R12
+     - 77b16ae
+     - detailed routing
+     - -33.2
+     - -0.35
+     - +9.6 (FF)
+     - 0
+     - 0, no unrouted net
+     - RTL of 1494a69, retimed engine
+   * - R13
+     - 308b356
+     - finish and a partial sign-off run (no DRC)
+     - +14.1 (sign-off), +14.0 (router)
+     - 0
+     - +9.6 (FF)
+     - 8 tracks at global route
+     - 0, no unrouted net
+     - RTL of 2bb9fdc, 127,515 synthesized and 156,848 routed cells, 66% utilization
+   * - R14
+     - 294741e
+     - bench, mutants and coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 runs pass, mutants 96.7% and 70%, coverage passes
 
 
 Records of the runs that changed the design are in this folder.
