@@ -1416,6 +1416,11 @@ module engine
       entry_ok <= 1'b0;
       lost_after <= 1'b0;
     end
+
+    // No decision before the first PDU is set up
+    if (!rst_n) begin
+      decided_copy <= 1'b1;
+    end
   end
 
   // COUNTER EVENTS
