@@ -888,6 +888,16 @@ At 1.25 to 1, taller than wide, the core is sqrt(64,455 / 1.25) = 227 um west to
 Sized on the synthesized cells alone, the outline would have been 61,377 um2 and the placed design would sit
 near 67%.
 
+The first synthesis with three engines replaced the estimate, and the core became 239.5 um west to east and 299.7 um
+south to north (die 241.7 by 301.9 um). The layout of run R13 placed at 64.0% and routed at 66% of the core.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 294741e, with the outline above. After freeze an RTL change needs a reason from a report,
+a review or a failing test, written in its commit. The first such change is 4fe1760, which the four-state netlist
+simulation of R13 called for.
+
 Arrangement
 -----------
 
@@ -967,6 +977,8 @@ Power and IR drop
 
 Rails on M1 and M2 feed the cells, straps on M5 and M6 reach the macros' M4 supply pins, and M7, M8 and M9 carry the
 mesh. VDD and VSS are block pins on M9 straps.
+The context state SRAMs and FIFO register files are narrower than two periods of the 5.4 um M5 straps, so they
+have their own M5 straps at 1.35 um, tied to M6.
 
 The block is one level, so the requirements' 3% per rail is spent inside it, from the M9 pins to the cells, and is
 18.9 mV at 0.63 V. The NIC grid down to those pins is budgeted by chip integration, and its drop adds to ours.

@@ -39,7 +39,9 @@ checks ran on the later commit 294741e, see R14):
 
 ::
 
-    PASS  lock, size, structure, equiv, grid, lvs, crossings, placement
+    PASS  lock, size, structure, equiv, grid, lvs, crossings, placement, macros, parasitics, corners, power
+    PASS  electrical   19 of 19 items
+    PASS  slack        63 of 63 items
     func SS   setup +14.1 ps (g_engine[1].u_engine.u_packer.packed_bytes[37]), hold +26.9 ps
     func FF   setup +141.8 ps, hold +9.6 ps (u_drain_sched.fresh_q[3] scan input)
     shift SS  setup +357.9 ps, hold +26.9 ps;  shift FF hold +9.6 ps
@@ -66,5 +68,5 @@ The project's own checks on the routed netlist:
      - fail: eg_valid unknown from 631 ns on, after the first egress word, 856 unknown samples. The RTL passes. The
        cause is being traced; see the pending list.
 
-Not run on this layout: DRC (R11 saw about 86,000 markers on the earlier layout, mostly via enclosure on the upper
+IR drop was still running when this record was written. Not run on this layout: DRC (R11 saw about 86,000 markers on the earlier layout, mostly via enclosure on the upper
 layers), the bench on the final netlist, and the layout of the RTL of 294741e.
