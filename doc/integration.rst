@@ -36,8 +36,11 @@ Clocks and test
 
 - core_clk comes from the NIC PLL and rx_clk from the offload engine. The two are asynchronous to each other and to
   ring_clk, and the block needs no phase relation between them.
-- The OCCs sit inside the block, at the root of each tree. The insertion delay from pin to flop stays within the
-  specification's limit so that the block's trees match its neighbours'.
+- The OCCs sit inside the block, at the root of each tree, behind a clock buffer at the pin. The insertion delay
+  from pin to flop stays within the specification's limit so that the block's trees match its neighbours'. In the
+  layout of run R13 it was 316.5 ps for core_clk (320.6 ps in shift) and 222.2 ps for rx_clk (326.3 ps in shift),
+  with skew of 24.5 and 12.1 ps.
+- Outside shift every scan_out pin is held low by a gate on scan_en, as in the RTL.
 - test_mode is static during a test. The ring clock mux switches on test_mode with no phase relation to either of its
   clocks and can give a short pulse, so the block is reset after test_mode returns to 0.
 - The tester keeps the rules of the specification (On-chip clock controllers) for test_mode, scan_en, the functional
