@@ -62,7 +62,7 @@ netlist simulation passes (shortest phase 354 ps). The four-state reset simulati
 pins, which showed the last flop of their chains, none of which has a reset. Since commit 8246c03 each chain reaches
 its pin through an AND gate with scan_en, so the pins stay low outside shift as in the RTL.
 
-DRC and the mutant draw had not ended when this record was written. The DRC windows finished by then held about
-86,000 markers, nearly all via enclosure and metal spacing rules of the upper layers (V5.M6.AUX.2 31,179,
-V4.M5.AUX.2 11,832, V7.M8.AUX.2 11,697, V6.M7.AUX.2 8,267, M4.S.5 7,172, V2.M3.AUX.2 5,771, LIG.S.4-5 4,215,
-M5.S.5 2,926). Whether these classes go beyond a stock block's is the verdict of the drc check, which is still open.
+DRC passed (3 of 3 items) after about five hours. The deck ran on 155 of the die's 775 windows, and its 123,790
+markers lie in 17 rules that stock blocks break too, which the check does not judge. The largest are via enclosure
+on M4 to M8 (V5.M6.AUX.2, V4.M5.AUX.2, V7.M8.AUX.2, V6.M7.AUX.2) and M4 and M5 spacing. The mutant draw of this run
+used the bench of a84ef9d; the current figures are those of R14.

@@ -68,5 +68,5 @@ The project's own checks on the routed netlist:
      - fail: eg_valid unknown from 631 ns on, after the first egress word, 856 unknown samples. The RTL passes. The
        cause is being traced; see the pending list.
 
-IR drop was still running when this record was written. Not run on this layout: DRC (R11 saw about 86,000 markers on the earlier layout, mostly via enclosure on the upper
-layers), the bench on the final netlist, and the layout of the RTL of 294741e.
+IR drop was still running when this record was written. Not run on this layout: DRC (which passed in R11 on the
+earlier layout) and the bench on the final netlist. The RTL of 294741e and 4fe1760 is not yet laid out.
