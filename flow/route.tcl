@@ -17,12 +17,16 @@ read_constraints_with_tree {func shift capture}
 # Holding back less on those layers left one M3 edge in a channel one track over, at
 # 15% and 20%, so M3 keeps 5%. The router also gets twice its usual rounds, since it
 # was still gaining when it stopped.
+# With the RTL of 294741e, 24 of 25 overflowing edges stood in one row of gcells just
+# inside the lower edge of banks 4 and 6, each one track over with 3 to 4 tracks still
+# free: the bank wrappers' nets of banks 1, 2, 4, 5 and 7 rise there from the open
+# array slot, and over a bank only M5 and M7 run vertically. Both now hold back 10%.
 set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M3 0.05
 set_global_routing_layer_adjustment M4 0.0
-set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.0
-set_global_routing_layer_adjustment M7 0.15
+set_global_routing_layer_adjustment M7 0.10
 set congestion_report $build/7_route_congestion.rpt
 file delete $congestion_report
 global_route -congestion_report_file $congestion_report -congestion_iterations 100 -verbose
