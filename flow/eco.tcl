@@ -1,109 +1,139 @@
-set design_in $::env(BUILD)/final.odb
+set design_in $::env(BUILD)/7_route.odb
 source flow/setup.tcl
 source flow/fast_corner.tcl
 source flow/report.tcl
 source flow/constraints.tcl
 
+# ECO ON THE ROUTED LAYOUT
+# The last setup and hold misses are repaired on the routed database, from its own
+# extraction, which read the routed slack of R13 within 0.1 ps of sign-off's. Only the
+# changed nets are routed again. The finish stage then fills the rows and writes the
+# final layout from this stage's database.
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M5-M7
-
 read_constraints_with_tree {func shift capture}
 
-# PARASITICS
-# Sign-off's own extraction is read where a run has left it, one file a corner, and
-# the layout's extraction stands in otherwise.
-set parasitics $::env(ECO_PARASITICS)
-if {[file exists $parasitics/SS.spef] && [file exists $parasitics/FF.spef]} {
-    foreach mode {func shift capture} {
-        read_spef -corner ${mode}_slow $parasitics/SS.spef
-        read_spef -corner ${mode}_fast $parasitics/FF.spef
-    }
-    puts "parasitics from $parasitics"
-} else {
-    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-    write_spef $build/eco_start.spef
-    read_spef $build/eco_start.spef
-    puts "parasitics from the layout's own extraction"
-}
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/8_eco_start.spef
+read_spef $build/8_eco_start.spef
 report_stage_timing start
 
-# REPAIR
-remove_fillers
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-    dict set nets_before [$net getName] [net_pins $net]
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
-
-# Cells that kept their size are locked while the new and resized ones are legalized,
-# so that no other wire has to move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# TOUCHED NETS
-# A net whose pins changed, or that reaches a new, resized or moved cell, loses its
-# wires and is routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name]
-        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-            dict set touched [[$iterm getNet] getName] 1
+proc worst_over_scenes {kind} {
+    set worst {}
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        set slack [worst_slack $kind -scene $scene]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
         }
     }
+    return $worst
 }
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-        dict set touched $name 1
-    }
-}
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells more, $rerouted nets routed again"
-global_route -end_incremental
+set setup_start [worst_over_scenes -max]
+set hold_start [worst_over_scenes -min]
+puts [format "eco: start setup %.1f ps, hold %.1f ps" $setup_start $hold_start]
 
-# ROUTE AND FILL
-detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# The targets keep some slack in hand for the fill and for sign-off's own extraction:
+# with the RTL of 294741e the routed layout met setup by 2.3 ps, and a target of 3 ps
+# stopped after one round at +3.4 ps.
+set setup_margin 10
+set hold_margin 5
+set cells_before [llength [$block getInsts]]
+
+if {$setup_start >= $setup_margin && $hold_start >= $hold_margin} {
+    puts "eco: timing met with the margins, nothing repaired"
+} elseif {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/eco.tcl]} {
+    # The layout tool's own routed repair, where it has one, comes from its hook.
+    source $::env(LAYOUT_HOOKS)/eco.tcl
+} else {
+    # REPAIR, THEN ROUTE THE TOUCHED NETS AGAIN
+    proc net_pins {net} {
+        lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    }
+    set cells_old [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells_old [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set nets_old [dict create]
+    foreach net [$block getNets] {
+        dict set nets_old [$net getName] [net_pins $net]
+    }
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+
+    # Cells that kept their size are locked while the new and resized ones are
+    # legalized, so that no other wire has to move.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_old $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [lindex [dict get $cells_old $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # A net whose pins changed, or that reaches a new, resized or moved cell, loses
+    # its wires and is routed again.
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_old $name]
+            && [dict get $cells_old $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set touched [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $nets_old $name] || [dict get $nets_old $name] ne [net_pins $net]} {
+            dict set touched $name 1
+        }
+    }
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+}
 global_connect
 check_placement
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells more"
 
-write_db $build/eco.odb
-write_def $build/eco.def
+# ROUTING CHECK
+# The router's own check of the whole layout after the repair; a marker stops the stage.
+set drc_report $build/8_eco_drc.rpt
+file delete $drc_report
+drt::check_drc -output_file $drc_report
+set markers 0
+if {[file exists $drc_report]} {
+    set report [open $drc_report]
+    set markers [regexp -all {violation type:} [read $report]]
+    close $report
+}
+puts "eco: router DRC markers $markers"
+if {$markers > 0} {
+    error "$markers router DRC markers after the ECO, see $drc_report"
+}
+
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $build/8_eco.odb
+write_def $build/8_eco.def
 
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/eco.spef
-read_spef $build/eco.spef
+write_spef $build/8_eco.spef
+read_spef $build/8_eco.spef
 report_stage_timing eco
+puts [format "eco: end setup %.1f ps, hold %.1f ps" [worst_over_scenes -max] [worst_over_scenes -min]]
 report_design_area

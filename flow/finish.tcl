@@ -1,4 +1,4 @@
-set design_in $::env(BUILD)/7_route.odb
+set design_in $::env(BUILD)/8_eco.odb
 source flow/setup.tcl
 source flow/report.tcl
 source flow/constraints.tcl
