@@ -1,5 +1,5 @@
 # LATE STAGES
-# Clock trees, routing, finish and the ECO. The layout scripts take options that only
+# Clock trees, routing, the ECO on the routed layout and finish. The layout scripts take options that only
 # the layout tool knows from tools/hooks.
 late_layout = $(PIN) env BUILD=$(BUILD) THREADS=$(THREADS) LAYOUT_HOOKS=tools/hooks laypnr -exit $(1) \
 	> $(BUILD)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(2).log; exit 1; }
@@ -8,20 +8,20 @@ late_layout = $(PIN) env BUILD=$(BUILD) THREADS=$(THREADS) LAYOUT_HOOKS=tools/ho
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
 views: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib
-eco: $(BUILD)/eco.odb
+eco: $(BUILD)/8_eco.odb
 
-LATE_SETUP := $(FLOW_SETUP) flow/fast_corner.tcl flow/clock_tree.tcl flow/report.tcl flow/constraints.tcl $(wildcard tools/hooks/*.tcl) \
+# Each stage counts only its own hook among its inputs.
+LATE_SETUP := $(FLOW_SETUP) flow/fast_corner.tcl flow/clock_tree.tcl flow/report.tcl flow/constraints.tcl \
 	$(wildcard constraints/*.sdc)
-INPUTS_cts := $(BUILD)/5_place.odb flow/cts.tcl $(LATE_SETUP)
+INPUTS_cts := $(BUILD)/5_place.odb flow/cts.tcl $(LATE_SETUP) $(wildcard tools/hooks/cts.tcl)
 INPUTS_route := $(BUILD)/6_cts.odb flow/route.tcl flow/route_figures.tcl $(LATE_SETUP)
-INPUTS_finish := $(BUILD)/7_route.odb flow/finish.tcl $(LATE_SETUP)
-ECO_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
-INPUTS_eco := $(BUILD)/final.odb flow/eco.tcl $(wildcard $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef) $(LATE_SETUP)
+INPUTS_eco := $(BUILD)/7_route.odb flow/eco.tcl $(LATE_SETUP) $(wildcard tools/hooks/eco.tcl)
+INPUTS_finish := $(BUILD)/8_eco.odb flow/finish.tcl $(LATE_SETUP)
 
 $(BUILD)/cts.stamp: $(BUILD)/5_place.odb
 $(BUILD)/route.stamp: $(BUILD)/6_cts.odb
-$(BUILD)/finish.stamp: $(BUILD)/7_route.odb
-$(BUILD)/eco.stamp: $(BUILD)/final.odb
+$(BUILD)/eco.stamp: $(BUILD)/7_route.odb
+$(BUILD)/finish.stamp: $(BUILD)/8_eco.odb
 
 $(BUILD)/6_cts.odb: $(BUILD)/cts.stamp
 	$(call late_layout,flow/cts.tcl,6_cts)
@@ -32,9 +32,8 @@ $(BUILD)/7_route.odb: $(BUILD)/route.stamp
 $(BUILD)/final.odb: $(BUILD)/finish.stamp
 	$(call late_layout,flow/finish.tcl,final)
 
-$(BUILD)/eco.odb: export ECO_PARASITICS := $(ECO_PARASITICS)
-$(BUILD)/eco.odb: $(BUILD)/eco.stamp
-	$(call late_layout,flow/eco.tcl,eco)
+$(BUILD)/8_eco.odb: $(BUILD)/eco.stamp
+	$(call late_layout,flow/eco.tcl,8_eco)
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session that loads its own corner alone.
