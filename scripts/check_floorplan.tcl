@@ -259,7 +259,8 @@ proc clock_root {iterm} {
     }
     return ""
 }
-# Buffers that repair put on a chain are followed to the next SI pin.
+# Buffers that repair put on a chain are followed to the next SI pin, and the last
+# flop reaches scan_out through the chain's own AND gate with scan_en (input A).
 proc chain_step {net chain} {
     set found [list "" 0]
     set queue [list $net]
@@ -276,7 +277,9 @@ proc chain_step {net chain} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
                 lset found 0 $inst
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|HB)} $master]
+                || ([$inst getName] eq "scan_out_gate_$chain" && [string match AND2* $master]
+                    && [[$iterm getMTerm] getName] eq "A")} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]
