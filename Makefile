@@ -152,7 +152,7 @@ signoff-run:
 
 signoff-scripts:
 	$(MAKE) -k check-occ check-xprop check-scan check-clocks check-floorplan check-slvt \
-		SCAN_NETLIST=$(BUILD)/final.v \
+		SCAN_NETLIST=$(BUILD)/final.v OCC_NETLIST=$(BUILD)/final.v XPROP_NETLIST=$(BUILD)/final.v \
 		CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef CHECK_DEF=$(BUILD)/final.def \
 		SLVT_NETLIST=$(BUILD)/final.def
 
