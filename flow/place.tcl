@@ -27,6 +27,22 @@ foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -buffer_name ${port}_port
 }
 
+# The net between a port and its buffer is kept, so that no later repair takes the
+# buffer out: in R15 setup repair after the tree removed the buffer of rx_rst_n, whose
+# only loads are the two flops of its reset synchronizer, and sign-off's electrical
+# check failed that port. The buffer itself may still be sized.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+    set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {[llength $cells] == 1 && [get_property [get_cells [[lindex $cells 0] getName]] is_buffer]} {
+        set_dont_touch [get_nets [$net getName]]
+        incr kept
+    }
+}
+puts "port nets kept with their buffer: $kept"
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
