@@ -38,8 +38,8 @@ Clocks and test
   ring_clk, and the block needs no phase relation between them.
 - The OCCs sit inside the block, at the root of each tree, behind a clock buffer at the pin. The insertion delay
   from pin to flop stays within the specification's limit so that the block's trees match its neighbours'. In the
-  layout of run R13 it was 316.5 ps for core_clk (320.6 ps in shift) and 222.2 ps for rx_clk (326.3 ps in shift),
-  with skew of 24.5 and 12.1 ps.
+  layout of run R16 it was 306.1 ps for core_clk (312.9 ps in shift) and 224.4 ps for rx_clk (293.5 ps in shift),
+  with skew of 19.8 and 17.9 ps.
 - Outside shift every scan_out pin is held low by a gate on scan_en, as in the RTL.
 - test_mode is static during a test. The ring clock mux switches on test_mode with no phase relation to either of its
   clocks and can give a short pulse, so the block is reset after test_mode returns to 0.

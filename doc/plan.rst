@@ -889,7 +889,8 @@ Sized on the synthesized cells alone, the outline would have been 61,377 um2 and
 near 67%.
 
 The first synthesis with three engines replaced the estimate, and the core became 239.5 um west to east and 299.7 um
-south to north (die 241.7 by 301.9 um). The layout of run R13 placed at 64.0% and routed at 66% of the core.
+south to north (die 241.7 by 301.9 um). The layout of run R13 placed at 64.0% and routed at 66% of the core; that
+of run R16, on the frozen RTL, at 64.6% and 65.9%.
 
 RTL freeze
 ----------

@@ -143,6 +143,24 @@ synthesized netlist unless noted.
      - n/a
      - n/a
      - 12 of 12 runs pass, mutants 96.7% and 70%, coverage passes
+   * - R15
+     - c0775ae
+     - finish with the ECO stage, partial sign-off run with DRC
+     - +2.3 routed, +10.7 after the ECO; sign-off slack passes
+     - 0
+     - +10.2 (FF)
+     - 3 tracks at global route
+     - 0, no unrouted net; sign-off DRC passes
+     - RTL of 4fe1760, 126,345 synthesized cells; IR VDD 2.20%; electrical fails on the rx_rst_n port buffer
+   * - R16
+     - 83610f4
+     - finish and the whole sign-off run
+     - +21.3 routed, ECO repairs nothing
+     - 0
+     - +9.3 (FF)
+     - 2 tracks at global route
+     - 0, no unrouted net
+     - port nets kept with their buffers; 154,794 final cells, 65.9% utilization
 
 
 Records of the runs that changed the design are in this folder.
