@@ -55,14 +55,14 @@ Murphi models run by ``make model``. A run marked planned is not yet in the test
      - Both OCCs opened on every scan_en fall, and crossing endpoints captured unpredictable values.
      - Serious
      - A static enable for each OCC (``occ_core_en``, ``occ_rx_en``).
-     - OCC netlist simulation, each enable alone and both: passes on the routed netlist of R13 (1,024 captures,
-       2,560 mode changes, shortest phase 354 ps)
+     - OCC netlist simulation, each enable alone and both: passes on the routed netlist of R13 and on the final
+       netlist of R16 (1,024 captures, 2,560 mode changes, shortest phase 354 ps)
    * - R7
      - Crossings were untimed in capture mode, which sign-off rejects.
      - Serious
      - Bounded max delay with hold false path on all crossings in all modes.
      - ``signoff run --early`` in each mode, full sign-off. The crossings check failed in R11 on the ring node's
-       gated request and passes all nine items in R13
+       gated request and passes all nine items in R13 and in the whole run of R16
    * - R8
      - A FIN with no data could not close, a close behind a hole never released, and a connection bound in
        mid-stream parsed payload as a header.
@@ -97,15 +97,15 @@ Murphi models run by ``make model``. A run marked planned is not yet in the test
      - Moderate
      - Outline set from the synthesized area with scan and hold allowance, near 227 by 284 um.
      - Floorplan check (utilization of the placed design). R13 placed at 64% and routed at 66% on a die of 241.7 by
-       301.9 um
+       301.9 um; R16, on the frozen RTL, at 64.6% and 65.9%
    * - R14
      - Columns back to back with pins outward need four channels, and an LVT tree reaches about 435 ps to the far
        corners.
      - Moderate
      - Columns face to face, pins inward. SLVT clock cells, wide-rule trunk, scan_clk between the OCCs, budget of
        75, 150 and 155 ps.
-     - Floorplan check (macro orientation), insertion and skew script in all three modes. R13: core_clk 316.5 ps
-       and 24.5 ps skew (320.6 ps in shift), rx_clk 222.2 and 12.1 ps (326.3 ps in shift), all under 380 and 60
+     - Floorplan check (macro orientation), insertion and skew script in all three modes. R16: core_clk 306.1 ps
+       and 19.8 ps skew (312.9 ps in shift), rx_clk 224.4 and 17.9 ps (293.5 ps in shift), all under 380 and 60
    * - S1
      - Two swapped 1,460-byte segments. The bytes of the second past the window are dropped, the offload engine
        acknowledges them, and the peer never resends.

@@ -113,3 +113,34 @@ R16 own checks on the final layout
      - pass, with scan_en and test_mode at 0
 
 The synthesized netlist has 126,345 cells.
+
+R16 whole sign-off run
+----------------------
+
+``signoff run`` whole with ``--record``, three checks at a time, on the finished layout of R16. Results as they
+reported:
+
+::
+
+    PASS  lock, size, structure, design, coverage, equiv, crossings (9 of 9), bench, placement, rtl, lvs, grid,
+          power, parasitics, corners, gatesim, macros, mutants
+    PASS  electrical   19 of 19 items
+    PASS  slack        63 of 63 items
+    PASS  ir           2 of 2 items: VDD 2.20%, VSS 1.80% (estimate)
+    PASS  drc          3 of 3 items, 155 of 775 windows
+    N/A   frozen, rebuilt (nothing listed), antenna (the kit has no antenna rules)
+
+    func SS     setup +25.1 ps (g_engine[1].u_engine.u_reader.head_data[125] to section_at_zone), hold +27.9 ps
+    func FF     setup +153.4 ps, hold +10.3 ps (u_seg_fifo.u_drop_mailbox.held)
+    shift SS    setup +408.5 ps, hold +9.5 ps
+    shift FF    setup +557.8 ps, hold +4.0 ps (seg_data[27] to u_ingress.port_data_q[27], scan_clk)
+    capture     as func, hold +8.9 ps at FF
+
+The worst slacks are read from sign-off's path reports (the worst 20 paths of each mode and corner). Sign-off's setup
+slack (+25.1 ps) is 3.8 ps better than the router's extraction (+21.3 ps); its shift-mode hold at FF (+4.0 ps, on a
+west input port timed from scan_clk with a zero minimum input delay) is 5.3 ps worse than the router's (+9.3 ps).
+
+The run was still in its timing audits (sdc, constrained, exceptions: about 55 minutes a mode on one core) when this
+record was written, with routing, clocks, goals, levels, faults and record not yet reported; a second run with
+``--only`` for those checks was started beside it on the same layout. Without an ended whole run, runs/signoff.csv is
+not yet written.
