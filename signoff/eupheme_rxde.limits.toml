@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 170000  # ceiling, twice the planned 85,000
+cells = 170000  # ceiling: twice the planned 85,000; trial synthesis with three engines gave about 126,000
 
 [limits]
 ir_drop_pct = 3
@@ -80,3 +80,9 @@ min = 399
 [[goal]]
 figure = "bench_latency_ns"
 max = 21.43
+
+# OUTLINE
+# The frozen outline: 64% utilization at 1.25:1 gives a die of about 241.7 x 301.9 um.
+[[goal]]
+figure = "die_area_um2"
+max = 73000
