@@ -7,11 +7,12 @@ carries two of them. It takes TCP segments of NVMe/TCP and iSCSI connections fro
 connection's bytes back in order in a 2 KB window, frames the PDUs, checks their header and data digests and sends
 placement writes and header descriptors to the DMA.
 
-The block is one flat level, ``eupheme_rxde``, in ASAP7 with the core at 1.41 GHz, 28 SRAM macros and about 85,000
-standard cells. This document gives the behaviour, the floorplan and the clocking, with the sizes, budgets and margins
-derived from them. The ports, the registers and the outcome wherever two requests meet are specified in the
-Eupheme-RXDE interface. Apart from the protocol models, nothing has been run yet. The figures below are planning
-figures, and those that rest on the kit's abstract SRAM views are estimates until a run replaces them.
+The block is one flat level, ``eupheme_rxde``, in ASAP7 with the core at 1.41 GHz and 28 SRAM macros. The first
+estimate was 85,000 standard cells. Trial synthesis with three engines gave about 126,000 (126,345 synthesized in run
+R16), and that is now the planned size. This document gives the behaviour, the floorplan and the clocking, with the
+sizes, budgets and margins derived from them. The ports, the registers and the outcome wherever two requests meet are
+specified in the Eupheme-RXDE interface. Figures that name no run are planning figures, and those that rest on the
+kit's abstract SRAM views are estimates until a run replaces them.
 
 Units
 =====
@@ -60,10 +61,10 @@ Units
      - clock roots
      - On-chip clock controllers of core_clk and rx_clk, scan_clk selection for the ring domain
 
-NUM_ENGINES is a parameter of the top with a default of 4 and a range of 2 to 5. It is set once, at the first
-synthesis, to the count that comes nearest 85,000 cells without falling below the line rate. Two engines make a 200G
-part about a third smaller. A cell count that points below the line rate corrects the planned size instead of the
-engine count.
+NUM_ENGINES is a parameter of the top with a range of 2 to 5, and the top sets it to 3. Each engine drains
+180.5 Gb/s (Performance envelope), so three is the smallest count that holds the 400 Gb/s line. Two engines drain
+361 Gb/s and make a 200G part. Two would come nearer the first estimate of 85,000 cells, but the line rate decides
+the count, and the trial synthesis corrected the planned size instead.
 
 SRAMs, clock gates, clock muxes and synchronizers are instantiated only inside their wrappers (``sram_*``,
 ``clock_gate``, ``clock_mux``, ``sync_*``). We simulate with a project model of each macro type, because the kit's
@@ -889,8 +890,9 @@ Sized on the synthesized cells alone, the outline would have been 61,377 um2 and
 near 67%.
 
 The first synthesis with three engines replaced the estimate, and the core became 239.5 um west to east and 299.7 um
-south to north (die 241.7 by 301.9 um). The layout of run R13 placed at 64.0% and routed at 66% of the core; that
-of run R16, on the frozen RTL, at 64.6% and 65.9%.
+south to north (die 241.7 by 301.9 um). The layout of run R13 placed at 64.0% and routed at 66% of the core. Run R16,
+on the frozen RTL and its smaller netlist, has a core of 239.4 by 299.2 um (die 241.5 by 301.3 um) and placed at
+64.6% and finished at 65.9%.
 
 RTL freeze
 ----------

@@ -48,12 +48,19 @@ costs a flop, an AO32 hold mux and an inverter. In R5 these three cells are 65,0
 Engine count
 ------------
 
-With the reduced units, R5 gave 124,374 cells with three engines and 150,716 with four. The
-sign-off machine fits about 110,000 cells in one level, and three engines come nearest the plan, so
-NUM_ENGINES is 3. The workload run decides whether three engines hold the line rate.
+With the reduced units, R5 gave 124,374 cells with three engines and 150,716 with four. Each engine
+drains 16 bytes a core cycle, 180.5 Gb/s, so three engines (541 Gb/s) are the smallest count that
+holds the 400 Gb/s line. Two engines drain 361 Gb/s, which makes a 200G part. Two would come nearer
+the first estimate of 85,000 cells. Taking an engine as the 26,342 cells between R5's two counts, two
+engines would be about 98,000 cells, a count that was not synthesized. The line rate decides, so
+NUM_ENGINES is 3, and the planned size became about 126,000 cells instead (126,345 synthesized in
+R16). The workload run of R8 measured 400 Gb/s with three engines.
+
+Three engines are above the roughly 110,000 cells in one level for which the sign-off machine is
+rated. Sign-off has nevertheless run at this size, in R11 and R16.
 
 Still open
 ----------
 
-Both counts remain above the plan, and R5's estimate misses core_clk by 180 ps, with the latest path
-inside the engine's section arithmetic.
+Both counts remain above the first estimate, and R5's estimate misses core_clk by 180 ps, with the
+latest path inside the engine's section arithmetic.
