@@ -7,57 +7,213 @@ port's TCP offload engine and its east edge one channel from the DMA, and takes 
 the south edge. The ports and their rules are in the Eupheme-RXDE interface, and the behaviour, clocking and reset
 lengths in the Eupheme-RXDE specification. These notes cover what the chip team must provide and keep.
 
-Edges
-=====
+Figures marked R16 come from that run's final layout (commit 83610f4) and will be replaced by those of the final
+sign-off run. The block is not signed off yet.
+
+Pins
+====
+
+The die of R16 is 241.5 um west to east and 301.3 um south to north. Positions below are from its final layout,
+measured from the south-west corner. The clock and scan pins are fixed by the floorplan script. The others are
+placed by the pin placer inside their edge, so they can move by a few microns from one layout to the next.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 28 60
+   :widths: 10 16 34 8 10 22
 
    * - Edge
      - Neighbour
      - Ports
+     - Pins
+     - Layers
+     - Position (R16)
    * - West
      - TCP offload engine
-     - Segment stream in, seg_ready and the drop report out, on rx_clk
+     - Segments in (578), seg_ready and the drop report out (60), on rx_clk
+     - 638
+     - M4, M6
+     - seg_data in bit order beside the FIFO column, bit 0 at y = 45.8 um and bit 511 at 248.3 um. The other
+       seg_* pins lie between y = 38.5 and 199.9 um, seg_ready and the drop report between 99.0 and 139.2 um
    * - East
      - DMA
-     - Egress stream and tag install, on core_clk
+     - Egress stream (604) and tag install (74), on core_clk
+     - 678
+     - M4, M6
+     - eg_* between y = 65.2 and 252.4 um, tag_* between 133.5 and 190.0 um
    * - South
      - Clock, reset, ring and test distribution
-     - Clocks with rx_clk toward the west end, core_clk in the middle and scan_clk between them, resets, ring,
-       test pins
+     - Clocks (4), resets (3), ring (68), test (36)
+     - 111
+     - M5, M7
+     - rx_clk at x = 20.3 um, resets between 45.7 and 47.1 um, ring ports between 47.5 and 63.2 um, ring_clk at
+       84.1 um, test_mode, scan_en and the OCC enables between 84.2 and 86.3 um, scan_clk at 117.8 um and core_clk
+       at 120.8 um. Chain k has its scan_in and scan_out 1 um apart, centred at x = 1.08 + (k + 0.5) x 14.96 um
    * - Top
      - NIC power grid
-     - VDD and VSS on M9 straps
+     - VDD and VSS
+     - 2
+     - M9
+     - Eleven straps of each, 1.6 um wide, running south to north at a pitch of 21.6 um
 
-Clocks and test
-===============
+Clocks
+======
 
-- core_clk comes from the NIC PLL and rx_clk from the offload engine. The two are asynchronous to each other and to
-  ring_clk, and the block needs no phase relation between them.
-- The OCCs sit inside the block, at the root of each tree, behind a clock buffer at the pin. The insertion delay
-  from pin to flop stays within the specification's limit so that the block's trees match its neighbours'. In the
-  layout of run R16 it was 306.1 ps for core_clk (312.9 ps in shift) and 224.4 ps for rx_clk (293.5 ps in shift),
-  with skew of 19.8 and 17.9 ps.
-- Outside shift every scan_out pin is held low by a gate on scan_en, as in the RTL.
-- test_mode is static during a test. The ring clock mux switches on test_mode with no phase relation to either of its
-  clocks and can give a short pulse, so the block is reset after test_mode returns to 0.
-- The tester keeps the rules of the specification (On-chip clock controllers) for test_mode, scan_en, the functional
-  clocks and the OCC enables.
+core_clk comes from the NIC PLL and rx_clk from the offload engine. The two are asynchronous to each other and to
+ring_clk, and the block needs no phase relation between them. Each pin drives a clock buffer and then the OCC at the
+root of its tree, inside the block. The insertion delay from pin to flop, through the OCC and with the SRAM clock
+pins counted, stays within the specification's 380 ps so that the trees match the neighbours'.
+
+.. list-table:: Clock pins, R16 clock report (late arrival at SS with derates)
+   :header-rows: 1
+   :widths: 12 16 26 24 22
+
+   * - Pin
+     - Frequency
+     - Drives
+     - Func and capture
+     - Shift (on scan_clk)
+   * - core_clk
+     - 1.41 GHz
+     - Core OCC, core_clk tree
+     - 306.1 ps insertion, 19.8 ps skew
+     - 312.9 ps insertion
+   * - rx_clk
+     - 781.25 MHz
+     - rx OCC, rx_clk tree
+     - 224.4 ps insertion, 17.9 ps skew
+     - 293.5 ps insertion
+   * - ring_clk
+     - 100 MHz
+     - Ring clock mux, ring node
+     - No limit, not reported
+     - Not used
+   * - scan_clk
+     - 100 MHz
+     - Both OCC muxes and the ring clock mux
+     - Ring domain in capture
+     - All three domains
+
+The figures come from the project's own clock report on R16's final layout and its extracted parasitics
+(``make check-clocks``). The R16 record gives the shift-mode insertion delays but not the shift-mode skew, which the
+report held under 60 ps. Sign-off's own clock check had not reported for R16.
+
+Port budgets count from the mean clock arrival at the block's registers (Eupheme-RXDE interface, Conventions). In
+the sign-off timing of R16 that arrival is as follows.
+
+.. list-table:: Clock arrival at the port registers, R16 sign-off timing
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - FF
+   * - core_clk
+     - 278.7 ps
+     - 193.5 ps
+   * - rx_clk
+     - 196.4 ps
+     - 128.1 ps
+   * - ring_clk
+     - 76.8 ps
+     - 49.2 ps
+   * - scan_clk (shift)
+     - 282.7 ps
+     - 194.2 ps
+
+Port budgets
+============
+
+The budgets are those of the Eupheme-RXDE interface (Port budgets). The requirements give none for the west outputs,
+and the interface sets seg_ready and the drop report to the inputs' 570 ps on rx_clk, because the offload engine
+registers them as the block registers its segments. The slack check of R16's sign-off passed all 63 items, port
+paths included. The worst port slacks in functional mode were these (capture mode gives the same on the west and
+east ports).
+
+.. list-table:: Port budgets and worst slack, R16 sign-off timing, functional mode
+   :header-rows: 1
+   :widths: 24 10 22 22 22
+
+   * - Ports
+     - Clock
+     - Outside the block, max / min
+     - Setup slack at SS
+     - Hold slack at FF
+   * - seg_* inputs
+     - rx_clk
+     - 570 / 60 ps
+     - +370.6 ps (seg_data[50])
+     - +47.7 ps (seg_data[27])
+   * - seg_ready, seg_drop_*
+     - rx_clk
+     - 570 / 0 ps
+     - +341.2 ps (seg_ready)
+     - +73.0 ps (seg_drop_len[1])
+   * - eg_*, tag_* inputs
+     - core_clk
+     - 285 / 0 ps
+     - +26.2 ps (eg_ready)
+     - +17.5 ps (tag_data[34])
+   * - eg_*, tag_* outputs
+     - core_clk
+     - 285 / 0 ps
+     - +109.6 ps (eg_addr[21])
+     - +59.0 ps (eg_data[181])
+   * - ring_* inputs
+     - ring_clk
+     - 4.5 / 0 ns
+     - +4,467.4 ps
+     - +23.6 ps
+   * - ring_* outputs
+     - ring_clk
+     - 4.5 / 0 ns
+     - +4,914.6 ps
+     - +73.4 ps
+
+In both test modes the ring ports keep their 4.5 ns on scan_clk, and in capture their hold slack at FF is +8.9 ps. In
+shift every data port is timed on scan_clk with 5 ns outside the block each way. The worst hold of all ports is there,
++4.0 ps at FF on seg_data[27], because the minimum input delay is 0.
 
 Resets
 ======
 
-The three resets are active low and asynchronous, and may be asserted and released in any order. Each must be held
-for at least the minimum length in the specification (Resets), with the clocks running. What each reset alone does to
-the other domains is given there, and what each port shows is given in the interface.
+The three resets are active low and asynchronous, and may be asserted and released in any order, alone or
+together. Each must be held for at least 80 ns (8 ring_clk cycles, Eupheme-RXDE specification, Resets) with the
+clocks running. Each enters a two-flop synchronizer of its own domain. At power-up:
+
+#. Start core_clk, rx_clk and ring_clk with test_mode and scan_en low.
+#. Assert the three resets and hold them for at least 80 ns.
+#. Release them in any order. Segments, tag installs and ring accesses may then be offered at once. They wait for
+   their ready, as below.
+
+.. list-table:: What each reset does
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Reset
+     - During the reset
+     - After it ends
+   * - rx_rst_n
+     - seg_ready and seg_drop_valid are low. Segments in the crossing FIFO and queued drop reports are lost. The
+       core drops the segments that the writer holds with ``ST_DROP_RX_RESET`` and closes every bound context,
+       which drains and is freed with ``ST_CTX_FREED``. The engines, the tag table and the east port keep
+       working.
+     - seg_ready rises once the core has reset its side of the FIFOs. A context can be bound only after its
+       release has crossed from the core, so an earlier seg_open is refused with ``ST_DROP_NO_CTX`` and a drop
+       report. The rx registers take no ring access for 64 rx_clk cycles.
+   * - core_rst_n
+     - eg_valid, tag_ready and seg_ready are low, and a word offered at the east port is withdrawn. Drop reports
+       crossing to the rx side are lost, and the rx side clears its bindings.
+     - A sweep of 256 core_clk cycles writes the tag table and the context state to zero. tag_ready rises when it
+       ends and seg_ready once the rx side has seen it. The core registers take no ring access for 128 core_clk
+       cycles.
+   * - ring_rst_n
+     - ring_in_ready and ring_out_valid are low. An access in flight gets no response and may or may not have
+       been performed.
+     - Configuration registers keep their values.
 
 - After an rx or core reset all connections are unbound. The offload engine must open each connection again with
   seg_open at a PDU boundary, which in practice means the host resets those connections.
 - After a core reset the tag table is empty, and the installer installs again the tags of the commands still live.
-- A ring reset keeps the configuration registers. An access in flight then gets no response, so the ring master
-  must not wait for one without limit.
+- The ring master must not wait without limit for the response to an access that a ring reset cut.
 
 Offload engine
 ==============
@@ -74,6 +230,17 @@ Offload engine
 - A connection ID is not opened again until the block has released its previous binding, which the host sees as
   ``ST_CTX_CLOSED`` or ``ST_CTX_FREED``.
 
+Receive buffer
+--------------
+
+The offload engine's receive buffer is sized to the block's latency bound. An in-order segment with no contention
+reaches its first placement write in the east port register at most 4 rx_clk plus 23 core_clk cycles after its first
+beat enters the west port register, 21.43 ns at the nominal periods. At the full 400 Gb/s line that is 17 beats
+(1,088 bytes) in flight in each block. The bench measured 18.01 ns at commit 294741e.
+
+The buffer must also cover the drop report rule. A byte that the block reports as dropped must still be in the
+buffer, or unacknowledged, so that it can be presented again.
+
 **Open.** The block gives no bound on the time from a segment to its drop report, because the writer can wait on a
 full window. How long the offload engine must keep a segment's bytes is still to be settled with the offload engine
 team.
@@ -89,6 +256,73 @@ DMA and tag installer
 - An entry stays in place while its command can still receive data, and is removed with an install whose valid bit
   is clear.
 
+Test
+====
+
+The block has 16 scan chains, each inside one domain. Chain k runs from scan_in[k] to scan_out[k], and which domain
+it serves follows from the placement, so the netlist with scan is the reference for the pattern generator.
+
+.. list-table:: Scan chains, R16
+   :header-rows: 1
+
+   * - Domain
+     - Chains
+     - Flops a chain
+   * - core_clk
+     - 12
+     - 1,546 to 1,547
+   * - rx_clk
+     - 3
+     - 1,188
+   * - ring_clk
+     - 1
+     - 89
+
+The longest chain takes 15.5 us to load at the 10 ns scan_clk period. The tester keeps the rules of the
+specification (On-chip clock controllers), in this order:
+
+#. With scan_en low and scan_clk low, set test_mode to 1. The ring clock mux then puts the ring domain on scan_clk.
+   core_clk and rx_clk keep running through shift and capture, because the OCCs see scan_en on them.
+#. Set one of occ_core_en and occ_rx_en, and hold it static through the pattern. A pattern never sets both, since
+   the crossings are not captured at speed.
+#. Raise scan_en while scan_clk is low, and shift on scan_clk.
+#. Lower scan_en while scan_clk is low. The enabled OCC gives two pulses at the functional period within six
+   functional cycles. Keep scan_en and scan_clk low for at least 10 ns.
+#. Raise scan_en while scan_clk is low to unload this pattern and load the next.
+#. After the last pattern, with scan_en low, set test_mode to 0 and then reset all three domains. The ring clock
+   mux switches on test_mode with no phase relation to its clocks and can give a short pulse.
+
+Outside shift every scan_out is held low by a gate on scan_en.
+
+Power and IR drop
+=================
+
+The block spends the requirements' 3% per rail inside itself, from its M9 pins to the cells. The drop of the NIC
+grid down to those pins adds to it and is budgeted by chip integration. The figures below rest on the kit's
+typical-only SRAM views and the specification's power figure for each macro, so they are estimates.
+
+.. list-table:: Power and static IR drop, R16 sign-off (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - R16
+     - Limit
+   * - Total power at the typical corner (0.7 V), activity from a zero-delay simulation
+     - 290 mW
+     -
+   * - The 28 SRAMs, at the specification's figure for each macro, which the analysis takes
+     - 79.5 mW
+     -
+   * - Static IR drop, VDD
+     - 2.20% (15.4 mV)
+     - 3%
+   * - Static IR drop, VSS
+     - 1.80% (12.6 mV)
+     - 3%
+
+The zero-delay activity leaves glitch power out. The check takes its percentages of the typical 0.7 V. Both drops
+are also under 18.9 mV, which is 3% of the 0.63 V of the SS corner.
+
 Constraints by mode
 ===================
 
@@ -103,37 +337,171 @@ constraints/ holds one top file for each mode, named after it, built from files 
    * - func
      - core_clk, rx_clk and ring_clk through their OCC or mux, port budgets of the interface, crossings
    * - shift
-     - scan_clk on all three domains, scan_in and scan_out. The functional ports are not timed
+     - scan_clk on all three domains, every data port on scan_clk, scan_in and scan_out
    * - capture
      - core_clk and rx_clk pulse pairs through the OCCs with the west and east budgets of func, scan_clk on the
        ring domain, crossings as in func
 
-All crossings keep a bounded ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` in all modes.
-No clock groups or full false paths are used on crossings. Each exception carries its written reason in the file that
-sets it. At chip level, the block's SDC for a mode is read with the chip's constraints of the same mode.
+At chip level, the block's SDC for a mode is read with the chip's constraints of the same mode.
+
+Timing exceptions
+-----------------
+
+Every exception of the three modes is listed here. There is no multicycle path, no ``set_disable_timing`` and no
+clock group, and the sign-off helper that each mode file sources defines procedures only. No exception acts on a path
+inside one clock. Every false path is a hold false path between asynchronous clocks or from an input with no clock,
+and the rows of sign-off's exceptions audit for paths inside each clock are empty in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 15 10 29 29
+
+   * - Exception
+     - File, lines
+     - Modes
+     - Why it is safe
+     - What shows it
+   * - ``set_max_delay`` of one period of the faster clock, ``-ignore_clock_latency``, both ways between each
+       pair of functional clocks (scan_clk for ring_clk in test modes)
+     - crossings.sdc, 17 and 18
+     - all
+     - Every path between two clocks ends in a two-flop synchronizer or is a word held stable behind one (Gray
+       pointers and descriptor words of the FIFOs, release and drop mailboxes, peer reset, ring handshakes). The
+       bound keeps the bits of a pointer or word within one cycle of the sampling clock.
+     - Sign-off's crossings check (9 of 9 in R16) shows each synchronizer and qualified word. It does not judge
+       Gray coding or the stability of held words, and no bench assertion checks them. The bench's workload and
+       reset runs exercise them end to end. The slack check of R16 meets the bounds.
+   * - ``set_false_path -hold`` on the same pairs
+     - crossings.sdc, 19 and 20
+     - all
+     - The two edges have no fixed phase, so a hold check means nothing. The synchronizers take the metastability.
+     - As above.
+   * - ``set_max_delay 709 -ignore_clock_latency`` and ``set_false_path -hold`` from core_rst_n, rx_rst_n,
+       ring_rst_n, occ_core_en and occ_rx_en
+     - crossings.sdc, 29 and 30
+     - all
+     - Each reset enters only its own two-flop reset synchronizer. The OCC enables are static through a test. The
+       bound keeps each input short whichever clock samples it.
+     - The crossings check verifies the reset synchronizers in func. It takes the OCC enables in every mode, and
+       the resets in the test modes, on their written reason without verifying them. The bench's reset runs (alone, together, at
+       the minimum length) and the OCC netlist simulation (each enable alone and both) exercise them. That the
+       enables stay static is a tester rule that no run checks.
+   * - ``set_max_delay 709 -ignore_clock_latency`` and ``set_false_path -hold`` from scan_in
+     - test.sdc, 9 and 10
+     - func, capture
+     - scan_in reaches only the scan inputs of the chains' first flops, which take it only while scan_en is 1.
+       Case analysis holds scan_en at 0 in these modes. In shift scan_in is timed on scan_clk.
+     - In func the equivalence proof of the final netlist against the RTL, with scan_en and test_mode at 0, shows
+       that scan_in reaches no functional state (R16). In capture there is no proof or assertion. It rests on the
+       same scan_en select.
+   * - ``set_case_analysis`` 0 on test_mode and scan_en
+     - func.sdc, 6 and 7
+     - func
+     - The tester holds both low in functional mode. The OCC muxes select the functional clocks and the OCC enables
+       are gated off, so scan_clk, occ_core_en and occ_rx_en are blocked.
+     - Equivalence proof of the final netlist with both at 0 (R16).
+   * - ``set_case_analysis`` 1 on test_mode and scan_en
+     - shift.sdc, 6 and 7
+     - shift
+     - All three domains run on scan_clk through their muxes, and ring_clk is blocked.
+     - Scan shift simulation through every chain on the final netlist (R16).
+   * - ``set_case_analysis`` 1 on test_mode, 0 on scan_en
+     - capture.sdc, 6 and 7
+     - capture
+     - The OCCs issue their pulse pairs on the functional clocks, the ring domain is on scan_clk, and ring_clk is
+       blocked.
+     - OCC netlist simulation on the final netlist (R16): two pulses per capture, no short pulse at 2,560 mode
+       changes.
+
+The endpoints that each exception covers are counted by sign-off's exceptions audit. Those of func and shift come
+from the whole sign-off run of R16. The R16 run had not written its capture audit, so the capture column comes from
+the early run (``signoff run --early``) on the placed layout before R16, with the same constraints.
+
+.. list-table:: Endpoints covered, by file and line
+   :header-rows: 1
+
+   * - Lines
+     - Paths
+     - func (R16)
+     - shift (R16)
+     - capture (early run)
+   * - crossings.sdc 17, 19
+     - core_clk to rx_clk
+     - 107
+     - 0
+     - 107
+   * - crossings.sdc 18, 20
+     - rx_clk to core_clk
+     - 178
+     - 0
+     - 178
+   * - crossings.sdc 17, 19
+     - core_clk to ring_clk (scan_clk)
+     - 17
+     - 0
+     - 17
+   * - crossings.sdc 18, 20
+     - ring_clk (scan_clk) to core_clk
+     - 211
+     - 0
+     - 211
+   * - crossings.sdc 17, 19
+     - rx_clk to ring_clk (scan_clk)
+     - 17
+     - 0
+     - 17
+   * - crossings.sdc 18, 20
+     - ring_clk (scan_clk) to rx_clk
+     - 66
+     - 0
+     - 66
+   * - crossings.sdc 29, 30
+     - resets and OCC enables
+     - 10
+     - 12
+     - 12
+   * - test.sdc 9, 10
+     - scan_in
+     - 22
+     - not set
+     - 30
+
+In shift only the OCC control flops run on core_clk and rx_clk, so the crossing lines match nothing there. They
+match in the other two modes. The early run counted 30 scan_in endpoints in func as well, on the placed layout.
 
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database.
+``make handoff`` builds these views from the finished layout into ``build/eupheme_rxde/handoff/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 18 82
 
    * - View
-     - Use
+     - Contents
+   * - Database and DEF
+     - The routed and filled layout
    * - GDS
-     - Layout merged with the kit's cell and macro layouts
+     - Layout merged with the kit's cell layouts. The kit has no layout of its SRAMs, which stay empty cells
    * - LEF
-     - Abstract with signal pins on the west, east and south edges, supply pins on M9, and routing blocked on M1 to M7
-   * - Liberty
-     - Timing model of the block at the SS corner (0.63 V, 100 C) and at the FF corner for hold
+     - Abstract with the signal pins on the west, east and south edges, VDD and VSS on M9, and each layer that the
+       block uses blocked over its area
    * - Netlist
-     - Verilog after scan insertion and routing
+     - Verilog of the final layout, scan chains included
    * - SPEF
-     - Parasitics at both corners
+     - Parasitics extracted from the final layout
+   * - SDF
+     - Delays at SS and at FF
+   * - Liberty
+     - Timing model of the block in functional mode at SS (0.63 V, 100 C) and at FF for hold
    * - SDC
-     - One file for each mode
+     - One stand-alone file for each mode, as timed on the final layout
+   * - Manifest
+     - The list of the views
 
-The SRAMs are the kit's abstract macros, so the timing in these views rests on their models and is an estimate.
+The SRAMs are the kit's abstract macros with typical-only timing, so the timing in these views is an estimate.
+
+The timed OCC netlist simulation (``make check-occ-timed``) runs the OCC bench on the final netlist with the
+delays of its SDF, and checks for exactly two pulses at the functional period per capture and no short pulse when the mode
+changes. Its result is kept as a run record in ``runs/``.
