@@ -374,7 +374,8 @@ and the rows of sign-off's exceptions audit for paths inside each clock are empt
    * - ``set_false_path -hold`` on the same pairs
      - crossings.sdc, 19 and 20
      - all
-     - The two edges have no fixed phase, so a hold check means nothing. The synchronizers take the metastability.
+     - The two edges have no fixed phase, so a hold check means nothing. Metastability is left to the
+       synchronizers.
      - As above.
    * - ``set_max_delay 709 -ignore_clock_latency`` and ``set_false_path -hold`` from core_rst_n, rx_rst_n,
        ring_rst_n, occ_core_en and occ_rx_en
@@ -383,9 +384,9 @@ and the rows of sign-off's exceptions audit for paths inside each clock are empt
      - Each reset enters only its own two-flop reset synchronizer. The OCC enables are static through a test. The
        bound keeps each input short whichever clock samples it.
      - The crossings check verifies the reset synchronizers in func. It takes the OCC enables in every mode, and
-       the resets in the test modes, on their written reason without verifying them. The bench's reset runs (alone, together, at
-       the minimum length) and the OCC netlist simulation (each enable alone and both) exercise them. That the
-       enables stay static is a tester rule that no run checks.
+       the resets in the test modes, on their written reason without verifying them. The bench's reset runs
+       (alone, together, at the minimum length) and the OCC netlist simulation (each enable alone and both)
+       exercise them. That the enables stay static is a tester rule that no run checks.
    * - ``set_max_delay 709 -ignore_clock_latency`` and ``set_false_path -hold`` from scan_in
      - test.sdc, 9 and 10
      - func, capture
@@ -503,5 +504,5 @@ Hand-off views
 The SRAMs are the kit's abstract macros with typical-only timing, so the timing in these views is an estimate.
 
 The timed OCC netlist simulation (``make check-occ-timed``) runs the OCC bench on the final netlist with the
-delays of its SDF, and checks for exactly two pulses at the functional period per capture and no short pulse when the mode
-changes. Its result is kept as a run record in ``runs/``.
+delays of its SDF. It checks for exactly two pulses at the functional period per capture and for no short pulse when
+the mode changes. Its result is kept as a run record in ``runs/``.
