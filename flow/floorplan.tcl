@@ -156,9 +156,16 @@ foreach name $fifo {
 
 # BANK ARRAY
 # Slots are three rows of six. In each pair the west column is mirrored so that both
-# columns face their shared channel. The south slot nearest the core_clk pin stays empty
-# for the core OCC and the clock trunk, and the middle slot of the east column holds the
-# tag table beside the engines.
+# columns face their shared channel. The middle slot of the east column holds the tag
+# table beside the engines, and the middle-row slot nearest the core_clk pin stays
+# empty. The placer fills the open slot with the read-data selection of all sixteen
+# banks and the registers that capture it. With the slot in the south row, the read
+# data of the eleven banks of the middle and north rows climbed into it over banks 4
+# and 6, where only M5 and M7 run vertically, and global routing overflowed in the
+# gcell row along their lower edge. In the middle row, the slot is reached through the
+# horizontal gaps between the rows and the mouths of its channel, from the north and the
+# south alike, with no climb over a bank. The core OCC and clock root stand at the
+# mouth of the channel beside the core_clk pin.
 set gap [expr {$row_height * floor(($height - 3 * $bank_pitch) / 4 / $row_height)}]
 set core_pin_x [expr {$margin + $width / 2}]
 set slots {}
@@ -174,7 +181,7 @@ for {set column 0} {$column < 6} {incr column} {
 set empty ""
 foreach slot $slots {
     lassign $slot column row x
-    if {$row == 0 && ($empty eq "" || abs($x + $bank_width / 2 - $core_pin_x) < $empty_distance)} {
+    if {$row == 1 && $column != 5 && ($empty eq "" || abs($x + $bank_width / 2 - $core_pin_x) < $empty_distance)} {
         set empty $slot
         set empty_distance [expr {abs($x + $bank_width / 2 - $core_pin_x)}]
     }

@@ -59,9 +59,8 @@ report_stage_timing repaired
 
 # OVERFLOW
 # The router writes the congestion report only while gcell edges are over capacity,
-# one entry an edge, so no file means no overflow. A few tracks of overflow go on to
-# detailed routing, which has cleared single-edge hot spots in bank channels, and are
-# recorded for the flow gate. More stop the stage.
+# one entry an edge, so no file means no overflow. Any overflow stops the stage:
+# detailed routing starts only from a global route within capacity.
 set overflow 0
 if {[file exists $congestion_report]} {
     set report [open $congestion_report]
@@ -71,7 +70,7 @@ if {[file exists $congestion_report]} {
     close $report
 }
 puts "route overflow $overflow"
-if {$overflow > 8} {
+if {$overflow > 0} {
     error "global route overflows by $overflow tracks, see $congestion_report"
 }
 
