@@ -348,7 +348,7 @@ Timing exceptions
 -----------------
 
 Every exception of the three modes is listed here. There is no multicycle path, no ``set_disable_timing`` and no
-clock group, and the sign-off helper that each mode file sources defines procedures only. No exception acts on a path
+clock group, and the sign-off command's procedure file that each mode file sources defines procedures only. No exception acts on a path
 inside one clock. Every false path is a hold false path between asynchronous clocks or from an input with no clock,
 and the rows of sign-off's exceptions audit for paths inside each clock are empty in every mode.
 

@@ -1,6 +1,11 @@
 include = "signoff/eupheme_rxde.limits.toml"
 design = "design.json"
 
+# TIME-OUTS
+# Each mode's timing audit traces every one of the 1,430 ports on its own, which took 54 minutes
+# a mode at 155,000 cells beside the other checks, against the hour that a tool gets by default.
+patience = 3
+
 [files]
 synth = "build/eupheme_rxde/1_synth.v"
 def = "build/eupheme_rxde/final.def"
