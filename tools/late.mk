@@ -37,10 +37,40 @@ $(BUILD)/8_eco.odb: $(BUILD)/eco.stamp
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session that loads its own corner alone.
+view_session = $(PIN) env BUILD=$(BUILD) THREADS=$(THREADS) $(1) laypnr -exit $(2) > $(3) 2>&1
+
 $(BUILD)/$(DESIGN).lef: $(BUILD)/final.odb
-$(BUILD)/$(DESIGN)_%.lib: $(BUILD)/final.odb flow/views.tcl
-	$(PIN) env BUILD=$(BUILD) THREADS=$(THREADS) VIEW_CORNER=$* laypnr -exit flow/views.tcl \
-		> $(BUILD)/views_$*.log 2>&1 || { tail -30 $(BUILD)/views_$*.log; exit 1; }
+$(BUILD)/$(DESIGN)_%.lib: $(BUILD)/final.odb flow/views.tcl flow/corners.tcl
+	$(call view_session,VIEW_CORNER=$*,flow/views.tcl,$(BUILD)/views_$*.log) \
+		|| { tail -30 $(BUILD)/views_$*.log; exit 1; }
+
+# HAND-OFF CONSTRAINTS
+# Each mode's file is written from the committed SDC on the final layout, with the budget
+# helper's reference registers named in it, beside the worst slack of each path group.
+SDC_CHECK := $(BUILD)/sdc_check
+
+$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.odb $(wildcard constraints/*.sdc) flow/handoff_sdc.tcl flow/corners.tcl \
+		flow/group_slack.tcl
+	mkdir -p $(@D) $(SDC_CHECK)
+	$(call view_session,HANDOFF_MODE=$* HANDOFF_SDC=$@ HANDOFF_FIGURES=$(SDC_CHECK)/$*_committed.txt,\
+		flow/handoff_sdc.tcl,$(BUILD)/handoff_$*.log) || { tail -30 $(BUILD)/handoff_$*.log; exit 1; }
+
+# Each file is read alone into a fresh session of the same kind, and the worst slack of
+# every path group at SS and FF must equal that of the committed SDC. SDC_CHECK_DIR points
+# the check at other files, such as a damaged copy.
+SDC_CHECK_DIR ?= $(HANDOFF)
+SDC_CHECK_LOGS := $(HANDOFF_MODES:%=$(SDC_CHECK)/%_handoff.log)
+
+.PHONY: check-handoff-sdc
+check-handoff-sdc: $(HANDOFF_SDC) $(HANDOFF_MODES:%=$(SDC_CHECK_DIR)/$(DESIGN)_%.sdc)
+	@failures=0; for mode in $(HANDOFF_MODES); do \
+		log=$(SDC_CHECK)/$${mode}_handoff.log; \
+		$(call view_session,CHECK_MODE=$$mode CHECK_SDC=$(SDC_CHECK_DIR)/$(DESIGN)_$$mode.sdc \
+			CHECK_REFERENCE=$(SDC_CHECK)/$${mode}_committed.txt CHECK_FIGURES=$(SDC_CHECK)/$${mode}_handoff.txt,\
+			scripts/check_handoff_sdc.tcl,$$log) || failures=$$((failures + 1)); \
+		grep -E "^(PASS|FAIL)" $$log || tail -5 $$log; \
+	done; \
+	[ $$failures -eq 0 ] || { echo "FAIL hand-off SDC check: $$failures of $(words $(HANDOFF_MODES)) modes"; exit 1; }
 
 # CLOCK TREES
 # Insertion delay and skew of the core_clk and rx_clk trees in every mode, from the
