@@ -6,10 +6,14 @@ CPUS ?= 0-7
 PIN = taskset -c $(CPUS)
 PYTHON_EXE ?= python3
 
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift capture
+HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF)/$(DESIGN)_%.sdc)
+
 RTL := rtl/rxde_pkg.sv $(filter-out rtl/rxde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIGNOFF := signoff/$(DESIGN).toml
 
-.PHONY: all synth floorplan scan pdn place finish early check-floorplan check-slvt picture clean FORCE
+.PHONY: all synth floorplan scan pdn place finish handoff early check-floorplan check-slvt picture clean FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -83,6 +87,31 @@ $(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
 picture: $(BUILD)/5_place.odb
 	$(call draw,$(BUILD)/5_place.def,$(BUILD)/5_place.png,$(BUILD)/picture.log)
 
+# HAND-OFF
+# The finished layout's views under the design's name, with a manifest of their sizes,
+# checksums, commit and run. RUN names the run in the manifest. The SDF files come from
+# the rule that writes final_ss.sdf and final_ff.sdf.
+RUN ?=
+HANDOFF_VIEWS := database:all:$(DESIGN).odb def:all:$(DESIGN).def gds:all:$(DESIGN).gds lef:all:$(DESIGN).lef \
+	netlist:all:$(DESIGN).v spef:SS,FF:$(DESIGN).spef liberty:SS:$(DESIGN)_slow.lib liberty:FF:$(DESIGN)_fast.lib \
+	sdf:SS:$(DESIGN)_ss.sdf sdf:FF:$(DESIGN)_ff.sdf $(foreach mode,$(HANDOFF_MODES),sdc:$(mode):$(DESIGN)_$(mode).sdc)
+EXTRACTION_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+copy = mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF)/$(DESIGN).%: $(BUILD)/final.%
+	$(copy)
+$(HANDOFF)/$(DESIGN).lef: $(BUILD)/$(DESIGN).lef
+	$(copy)
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/$(DESIGN)_%.lib
+	$(copy)
+$(HANDOFF)/$(DESIGN)_%.sdf: $(BUILD)/final_%.sdf
+	$(copy)
+
+handoff: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(lastword $(subst :, ,$(view)))) check-handoff-sdc
+	python3 scripts/handoff_manifest.py $(HANDOFF) --build $(BUILD) --run "$(RUN)" \
+		--rules $(EXTRACTION_RULES) $(addprefix --check ,$(SDC_CHECK_LOGS)) $(HANDOFF_VIEWS)
+
 # CHECKS
 early: $(BUILD)/5_place.odb
 	signoff run $(SIGNOFF) --early $(BUILD)/5_place.def
@@ -134,7 +163,7 @@ ci-gate: $(BUILD)/7_route.odb
 	python3 scripts/flow_gate.py $(BUILD)/7_route.figures signoff/pending
 
 # SIGN-OFF
-# A clean build to GDS and the hand-off views, the whole sign-off run, then the
+# A clean build to GDS and the hand-off folder, the whole sign-off run, then the
 # project's own scripts. The run's memory grows with the cell count (about 36 GB at
 # 90,000 cells), so two checks run at a time.
 SIGNOFF_JOBS ?= 2
@@ -142,6 +171,7 @@ SIGNOFF_JOBS ?= 2
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) finish
+	$(MAKE) handoff
 	$(MAKE) signoff-run
 	$(MAKE) -k signoff-scripts
 
