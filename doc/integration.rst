@@ -115,7 +115,9 @@ sets it. At chip level, the block's SDC for a mode is read with the chip's const
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database.
+``make handoff`` builds ``build/eupheme_rxde/handoff`` from the finished layout, and ``make signoff`` builds it after
+the finish stage. ``manifest.txt`` in that folder lists every file with its size and SHA-256, the commit, the run that
+made the layout, and whether each stage's inputs still match that commit.
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +125,8 @@ The Makefile builds these views from the routed database.
 
    * - View
      - Use
+   * - Database, DEF
+     - Routed layout after fill
    * - GDS
      - Layout merged with the kit's cell and macro layouts
    * - LEF
@@ -130,10 +134,27 @@ The Makefile builds these views from the routed database.
    * - Liberty
      - Timing model of the block at the SS corner (0.63 V, 100 C) and at the FF corner for hold
    * - Netlist
-     - Verilog after scan insertion and routing
+     - Verilog after scan insertion and routing, without fill and tap cells
    * - SPEF
-     - Parasitics at both corners
+     - Parasitics of the routed layout, for both corners
+   * - SDF
+     - Delays at SS and at FF
    * - SDC
-     - One file for each mode
+     - One file for each mode, which stands alone
+
+The kit's RC rules hold a single extraction model, so there is one extraction corner and the same SPEF serves SS and
+FF. Each Liberty model is written in a session that loads its own corner alone, from the functional SDC without its
+driving cells, because a driving cell on the clock port would be counted into every arc. The models leave out the
+exceptions given with ``-to`` or ``-through``, which are the crossings' bounds, so they can be tighter than the block.
+
+The committed SDC counts each port budget from the mean clock arrival at the registers, which the sign-off command's
+helper finds. In the hand-off file of a mode the budget counts instead from one named register
+(``-reference_pin``), the register nearest that mean at SS and FF together, so the file needs no helper and serves
+both corners. Read alone, each file gives the same worst slack as the committed SDC for every path group at both
+corners. Sign-off reads each corner in a session of its own, where the helper picks the register for that corner alone.
+Read that way on the layout of run R16, the committed SDC gave port-path slack within 0.2 ps of the hand-off files',
+except for the shift-mode outputs on scan_clk at SS (6.7 ps, with 4.3 ns of slack). The sign-off command itself has not
+read the hand-off files. The registers are inside the block, so the files serve timing with the block's netlist and
+SPEF.
 
 The SRAMs are the kit's abstract macros, so the timing in these views rests on their models and is an estimate.
