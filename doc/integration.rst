@@ -473,33 +473,50 @@ match in the other two modes. The early run counted 30 scan_in endpoints in func
 Hand-off views
 ==============
 
-``make handoff`` builds these views from the finished layout into ``build/eupheme_rxde/handoff/``.
+``make handoff`` builds ``build/eupheme_rxde/handoff`` from the finished layout, and ``make signoff`` builds it after
+the finish stage. ``manifest.txt`` in that folder lists every file with its size and SHA-256, the commit, the run that
+made the layout, and whether each stage's inputs still match that commit.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - View
-     - Contents
-   * - Database and DEF
-     - The routed and filled layout
+     - Use
+   * - Database, DEF
+     - Routed layout after fill
    * - GDS
      - Layout merged with the kit's cell layouts. The kit has no layout of its SRAMs, which stay empty cells
    * - LEF
      - Abstract with the signal pins on the west, east and south edges, VDD and VSS on M9, and each layer that the
        block uses blocked over its area
    * - Netlist
-     - Verilog of the final layout, scan chains included
+     - Verilog after scan insertion and routing, without fill and tap cells
    * - SPEF
-     - Parasitics extracted from the final layout
+     - Parasitics of the routed layout, one extraction corner for SS and FF
    * - SDF
      - Delays at SS and at FF
+   * - SDC
+     - One file for each mode, which stands alone
    * - Liberty
      - Timing model of the block in functional mode at SS (0.63 V, 100 C) and at FF for hold
-   * - SDC
-     - One stand-alone file for each mode, as timed on the final layout
    * - Manifest
-     - The list of the views
+     - The list of the views, with sizes, checksums, commit and run
+
+The kit's RC rules hold a single extraction model, so there is one extraction corner and the same SPEF serves SS and
+FF. Each Liberty model is written in a session that loads its own corner alone, from the functional SDC without its
+driving cells, because a driving cell on the clock port would be counted into every arc. The models leave out the
+exceptions given with ``-to`` or ``-through``, which are the crossings' bounds, so they can be tighter than the block.
+
+The committed SDC counts each port budget from the mean clock arrival at the registers, which the sign-off command's
+SDC procedures find. In the hand-off file of a mode the budget counts instead from one named register
+(``-reference_pin``), the register nearest that mean at SS and FF together, so the file needs no procedure file and serves
+both corners. Read alone, each file gives the same worst slack as the committed SDC for every path group at both
+corners. Sign-off reads each corner in a session of its own, where those procedures pick the register for that corner alone.
+Read that way on the layout of run R16, the committed SDC gave port-path slack within 0.2 ps of the hand-off files',
+except for the shift-mode outputs on scan_clk at SS (6.7 ps, with 4.3 ns of slack). The sign-off command itself has not
+read the hand-off files. The registers are inside the block, so the files serve timing with the block's netlist and
+SPEF.
 
 The SRAMs are the kit's abstract macros with typical-only timing, so the timing in these views is an estimate.
 
