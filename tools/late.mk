@@ -4,7 +4,7 @@
 late_layout = $(PIN) env BUILD=$(BUILD) THREADS=$(THREADS) LAYOUT_HOOKS=tools/hooks laypnr -exit $(1) \
 	> $(BUILD)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(2).log; exit 1; }
 
-.PHONY: cts route views eco check-clocks
+.PHONY: cts route views sdf eco check-clocks
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
 views: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_fast.lib
@@ -41,6 +41,14 @@ $(BUILD)/$(DESIGN).lef: $(BUILD)/final.odb
 $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/final.odb flow/views.tcl
 	$(PIN) env BUILD=$(BUILD) THREADS=$(THREADS) VIEW_CORNER=$* laypnr -exit flow/views.tcl \
 		> $(BUILD)/views_$*.log 2>&1 || { tail -30 $(BUILD)/views_$*.log; exit 1; }
+
+# DELAYS FOR SIMULATION
+# One SDF a corner from the routed database and its parasitics, each in a session of its own.
+sdf: $(BUILD)/final_ss.sdf $(BUILD)/final_ff.sdf
+
+$(BUILD)/final_ss.sdf $(BUILD)/final_ff.sdf: $(BUILD)/final_%.sdf: $(BUILD)/final.odb flow/sdf.tcl tools/hooks/sdf.tcl
+	$(PIN) env BUILD=$(BUILD) THREADS=$(THREADS) SDF_CORNER=$* LAYOUT_HOOKS=tools/hooks laypnr -exit flow/sdf.tcl \
+		> $(BUILD)/sdf_$*.log 2>&1 || { tail -30 $(BUILD)/sdf_$*.log; exit 1; }
 
 # CLOCK TREES
 # Insertion delay and skew of the core_clk and rx_clk trees in every mode, from the
