@@ -72,3 +72,43 @@ check-scan: $(CELL_MODELS)
 	$(SIMULATE) +chains=$(SCAN_CHAINS) tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(NETLIST_LIBRARIES) \
 		--top scan_shift_tb > $(CHECKS)/scan/scan_sim.log 2>&1; \
 	scripts/check_result.sh $$? $(CHECKS)/scan/scan_sim.log "PASS scan"
+
+# TIMED OCC SIMULATION
+# The routed netlist with each corner's SDF, the late delays at SS and the early ones at
+# FF. Timing checks only report, and scripts/occ_timing_checks.py judges their rows.
+# Periods and phases are held to the skew of each tree in the clock report.
+OCC_TIMED := $(CHECKS)/occ_timed
+OCC_TIMED_NETLIST ?= $(BUILD)/final.v
+OCC_TIMED_TRIALS ?= 128
+OCC_TIMED_LEAVES ?= 16
+CLOCK_LOG ?= $(BUILD)/check_clocks.log
+sdf_delays_ss := max
+sdf_delays_ff := min
+
+.PHONY: check-occ-timed check-occ-timed-ss check-occ-timed-ff
+check-occ-timed: check-occ-timed-ss check-occ-timed-ff
+
+$(OCC_TIMED)/occ_leaves.svh: $(OCC_TIMED_NETLIST) scripts/clock_leaves.py
+	mkdir -p $(@D)
+	python3 scripts/clock_leaves.py $(OCC_TIMED_NETLIST) $(OCC_TIMED_LEAVES) $@
+
+check-occ-timed-ss check-occ-timed-ff: check-occ-timed-%: $(OCC_TIMED)/occ_leaves.svh $(BUILD)/final_%.sdf $(CELL_MODELS)
+	core=$$(awk '$$1 == "func" && $$2 == "core_clk" { print $$6 }' $(CLOCK_LOG)); \
+	rx=$$(awk '$$1 == "func" && $$2 == "rx_clk" { print $$6 }' $(CLOCK_LOG)); \
+	if [ -z "$$core" ] || [ -z "$$rx" ]; then echo "FAIL: no func skew of core_clk and rx_clk in $(CLOCK_LOG)"; exit 1; fi; \
+	$(SIMULATE) +incdir+$(OCC_TIMED) +trials=$(OCC_TIMED_TRIALS) +corner=$* +core_skew_ps=$$core +rx_skew_ps=$$rx \
+		tests/occ/occ_timed_tb.sv $(OCC_TIMED_NETLIST) $(addprefix -v ,$(CELL_MODELS) $(MACRO_MODELS)) \
+		-sdf $(sdf_delays_$*):occ_timed_tb.dut=$(BUILD)/final_$*.sdf -tchk_report $(OCC_TIMED)/timing_checks_$*.txt \
+		--top occ_timed_tb > $(OCC_TIMED)/occ_timed_$*.log 2>&1; \
+	scripts/check_result.sh $$? $(OCC_TIMED)/occ_timed_$*.log "PASS occ timed"; simulation=$$?; \
+	grep '^\[sdf\]' $(OCC_TIMED)/occ_timed_$*.log | cut -c1-400; \
+	python3 scripts/occ_timing_checks.py $(OCC_TIMED)/timing_checks_$*.txt $(OCC_TIMED)/occ_timed_$*.log; \
+	checks=$$?; test $$simulation -eq 0 && test $$checks -eq 0
+
+# A copy of the netlist whose core OCC gate has no latch: an OA21 gives clock AND
+# (enable OR test enable). The timed simulation must fail on it.
+$(OCC_TIMED)/final_latch_bypassed.v: $(BUILD)/final.v
+	mkdir -p $(@D)
+	sed -e '/u_occ_core\.occ_clock_gate\.u_icg /,/;/{s/ICGx2_ASAP7_75t_SL/OA21x2_ASAP7_75t_SL/;s/\.ENA(/.A1(/;s/\.SE(/.A2(/;s/\.CLK(/.B(/;s/\.GCLK(/.Y(/}' \
+		$< > $@
+	grep -q 'OA21x2_ASAP7_75t_SL \\u_occ_core\.occ_clock_gate\.u_icg ' $@
