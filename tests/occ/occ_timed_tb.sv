@@ -139,8 +139,8 @@ module occ_timed_tb;
   int shift_rises [2][POINTS];
   int capture_rises [2][POINTS];
   longint capture_time [2][POINTS][2];
-  longint shortest_high [2][POINTS];
-  longint shortest_low [2][POINTS];
+  longint shortest_high [2][POINTS][2];  // by domain, point, then functional or test mode
+  longint shortest_low [2][POINTS][2];
   longint spacing_least [2][2];  // by domain, then output or leaves
   longint spacing_most [2][2];
   longint insertion_least [2];
@@ -177,10 +177,11 @@ module occ_timed_tb;
         spacing_least[i][side] = 1_000_000;
         spacing_most[i][side] = 0;
       end
-      for (int p = 0; p < POINTS; p++) begin
-        shortest_high[i][p] = 1_000_000;
-        shortest_low[i][p] = 1_000_000;
-      end
+      for (int p = 0; p < POINTS; p++)
+        for (int mode = 0; mode < 2; mode++) begin
+          shortest_high[i][p][mode] = 1_000_000;
+          shortest_low[i][p][mode] = 1_000_000;
+        end
     end
   end
 
@@ -204,11 +205,11 @@ module occ_timed_tb;
           end else begin
             phase = $time - last_edge;
             if (probe[i][p]) begin
-              if (phase < shortest_low[i][p])
-                shortest_low[i][p] = phase;
+              if (phase < shortest_low[i][p][window != FUNC])
+                shortest_low[i][p][window != FUNC] = phase;
             end else begin
-              if (phase < shortest_high[i][p])
-                shortest_high[i][p] = phase;
+              if (phase < shortest_high[i][p][window != FUNC])
+                shortest_high[i][p][window != FUNC] = phase;
             end
             if (phase < HALF[i] - skew[i])
               fail($sformatf("%s %s phase of %0d ps", point_name(i, p), probe[i][p] ? "low" : "high", phase));
@@ -411,6 +412,19 @@ module occ_timed_tb;
           fail($sformatf("pin change %0d met %0d of %0d %s clock phases", kind, $countones(phase_seen[kind][i]),
                          PHASE_BINS, DOMAIN[i]));
 
+    // PHASES AT THE CHANGES
+    // Each point's rise and fall delays differ, so its functional phases are a few ps off
+    // the half period. No phase in test mode or across a change may be shorter than that
+    // point's own in functional mode, beyond rounding.
+    for (int i = 0; i < 2; i++)
+      for (int p = 0; p < POINTS; p++) begin
+        checks++;
+        if (shortest_high[i][p][1] < shortest_high[i][p][0] - 1 || shortest_low[i][p][1] < shortest_low[i][p][0] - 1)
+          fail($sformatf("%s high and low phases of %0d and %0d ps in test mode and changes, %0d and %0d ps in functional mode",
+                         point_name(i, p), shortest_high[i][p][1], shortest_low[i][p][1], shortest_high[i][p][0],
+                         shortest_low[i][p][0]));
+      end
+
     // SUMMARY
     $display("occ_timed_%s: %0d trials, %0d captures (core alone %0d, rx alone %0d, both %0d, none %0d), %0d checks",
              corner, trials, captures, captures_alone[0], captures_alone[1], captures_both, captures_none, checks);
@@ -418,21 +432,27 @@ module occ_timed_tb;
              corner, changes[FUNC_TO_SHIFT], changes[SHIFT_TO_CAPTURE], changes[CAPTURE_TO_SHIFT],
              changes[SHIFT_TO_FUNC]);
     for (int i = 0; i < 2; i++) begin
-      longint leaf_high;
-      longint leaf_low;
+      longint high [2][2];  // output or leaves, then functional or test mode
+      longint low [2][2];
 
-      leaf_high = 1_000_000;
-      leaf_low = 1_000_000;
-      for (int p = 1; p < POINTS; p++) begin
-        if (shortest_high[i][p] < leaf_high)
-          leaf_high = shortest_high[i][p];
-        if (shortest_low[i][p] < leaf_low)
-          leaf_low = shortest_low[i][p];
-      end
-      $display("occ_timed_%s_%s: output shortest high %0d low %0d ps, pair %0d to %0d ps apart; %0d leaves shortest high %0d low %0d ps, pair %0d to %0d ps apart, insertion %0d to %0d ps; bars: phase %.1f ps, period %0d +/- %.1f ps",
-               corner, DOMAIN[i], shortest_high[i][0], shortest_low[i][0], spacing_least[i][0], spacing_most[i][0],
-               LEAVES, leaf_high, leaf_low, spacing_least[i][1], spacing_most[i][1], insertion_least[i],
-               insertion_most[i], HALF[i] - skew[i], PERIOD[i], skew[i]);
+      for (int side = 0; side < 2; side++)
+        for (int mode = 0; mode < 2; mode++) begin
+          high[side][mode] = 1_000_000;
+          low[side][mode] = 1_000_000;
+        end
+      for (int p = 0; p < POINTS; p++)
+        for (int mode = 0; mode < 2; mode++) begin
+          if (shortest_high[i][p][mode] < high[p > 0][mode])
+            high[p > 0][mode] = shortest_high[i][p][mode];
+          if (shortest_low[i][p][mode] < low[p > 0][mode])
+            low[p > 0][mode] = shortest_low[i][p][mode];
+        end
+      $display("occ_timed_%s_%s: shortest high and low phase in functional mode, then in test mode and changes: output %0d %0d, %0d %0d ps; %0d leaves %0d %0d, %0d %0d ps; bar %.1f ps",
+               corner, DOMAIN[i], high[0][0], low[0][0], high[0][1], low[0][1], LEAVES, high[1][0], low[1][0],
+               high[1][1], low[1][1], HALF[i] - skew[i]);
+      $display("occ_timed_%s_%s: pairs %0d to %0d ps apart at the output, %0d to %0d ps at the leaves (%0d +/- %.1f ps); insertion %0d to %0d ps",
+               corner, DOMAIN[i], spacing_least[i][0], spacing_most[i][0], spacing_least[i][1], spacing_most[i][1],
+               PERIOD[i], skew[i], insertion_least[i], insertion_most[i]);
     end
     if (errors == 0) begin
       $display("PASS occ timed simulation");
