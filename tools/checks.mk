@@ -80,7 +80,7 @@ check-scan: $(CELL_MODELS)
 OCC_TIMED := $(CHECKS)/occ_timed
 OCC_TIMED_NETLIST ?= $(BUILD)/final.v
 OCC_TIMED_TRIALS ?= 128
-OCC_TIMED_LEAVES ?= 16
+OCC_TIMED_LEAVES ?= 64
 CLOCK_LOG ?= $(BUILD)/check_clocks.log
 sdf_delays_ss := max
 sdf_delays_ff := min
@@ -88,7 +88,7 @@ sdf_delays_ff := min
 .PHONY: check-occ-timed check-occ-timed-ss check-occ-timed-ff
 check-occ-timed: check-occ-timed-ss check-occ-timed-ff
 
-$(OCC_TIMED)/occ_leaves.svh: $(OCC_TIMED_NETLIST) scripts/clock_leaves.py
+$(OCC_TIMED)/occ_leaves.svh: $(OCC_TIMED_NETLIST) scripts/clock_leaves.py tools/checks.mk
 	mkdir -p $(@D)
 	python3 scripts/clock_leaves.py $(OCC_TIMED_NETLIST) $(OCC_TIMED_LEAVES) $@
 
