@@ -17,7 +17,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_place.odb
-finish: $(BUILD)/final.gds $(BUILD)/final.png views
+finish: $(BUILD)/final.gds $(BUILD)/final.png views sdf
 
 $(BUILD):
 	mkdir -p $@
@@ -151,7 +151,7 @@ signoff-run:
 		tail -30 $(CI_OUT)/$(DESIGN).log; exit $$status
 
 signoff-scripts:
-	$(MAKE) -k check-occ check-xprop check-scan check-clocks check-floorplan check-slvt \
+	$(MAKE) -k check-occ check-xprop check-scan check-clocks check-occ-timed check-floorplan check-slvt \
 		SCAN_NETLIST=$(BUILD)/final.v OCC_NETLIST=$(BUILD)/final.v XPROP_NETLIST=$(BUILD)/final.v \
 		CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef CHECK_DEF=$(BUILD)/final.def \
 		SLVT_NETLIST=$(BUILD)/final.def
