@@ -8,11 +8,22 @@ module occ (
   output logic clk_out
 );
 
+  logic       test_mode_synced;
   logic       scan_en_in_test;
   logic       scan_en_synced;
   logic       occ_scan_en_last;
   logic [1:0] occ_pulse;     // two-cycle gate window, bit 1 drives the gate
   logic       gated_clk;
+
+  // TEST MODE
+  // test_mode reaches the gate's test pin through a synchronizer on the functional
+  // clock. The pin then changes just after a rising edge, while the gate's latch is
+  // shut, so entering or leaving test mode cannot cut a pulse short.
+  sync_bit occ_test_mode_sync (
+    .clk (func_clk),
+    .d   (test_mode),
+    .q   (test_mode_synced)
+  );
 
   // CAPTURE WINDOW
   // scan_en is seen only in test mode. A fall of scan_en just before test_mode rises
@@ -48,7 +59,7 @@ module occ (
   clock_gate occ_clock_gate (
     .clk         (func_clk),
     .enable      (occ_pulse[1]),
-    .test_enable (!test_mode),
+    .test_enable (!test_mode_synced),
     .gclk        (gated_clk)
   );
 
