@@ -285,12 +285,14 @@ specification (On-chip clock controllers), in this order:
    core_clk and rx_clk keep running through shift and capture, because the OCCs see scan_en on them.
 #. Set one of occ_core_en and occ_rx_en, and hold it static through the pattern. A pattern never sets both, since
    the crossings are not captured at speed.
-#. Raise scan_en while scan_clk is low, and shift on scan_clk.
+#. Wait at least 10 ns, while the OCCs' clock gates follow test_mode through their synchronizers. Then raise
+   scan_en while scan_clk is low, and shift on scan_clk.
 #. Lower scan_en while scan_clk is low. The enabled OCC gives two pulses at the functional period within six
    functional cycles. Keep scan_en and scan_clk low for at least 10 ns.
 #. Raise scan_en while scan_clk is low to unload this pattern and load the next.
-#. After the last pattern, with scan_en low, set test_mode to 0 and then reset all three domains. The ring clock
-   mux switches on test_mode with no phase relation to its clocks and can give a short pulse.
+#. After the last pattern, with scan_en low, set test_mode to 0 and then reset all three domains. core_clk and
+   rx_clk resume on whole pulses within three of their cycles. The ring clock mux switches on test_mode with no
+   phase relation to its clocks and can give a short pulse.
 
 Outside shift every scan_out is held low by a gate on scan_en.
 

@@ -724,19 +724,22 @@ Each OCC is an integrated clock gate (ICGx cell) on the functional clock, follow
 has no mux cell, so the ``clock_mux`` wrapper builds one from an AO22 cell and an inverter. The functional and capture
 paths go through the same two cells, so capture closes where the functional mode closes.
 
-- In functional mode the gate is always enabled and the mux selects the functional clock.
+- In functional mode the gate is always enabled through its test pin and the mux selects the functional clock.
 - In shift mode the mux selects scan_clk.
 - In capture mode the gate opens for two functional cycles after scan_en falls, but only if the OCC's static enable
   (``occ_core_en`` or ``occ_rx_en``) is set. A synchronizer and a small counter on the ungated functional clock count
   the cycles. The gate then stays shut until scan_en rises and falls again.
 
 The OCC synchronizes the AND of scan_en and test_mode, so it sees scan_en only in test mode, and a fall of scan_en in
-functional mode arms nothing. The two pulses come within six functional cycles of the scan_en fall (two synchronizer
+functional mode arms nothing. The gate's test pin follows test_mode through a second synchronizer on the functional
+clock, so it changes just after a rising edge, while the gate's latch is shut. Entering or leaving test mode then
+stops or starts the functional clock on whole pulses, up to three functional cycles after test_mode changes. The two pulses come within six functional cycles of the scan_en fall (two synchronizer
 stages, one phase, the counter start and the two pulses), 7.68 ns for rx_clk. The mux select is the AND of
 test_mode and scan_en, and it may change only while both mux inputs are low, because the AO22 has no hazard cover. The
 tester therefore keeps these rules:
 
-- test_mode changes only while scan_en is low.
+- test_mode changes only while scan_en is low, and scan_en stays low for at least one scan_clk period of 10 ns
+  after each change of test_mode, which covers the gate's synchronizer.
 - scan_en changes only while scan_clk is low and no capture window is open. After each fall, scan_en stays low, with
   scan_clk low, for at least one scan_clk period of 10 ns, which covers the window.
 - core_clk and rx_clk run through shift and capture, because the OCCs see scan_en on them.

@@ -324,7 +324,8 @@ module occ_netlist_tb;
       random_wait(0, 3 * PERIOD[1]);
       test_mode = 1'b1;
       record_phase(TEST_MODE_RISE);
-      random_wait(2 * PERIOD[1], 4 * PERIOD[1]);
+      // The gate follows test_mode through a synchronizer, so scan_en waits a scan_clk period.
+      random_wait(2 * SCAN_HALF, 2 * SCAN_HALF + 2 * PERIOD[1]);
       scan_en = 1'b1;
       record_phase(SCAN_EN_RISE);
       window = SHIFT;
@@ -344,7 +345,7 @@ module occ_netlist_tb;
 
       test_mode = 1'b0;
       record_phase(TEST_MODE_FALL);
-      #(3 * PERIOD[1]);
+      #(2 * SCAN_HALF);
     end
 
     // PHASE COVERAGE

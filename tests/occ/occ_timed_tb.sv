@@ -378,7 +378,8 @@ module occ_timed_tb;
       random_wait(0, 3 * PERIOD[1]);
       test_mode = 1'b1;
       pin_change(TEST_MODE_RISE);
-      random_wait(2 * PERIOD[1], 4 * PERIOD[1]);
+      // The gate follows test_mode through a synchronizer, so scan_en waits a scan_clk period.
+      random_wait(2 * SCAN_HALF, 2 * SCAN_HALF + 2 * PERIOD[1]);
       scan_en = 1'b1;
       pin_change(SCAN_EN_RISE);
       changes[FUNC_TO_SHIFT]++;
@@ -402,7 +403,7 @@ module occ_timed_tb;
       test_mode = 1'b0;
       pin_change(TEST_MODE_FALL);
       changes[SHIFT_TO_FUNC]++;
-      #(3 * PERIOD[1]);
+      #(2 * SCAN_HALF);
     end
 
     // PHASE COVERAGE
