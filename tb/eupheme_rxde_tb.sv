@@ -1462,8 +1462,9 @@ module eupheme_rxde_tb;
   endtask
 
   // test_mode rises with scan_en low and both OCC enables clear, so no capture window is
-  // armed and neither fast domain may see an edge. A close of an unknown connection held on
-  // the west port meanwhile must not be taken, or it gives a drop report once test_mode falls.
+  // armed. Once the clock gates have followed test_mode (10 ns), neither fast domain may see
+  // an edge. A close of an unknown connection held on the west port meanwhile must not be
+  // taken, or it gives a drop report once test_mode falls.
   task automatic capture_entry();
     wait_all_settled();
     west_manual = 1;
@@ -1472,6 +1473,7 @@ module eupheme_rxde_tb;
     occ_rx_en = 1'b0;
     wait_mux_quiet();
     test_mode = 1'b1;
+    wait_rx(8);
 
     // offer while the domains stand
     seg_data = '0;
