@@ -147,10 +147,21 @@ puts [format "floorplan: west band %.1f um (ingress %.1f), array %.1f um, east b
 # FIFO COLUMN
 # Macro k holds bits 64k to 64k+63, so the column rises in bus-bit order beside the
 # seg_data pins. Pins face east to the writer, which reads them on core_clk.
-set fifo_y [expr {$margin + $row_height * round(($height - [llength $fifo] * $fifo_pitch) / 2 / $row_height)}]
+# About 1,100 nets cross the column between the ingress strip and the writer, the
+# write side of every slice among them, and over a macro only M6 runs east to west.
+# In R18 a third of them met within 20 um of its height and overflowed global routing
+# there, so the slices stand in pairs with a channel between pairs, where M2 and M4
+# cross as well.
+set fifo_gap [expr {16 * $row_height}]
+set fifo_pairs [expr {[llength $fifo] / 2}]
+set column_height [expr {[llength $fifo] * $fifo_pitch + ($fifo_pairs - 1) * $fifo_gap}]
+set fifo_y [expr {$margin + $row_height * round(($height - $column_height) / 2 / $row_height)}]
+proc slice_y {slice} {
+    expr {$::fifo_y + $slice * $::fifo_pitch + ($slice / 2) * $::fifo_gap}
+}
 set slice 0
 foreach name $fifo {
-    place_macro -macro_name $name -location [list $fifo_x [expr {$fifo_y + $slice * $fifo_pitch}]] -orientation MY
+    place_macro -macro_name $name -location [list $fifo_x [slice_y $slice]] -orientation MY
     incr slice
 }
 
@@ -248,7 +259,7 @@ for {set slice 0} {$slice < [llength $fifo]} {incr slice} {
     for {set bit [expr {64 * $slice}]} {$bit < 64 * $slice + 64} {incr bit} {
         lappend bits "seg_data\[$bit\]"
     }
-    set low [expr {$fifo_y + $slice * $fifo_pitch}]
+    set low [slice_y $slice]
     set_io_pin_constraint -pin_names $bits -region [format "left:%.2f-%.2f" $low [expr {$low + $fifo_pitch}]] \
         -group -order
 }
