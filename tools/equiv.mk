@@ -9,11 +9,11 @@ EQUIV_WALL ?= 900
 .PHONY: equiv
 
 # NETLIST
-# The routed netlist once routing has run, else the synthesized one.
+# The last netlist of the flow: after the ECO, else after routing, else synthesized.
 EQUIV_NETLIST ?= $(BUILD)/$(lastword 1_synth.v $(if $(wildcard $(BUILD)/7_route.odb),7_route.v) \
-	$(if $(wildcard $(BUILD)/final.odb),final.v))
+	$(if $(wildcard $(BUILD)/8_eco.odb),8_eco.v) $(if $(wildcard $(BUILD)/final.odb),final.v))
 
-$(BUILD)/7_route.v $(BUILD)/final.v: $(BUILD)/%.v: $(BUILD)/%.odb
+$(BUILD)/7_route.v $(BUILD)/8_eco.v $(BUILD)/final.v: $(BUILD)/%.v: $(BUILD)/%.odb
 	printf 'write_verilog -remove_cells {FILLER* TAPCELL*} %s\nexit\n' $@ | $(PIN) laypnr -no_init -db $< \
 		> $(BUILD)/$*_netlist.log 2>&1 || { tail -20 $(BUILD)/$*_netlist.log; exit 1; }
 

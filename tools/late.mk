@@ -15,7 +15,7 @@ LATE_SETUP := $(FLOW_SETUP) flow/fast_corner.tcl flow/clock_tree.tcl flow/report
 	$(wildcard constraints/*.sdc)
 INPUTS_cts := $(BUILD)/5_place.odb flow/cts.tcl $(LATE_SETUP) $(wildcard tools/hooks/cts.tcl)
 INPUTS_route := $(BUILD)/6_cts.odb flow/route.tcl flow/route_figures.tcl $(LATE_SETUP)
-INPUTS_eco := $(BUILD)/7_route.odb flow/eco.tcl $(LATE_SETUP) $(wildcard tools/hooks/eco.tcl)
+INPUTS_eco := $(BUILD)/7_route.odb flow/eco.tcl flow/route_figures.tcl $(LATE_SETUP) $(wildcard tools/hooks/eco.tcl)
 INPUTS_finish := $(BUILD)/8_eco.odb flow/finish.tcl $(LATE_SETUP)
 
 $(BUILD)/cts.stamp: $(BUILD)/5_place.odb
