@@ -157,10 +157,10 @@ ci-early: $(BUILD)/5_place.odb
 		> $(CI_OUT)/ci_early.log 2>&1; status=$$?; \
 		$(call signoff_verdict,$(CI_OUT)/ci_early.log); exit $$status
 
-ci-route: $(BUILD)/7_route.odb
+ci-route: $(BUILD)/8_eco.odb
 
-ci-gate: $(BUILD)/7_route.odb
-	python3 scripts/flow_gate.py $(BUILD)/7_route.figures signoff/pending
+ci-gate: $(BUILD)/8_eco.odb
+	python3 scripts/flow_gate.py $(BUILD)/8_eco.figures signoff/pending
 
 # SIGN-OFF
 # A clean build to GDS and the hand-off folder, the whole sign-off run, then the

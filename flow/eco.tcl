@@ -137,3 +137,16 @@ read_spef $build/8_eco.spef
 report_stage_timing eco
 puts [format "eco: end setup %.1f ps, hold %.1f ps" [worst_over_scenes -max] [worst_over_scenes -min]]
 report_design_area
+
+# ECO FIGURES
+# The flow gate reads the layout after the ECO. Its routes grow from the route stage's
+# global routes, whose overflow is carried over.
+set route_figures [open $build/7_route.figures]
+regexp -line {^overflow (\d+)$} [read $route_figures] -> overflow
+close $route_figures
+if {![file exists $drc_report]} {
+    close [open $drc_report w]
+}
+set figures_stage 8_eco
+set drc_report_file $drc_report
+source flow/route_figures.tcl

@@ -97,4 +97,6 @@ read_spef $build/7_route.spef
 report_stage_timing routed
 report_design_area
 
+set figures_stage 7_route
+set drc_report_file $build/7_route_drc.rpt
 source flow/route_figures.tcl

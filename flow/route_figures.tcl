@@ -1,11 +1,11 @@
 # ROUTE FIGURES
-# One name and value a line for the flow gate, slacks in ps. The route script sets
-# overflow before detailed routing.
+# One name and value a line for the flow gate, slacks in ps. The stage script sets
+# figures_stage, overflow and the router's DRC report before this.
 set block [ord::get_db_block]
-set figures [open $build/7_route.figures w]
+set figures [open $build/$figures_stage.figures w]
 puts $figures "overflow $overflow"
 
-set drc_report [open $build/7_route_drc.rpt]
+set drc_report [open $drc_report_file]
 puts $figures "router_drc [regexp -all {violation type:} [read $drc_report]]"
 close $drc_report
 
