@@ -683,6 +683,16 @@ prints ``FIGURE ingress_gbps X``, where X is 512 bits times the beats accepted o
 cycles in which the testbench offers a beat in every cycle, divided by the window's length. Its goal is at least 399.
 The envelope run records the single-connection and jumbo-segment figures beside it.
 
+These rates are held by the ingress or by the engine that a single connection happens to get, so none of them shows
+one engine that runs slow while the others keep up. The envelope run therefore also measures the engines one context
+at a time. It fills the windows of six connections with 1,984 bytes each while eg_ready is low, since bytes within
+1,985 of the drain pointer never wait on window space, and then raises eg_ready. An engine keeps a context until it
+catches up, so each connection is drained by one engine, and the placement bytes after its first word, over the core
+cycles from its first word to its last, give that engine's rate. The run prints the slowest connection as
+``FIGURE engine_gbps X`` and fails below 162 Gb/s. A connection takes about 120 core cycles, and the egress merge and
+the flush of the last word can stretch that by a dozen cycles, so we allow 10% below 180.5 Gb/s. An engine that
+loses one cycle in every 64-byte word drains at four fifths of the rate, 144 Gb/s, and fails.
+
 The FIFO round trip (write, pointer to the core, read, pointer back, ready flop) is about 4 rx plus 6 core cycles,
 9.4 ns or about 8 beats. The 64 entries leave about 56 beats, 3.5 KB, to absorb the writer's waits.
 

@@ -14,6 +14,8 @@ module eupheme_rxde_tb;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real SCAN_PERIOD_NS = 10.0;
   localparam int WEST_QUEUE_DEPTH = 3;
+  localparam int DRAIN_FILL = 1984;      // never waits on window space
+  localparam real ENGINE_GBPS_MIN = 162.0;
 
   // CLOCKS
   real core_period_ns = 0.709;
@@ -400,6 +402,10 @@ module eupheme_rxde_tb;
         east_held = eg_valid === 1'b1;
       end
 
+      core_cycle++;
+      if (eg_valid === 1'b1 && eg_ready === 1'b1 && drain_probe)
+        note_drain_word();
+
       if (tag_valid === 1'b1 && tag_ready === 1'b1) begin
         model.install_tag(int'(tag_index), tag_data);
         void'(tag_queue_index.pop_front());
@@ -421,6 +427,26 @@ module eupheme_rxde_tb;
       end
     end
   end
+
+  // Placement and payload bytes of each connection, with the core cycles of its first and last word.
+  bit drain_probe = 0;
+  longint core_cycle = 0;
+  longint drain_first_cycle [int];
+  longint drain_last_cycle [int];
+  longint drain_bytes [int];
+
+  function automatic void note_drain_word();
+    int key = int'(eg_conn);
+    if (eg_kind != 2'd0 && eg_kind != 2'd2)
+      return;
+    if (!drain_first_cycle.exists(key)) begin
+      drain_first_cycle[key] = core_cycle;
+      drain_bytes[key] = 0;
+    end else begin
+      drain_bytes[key] += longint'(eg_bytes);
+    end
+    drain_last_cycle[key] = core_cycle;
+  endfunction
 
   int egress_stall_left = 0;
   bit egress_stall_state = 1;
@@ -1592,6 +1618,58 @@ module eupheme_rxde_tb;
     end
   endtask
 
+  // Windows filled while the egress is held, then drained. An engine keeps a context until it
+  // catches up, so each connection's words after the first show one engine's rate, and the
+  // slowest connection shows the slowest engine.
+  task automatic measure_drain(string figure, real minimum);
+    connection group[$];
+    real slowest = 1.0e9;
+    egress_pattern = 3;
+    for (int index = 0; index < 6; index++) begin
+      connection owner = new_connection(index % 2 ? PROTO_ISCSI : PROTO_NVME, 1, 1, 1);
+      owner.data_lowest = 6000;
+      owner.data_highest = 8000;
+      owner.other_percent = 0;
+      group.push_back(owner);
+    end
+    wait_tags();
+    foreach (group[index]) begin
+      present(group[index].next_segment(1460, 1, 0));
+      present(group[index].next_segment(DRAIN_FILL - 1460));
+    end
+    while (west_queue.size() > 0 || west_current != null)
+      @(posedge rx_clk);
+    wait_core(200);
+
+    drain_first_cycle.delete();
+    drain_last_cycle.delete();
+    drain_bytes.delete();
+    drain_probe = 1;
+    egress_pattern = 0;
+    foreach (group[index])
+      wait_idle(group[index]);
+    drain_probe = 0;
+
+    foreach (group[index]) begin
+      int key = group[index].conn;
+      real rate;
+      if (!drain_first_cycle.exists(key) || drain_last_cycle[key] == drain_first_cycle[key]) begin
+        fail($sformatf("%s gave no placement words to measure", group[index].name()));
+        continue;
+      end
+      rate = 8.0 * drain_bytes[key] / ((drain_last_cycle[key] - drain_first_cycle[key]) * core_period_ns);
+      $display("  %s: %0d bytes in %0d core cycles, %0.2f Gb/s", group[index].name(), drain_bytes[key],
+               drain_last_cycle[key] - drain_first_cycle[key], rate);
+      if (rate < slowest)
+        slowest = rate;
+    end
+    $display("FIGURE %s %0.2f", figure, slowest);
+    if (slowest < minimum)
+      fail($sformatf("%s is %0.2f Gb/s, below its bar of %0.0f", figure, slowest, minimum));
+    close_all(group);
+    wait_all_settled();
+  endtask
+
   task automatic test_envelope();
     connection group[$];
     group.push_back(new_connection(PROTO_NVME, 1, 1, 4));
@@ -1610,6 +1688,7 @@ module eupheme_rxde_tb;
     measure(group, 9216, 2000.0, 3000.0, "jumbo_gbps");
     close_all(group);
     wait_all_settled();
+    measure_drain("engine_gbps", ENGINE_GBPS_MIN);
   endtask
 
   // RUN
