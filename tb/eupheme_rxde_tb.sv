@@ -1268,6 +1268,16 @@ module eupheme_rxde_tb;
     end
     wait_all_settled();
 
+    // a close inside the header digest of an over-cap PDU, after its length fields
+    over_cap = new_connection(PROTO_NVME, 1, 1, 1);
+    wait_tags();
+    over_cap.append(over_cap.make_data(over_cap.command_tags[0], 0, 200));
+    over_cap.append(pdu::nvme_over_cap(over_cap.command_tags[0][15:0], 300, 1, 1, random));
+    present(over_cap.next_segment(int'(over_cap.pdus[1].start) + 26, 1, 0));
+    wait_idle(over_cap);
+    present(over_cap.cut(over_cap.sent, 0, 0, 1));
+    wait_idle(over_cap);
+
     // tag lookups, then digest checks, switched off in REG_CONTROL
     set_control(16'h0001);
     nvme = new_connection(PROTO_NVME, 1, 1, 1);
