@@ -746,6 +746,9 @@ test_mode and scan_en, and it may change only while both mux inputs are low, bec
 tester therefore keeps these rules:
 
 - test_mode changes only while scan_en is low.
+- scan_en rises at least one rx_clk period (1.28 ns) after test_mode rises. A test_mode rise inside a high phase of
+  the functional clock leaves the gate open until that phase ends, and a select that rises before then cuts the
+  pulse short.
 - scan_en changes only while scan_clk is low and no capture window is open. After each fall, scan_en stays low, with
   scan_clk low, for at least one scan_clk period of 10 ns, which covers the window.
 - core_clk and rx_clk run through shift and capture, because the OCCs see scan_en on them.

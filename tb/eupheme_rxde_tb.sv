@@ -223,6 +223,10 @@ module eupheme_rxde_tb;
     end
   end
 
+  // The tester keeps scan_clk low around each capture, so the generator can be parked low.
+  bit scan_clk_hold = 0;
+  bit scan_clk_parked = 0;
+
   initial begin : scan_clock
     #3.3;
     forever begin
@@ -230,6 +234,10 @@ module eupheme_rxde_tb;
       #(SCAN_PERIOD_NS / 2.0);
       scan_clk = 1'b0;
       #(SCAN_PERIOD_NS / 2.0);
+      scan_clk_parked = scan_clk_hold;
+      while (scan_clk_hold)
+        @(scan_clk_hold);
+      scan_clk_parked = 0;
     end
   end
 
@@ -1535,6 +1543,105 @@ module eupheme_rxde_tb;
     expect_register(REG_RX_CONTROL, 16'h0001, "REG_RX_CONTROL after a capture-mode entry");
   endtask
 
+  // CAPTURE MODE
+  // The tag sweep after a core reset counts the edges that reach the core domain, and
+  // tag_ready rises when it ends. A sweep run in functional mode alone gives the count.
+  // A second sweep is broken by shifts and captures, and the edges that the bench gave the
+  // core domain must reach the same count: functional edges with test_mode low, scan_clk
+  // edges while shifting, and two edges for each capture with occ_core_en set.
+  bit edge_count_on = 0;
+  int functional_edges = 0;
+  int shift_edges = 0;
+
+  always @(posedge core_clk)
+    if (edge_count_on && test_mode === 1'b0)
+      functional_edges++;
+
+  always @(posedge scan_clk)
+    if (edge_count_on && test_mode === 1'b1 && scan_en === 1'b1)
+      shift_edges++;
+
+  // A core_clk low phase with ring_clk and scan_clk low, where test_mode may change.
+  task automatic wait_mode_quiet();
+    do
+      @(negedge core_clk);
+    while (ring_clk !== 1'b0 || scan_clk !== 1'b0);
+    #0.1;
+  endtask
+
+  // The reset starts inside a core_clk phase, away from the edge that the monitors judge.
+  task automatic sweep_edges(output int edges);
+    functional_edges = 0;
+    shift_edges = 0;
+    wait_mode_quiet();
+    pulse_resets(0, 1, 0, 0, CORE_RESET_MIN_NS, 0);
+    edge_count_on = 1;
+    while (tag_ready !== 1'b1)
+      @(core_sample);
+    edge_count_on = 0;
+    edges = functional_edges + shift_edges;
+  endtask
+
+  // One shift of a few scan_clk cycles, then a capture. scan_en rises a functional cycle
+  // or more after test_mode, changes only with scan_clk low, and stays low with scan_clk
+  // parked for 12 ns after it falls.
+  task automatic shift_and_capture(int cycles);
+    wait_rx(2);
+    @(negedge scan_clk);
+    #1.0;
+    scan_en = 1'b1;
+    repeat (cycles) @(posedge scan_clk);
+    scan_clk_hold = 1;
+    while (!scan_clk_parked)
+      #0.5;
+    scan_en = 1'b0;
+    #12.0;
+    scan_clk_hold = 0;
+  endtask
+
+  task automatic capture_count();
+    int reference;
+    int edges;
+    int pulses;
+    wait_all_settled();
+    sweep_edges(reference);
+
+    functional_edges = 0;
+    shift_edges = 0;
+    wait_mode_quiet();
+    pulse_resets(0, 1, 0, 0, CORE_RESET_MIN_NS, 0);
+    edge_count_on = 1;
+    wait_core(64);
+    wait_mode_quiet();
+    test_mode = 1'b1;
+
+    // core OCC enabled, then the rx OCC alone, then the core OCC again
+    occ_core_en = 1'b1;
+    shift_and_capture(3);
+    shift_and_capture(1);
+    occ_core_en = 1'b0;
+    occ_rx_en = 1'b1;
+    shift_and_capture(2);
+    occ_rx_en = 1'b0;
+    occ_core_en = 1'b1;
+    shift_and_capture(4);
+    occ_core_en = 1'b0;
+    wait_rx(8);
+
+    wait_mode_quiet();
+    test_mode = 1'b0;
+    pulses = 6;
+    while (tag_ready !== 1'b1)
+      @(core_sample);
+    edge_count_on = 0;
+    edges = functional_edges + shift_edges + pulses;
+    if (edges != reference)
+      fail($sformatf("the tag sweep took %0d core edges across shifts and captures, against %0d in functional mode",
+                     edges, reference));
+    $display("capture: sweep of %0d edges, %0d shift edges, %0d capture edges", reference, shift_edges, pulses);
+    wait_all_settled();
+  endtask
+
   // A short check that every port works again: a complete PDU on fresh connections, a
   // tag install and a ring read.
   task automatic recovery_check();
@@ -1732,6 +1839,7 @@ module eupheme_rxde_tb;
       "reset_core": begin
         deadline_ns = 60000;
         reset_case(0, 1, 0, 0, 3.0 * CORE_RESET_MIN_NS, 0, 3000.0, 2000.0);
+        capture_count();
       end
       "reset_ring": begin
         deadline_ns = 60000;
