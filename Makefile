@@ -47,6 +47,7 @@ include tools/late.mk
 include tools/checks.mk
 -include tools/equiv.mk
 -include model/model.mk
+-include formal/formal.mk
 
 # STAGES
 $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
