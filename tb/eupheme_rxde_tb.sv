@@ -1546,20 +1546,16 @@ module eupheme_rxde_tb;
   // CAPTURE MODE
   // The tag sweep after a core reset counts the edges that reach the core domain, and
   // tag_ready rises when it ends. A sweep run in functional mode alone gives the count.
-  // A second sweep is broken by shifts and captures, and the edges that the bench gave the
-  // core domain must reach the same count: functional edges with test_mode low, scan_clk
-  // edges while shifting, and two edges for each capture with occ_core_en set.
+  // A second sweep is broken by captures, and its functional edges with test_mode low, plus
+  // two for each capture with occ_core_en set, must reach the same count. scan_clk stays
+  // parked low while scan_en is high, so that no shift moves a flop, in the RTL or in a
+  // netlist with its chains.
   bit edge_count_on = 0;
   int functional_edges = 0;
-  int shift_edges = 0;
 
   always @(posedge core_clk)
     if (edge_count_on && test_mode === 1'b0)
       functional_edges++;
-
-  always @(posedge scan_clk)
-    if (edge_count_on && test_mode === 1'b1 && scan_en === 1'b1)
-      shift_edges++;
 
   // A core_clk low phase with ring_clk and scan_clk low, where test_mode may change.
   task automatic wait_mode_quiet();
@@ -1572,28 +1568,24 @@ module eupheme_rxde_tb;
   // The reset starts inside a core_clk phase, away from the edge that the monitors judge.
   task automatic sweep_edges(output int edges);
     functional_edges = 0;
-    shift_edges = 0;
     wait_mode_quiet();
     pulse_resets(0, 1, 0, 0, CORE_RESET_MIN_NS, 0);
     edge_count_on = 1;
     while (tag_ready !== 1'b1)
       @(core_sample);
     edge_count_on = 0;
-    edges = functional_edges + shift_edges;
+    edges = functional_edges;
   endtask
 
-  // One shift of a few scan_clk cycles, then a capture. scan_en rises a functional cycle
-  // or more after test_mode, changes only with scan_clk low, and stays low with scan_clk
-  // parked for 12 ns after it falls.
-  task automatic shift_and_capture(int cycles);
+  // scan_en rises a functional cycle or more after test_mode, changes only with scan_clk
+  // low, and stays low with scan_clk parked for 12 ns after it falls.
+  task automatic capture();
     wait_rx(2);
-    @(negedge scan_clk);
-    #1.0;
-    scan_en = 1'b1;
-    repeat (cycles) @(posedge scan_clk);
     scan_clk_hold = 1;
     while (!scan_clk_parked)
       #0.5;
+    scan_en = 1'b1;
+    #20.0;
     scan_en = 1'b0;
     #12.0;
     scan_clk_hold = 0;
@@ -1602,12 +1594,10 @@ module eupheme_rxde_tb;
   task automatic capture_count();
     int reference;
     int edges;
-    int pulses;
     wait_all_settled();
     sweep_edges(reference);
 
     functional_edges = 0;
-    shift_edges = 0;
     wait_mode_quiet();
     pulse_resets(0, 1, 0, 0, CORE_RESET_MIN_NS, 0);
     edge_count_on = 1;
@@ -1615,30 +1605,29 @@ module eupheme_rxde_tb;
     wait_mode_quiet();
     test_mode = 1'b1;
 
-    // core OCC enabled, then the rx OCC alone, then the core OCC again
+    // core OCC twice, the rx OCC alone, then the core OCC again
     occ_core_en = 1'b1;
-    shift_and_capture(3);
-    shift_and_capture(1);
+    capture();
+    capture();
     occ_core_en = 1'b0;
     occ_rx_en = 1'b1;
-    shift_and_capture(2);
+    capture();
     occ_rx_en = 1'b0;
     occ_core_en = 1'b1;
-    shift_and_capture(4);
+    capture();
     occ_core_en = 1'b0;
     wait_rx(8);
 
     wait_mode_quiet();
     test_mode = 1'b0;
-    pulses = 6;
     while (tag_ready !== 1'b1)
       @(core_sample);
     edge_count_on = 0;
-    edges = functional_edges + shift_edges + pulses;
+    edges = functional_edges + 6;
     if (edges != reference)
-      fail($sformatf("the tag sweep took %0d core edges across shifts and captures, against %0d in functional mode",
+      fail($sformatf("the tag sweep took %0d core edges across captures, against %0d in functional mode",
                      edges, reference));
-    $display("capture: sweep of %0d edges, %0d shift edges, %0d capture edges", reference, shift_edges, pulses);
+    $display("capture: sweep of %0d edges, 6 of them in captures", reference);
     wait_all_settled();
   endtask
 
