@@ -4,7 +4,8 @@ Eupheme-RXDE design review
 
 The plan was reviewed against the Eupheme-RXDE requirements before design work, in three independent passes that
 worked concrete cases through it. R1 to R14 are that review's findings. S1 to S5 are the cases of a second review of
-the plan that held. M1 to M3 are the counterexamples of the message model, each kept as a case in ``tests/cases``.
+the plan that held. M1 to M3 are the counterexamples of the message model, each kept as a case in ``tests/cases``. V1 to V6 are the control
+mutants that survived the R14 draw, each with the run or proof that answers it (``make formal`` runs the proofs).
 Each fix below is in the Eupheme-RXDE specification and, where it shows at a port, in the Eupheme-RXDE interface.
 The last column names the testbench runs (the ``+test`` names), and the message and pipeline models are the two
 Murphi models run by ``make model``. A run marked planned is not yet in the testbench, and a weakness of a run is named beside it.
@@ -161,3 +162,42 @@ Murphi models run by ``make model``. A run marked planned is not yet in the test
        the offload engine's.
      - message model. The contexts run plays the sequence (the discard and the report only) and passes at commit
        cfdb864.
+   * - V1
+     - Mutant 109 forces ``word_block`` in engine 2, which then loses a cycle in every word. Every throughput figure
+       with a bar was held by the ingress, so no run failed.
+     - Moderate
+     - None in the design. The envelope run measures each engine alone on a filled window, with a bar of 162 Gb/s
+       derived in the specification (Performance envelope).
+     - envelope (``FIGURE engine_gbps``): 172.63 Gb/s, and 131 to 134 Gb/s with the mutant in any one engine
+   * - V2
+     - Mutant 20 holds the core OCC mux select at 0 at its inverter. The test rules let test_mode rise inside a
+       functional high phase and scan_en follow before that phase ends, so the gate was still open when the select
+       rose, and the mux cut the pulse short.
+     - Moderate
+     - A test rule in the specification (On-chip clock controllers): scan_en rises at least one rx_clk period after
+       test_mode. Under the rules the mutant gives the same clock, so no run can show it.
+     - occ_select proof, which fails without the new rule. reset_core counts the core edges of captures through the
+       tag sweep, which catches OCC faults but not this mutant
+   * - V3
+     - Mutant 94 clears the loss flag that the over-cap branch sets. It shows only when a close truncates an over-cap
+       PDU inside its header digest, and then changes only the phase in the saved word of a context that is
+       released at once.
+     - Minor
+     - None. Argued in R17, not proved.
+     - digests (close inside the header digest of an over-cap PDU), which passes with and without the mutant
+   * - V4
+     - Mutant 96 forces ``is_data`` for every iSCSI PDU in engine 0. It is read only with a finished lookup, and an
+       iSCSI lookup starts only after the opcode has named Data-In.
+     - Minor
+     - None. Argued in R17. A proof by induction was not closed.
+     - digests (non-data iSCSI PDUs with live tags on every engine), which passes with the mutant
+   * - V5
+     - Mutant 97 keeps the in-flight live flags of a beat reader through a reset.
+     - Minor
+     - None. Each flag is written at its grant before a return reads it.
+     - beat_reader_reset proof, for any set of the four flags
+   * - V6
+     - Mutants 98 and 103 make the scheduler's copy of the final flag 1 at every grant.
+     - Minor
+     - None. The engine holds that copy for one cycle, in which it cannot stop, so the copy is never used.
+     - engine_checks proof, which fails when moved one cycle later
