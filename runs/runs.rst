@@ -161,6 +161,15 @@ synthesized netlist unless noted.
      - 2 tracks at global route
      - 0, no unrouted net
      - port nets kept with their buffers; 154,794 final cells, 65.9% utilization
+   * - R17
+     - b30ec48
+     - bench, mutants and coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 runs pass, mutants 96.7% and 75%, coverage passes, engine_gbps 172.63
 
 
 Records of the runs that changed the design are in this folder.
