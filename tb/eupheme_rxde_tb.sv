@@ -14,6 +14,8 @@ module eupheme_rxde_tb;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real SCAN_PERIOD_NS = 10.0;
   localparam int WEST_QUEUE_DEPTH = 3;
+  localparam int DRAIN_FILL = 1984;      // never waits on window space
+  localparam real ENGINE_GBPS_MIN = 162.0;
 
   // CLOCKS
   real core_period_ns = 0.709;
@@ -221,6 +223,10 @@ module eupheme_rxde_tb;
     end
   end
 
+  // The tester keeps scan_clk low around each capture, so the generator can be parked low.
+  bit scan_clk_hold = 0;
+  bit scan_clk_parked = 0;
+
   initial begin : scan_clock
     #3.3;
     forever begin
@@ -228,6 +234,10 @@ module eupheme_rxde_tb;
       #(SCAN_PERIOD_NS / 2.0);
       scan_clk = 1'b0;
       #(SCAN_PERIOD_NS / 2.0);
+      scan_clk_parked = scan_clk_hold;
+      while (scan_clk_hold)
+        @(scan_clk_hold);
+      scan_clk_parked = 0;
     end
   end
 
@@ -400,6 +410,10 @@ module eupheme_rxde_tb;
         east_held = eg_valid === 1'b1;
       end
 
+      core_cycle++;
+      if (eg_valid === 1'b1 && eg_ready === 1'b1 && drain_probe)
+        note_drain_word();
+
       if (tag_valid === 1'b1 && tag_ready === 1'b1) begin
         model.install_tag(int'(tag_index), tag_data);
         void'(tag_queue_index.pop_front());
@@ -421,6 +435,26 @@ module eupheme_rxde_tb;
       end
     end
   end
+
+  // Placement and payload bytes of each connection, with the core cycles of its first and last word.
+  bit drain_probe = 0;
+  longint core_cycle = 0;
+  longint drain_first_cycle [int];
+  longint drain_last_cycle [int];
+  longint drain_bytes [int];
+
+  function automatic void note_drain_word();
+    int key = int'(eg_conn);
+    if (eg_kind != 2'd0 && eg_kind != 2'd2)
+      return;
+    if (!drain_first_cycle.exists(key)) begin
+      drain_first_cycle[key] = core_cycle;
+      drain_bytes[key] = 0;
+    end else begin
+      drain_bytes[key] += longint'(eg_bytes);
+    end
+    drain_last_cycle[key] = core_cycle;
+  endfunction
 
   int egress_stall_left = 0;
   bit egress_stall_state = 1;
@@ -1242,6 +1276,16 @@ module eupheme_rxde_tb;
     end
     wait_all_settled();
 
+    // a close inside the header digest of an over-cap PDU, after its length fields
+    over_cap = new_connection(PROTO_NVME, 1, 1, 1);
+    wait_tags();
+    over_cap.append(over_cap.make_data(over_cap.command_tags[0], 0, 200));
+    over_cap.append(pdu::nvme_over_cap(over_cap.command_tags[0][15:0], 300, 1, 1, random));
+    present(over_cap.next_segment(int'(over_cap.pdus[1].start) + 26, 1, 0));
+    wait_idle(over_cap);
+    present(over_cap.cut(over_cap.sent, 0, 0, 1));
+    wait_idle(over_cap);
+
     // tag lookups, then digest checks, switched off in REG_CONTROL
     set_control(16'h0001);
     nvme = new_connection(PROTO_NVME, 1, 1, 1);
@@ -1501,6 +1545,94 @@ module eupheme_rxde_tb;
     expect_register(REG_RX_CONTROL, 16'h0001, "REG_RX_CONTROL after a capture-mode entry");
   endtask
 
+  // CAPTURE MODE
+  // The tag sweep after a core reset counts the edges that reach the core domain, and
+  // tag_ready rises when it ends. A sweep run in functional mode alone gives the count.
+  // A second sweep is broken by captures, and its functional edges with test_mode low, plus
+  // two for each capture with occ_core_en set, must reach the same count. scan_clk stays
+  // parked low while scan_en is high, so that no shift moves a flop, in the RTL or in a
+  // netlist with its chains.
+  bit edge_count_on = 0;
+  int functional_edges = 0;
+
+  always @(posedge core_clk)
+    if (edge_count_on && test_mode === 1'b0)
+      functional_edges++;
+
+  // A core_clk low phase with ring_clk and scan_clk low, where test_mode may change.
+  task automatic wait_mode_quiet();
+    do
+      @(negedge core_clk);
+    while (ring_clk !== 1'b0 || scan_clk !== 1'b0);
+    #0.1;
+  endtask
+
+  // The reset starts inside a core_clk phase, away from the edge that the monitors judge.
+  task automatic sweep_edges(output int edges);
+    functional_edges = 0;
+    wait_mode_quiet();
+    pulse_resets(0, 1, 0, 0, CORE_RESET_MIN_NS, 0);
+    edge_count_on = 1;
+    while (tag_ready !== 1'b1)
+      @(core_sample);
+    edge_count_on = 0;
+    edges = functional_edges;
+  endtask
+
+  // scan_en rises 10 ns or more after test_mode, changes only with scan_clk low, and
+  // stays low with scan_clk parked for 12 ns after it falls.
+  task automatic capture();
+    wait_rx(8);
+    scan_clk_hold = 1;
+    while (!scan_clk_parked)
+      #0.5;
+    scan_en = 1'b1;
+    #20.0;
+    scan_en = 1'b0;
+    #12.0;
+    scan_clk_hold = 0;
+  endtask
+
+  task automatic capture_count();
+    int reference;
+    int edges;
+    wait_all_settled();
+    sweep_edges(reference);
+
+    functional_edges = 0;
+    wait_mode_quiet();
+    pulse_resets(0, 1, 0, 0, CORE_RESET_MIN_NS, 0);
+    edge_count_on = 1;
+    wait_core(64);
+    wait_mode_quiet();
+    test_mode = 1'b1;
+
+    // core OCC twice, the rx OCC alone, then the core OCC again
+    occ_core_en = 1'b1;
+    capture();
+    capture();
+    occ_core_en = 1'b0;
+    occ_rx_en = 1'b1;
+    capture();
+    occ_rx_en = 1'b0;
+    occ_core_en = 1'b1;
+    capture();
+    occ_core_en = 1'b0;
+    wait_rx(8);
+
+    wait_mode_quiet();
+    test_mode = 1'b0;
+    while (tag_ready !== 1'b1)
+      @(core_sample);
+    edge_count_on = 0;
+    edges = functional_edges + 6;
+    if (edges != reference)
+      fail($sformatf("the tag sweep took %0d core edges across captures, against %0d in functional mode",
+                     edges, reference));
+    $display("capture: sweep of %0d edges, 6 of them in captures", reference);
+    wait_all_settled();
+  endtask
+
   // A short check that every port works again: a complete PDU on fresh connections, a
   // tag install and a ring read.
   task automatic recovery_check();
@@ -1594,6 +1726,58 @@ module eupheme_rxde_tb;
     end
   endtask
 
+  // Windows filled while the egress is held, then drained. An engine keeps a context until it
+  // catches up, so each connection's words after the first show one engine's rate, and the
+  // slowest connection shows the slowest engine.
+  task automatic measure_drain(string figure, real minimum);
+    connection group[$];
+    real slowest = 1.0e9;
+    egress_pattern = 3;
+    for (int index = 0; index < 6; index++) begin
+      connection owner = new_connection(index % 2 ? PROTO_ISCSI : PROTO_NVME, 1, 1, 1);
+      owner.data_lowest = 6000;
+      owner.data_highest = 8000;
+      owner.other_percent = 0;
+      group.push_back(owner);
+    end
+    wait_tags();
+    foreach (group[index]) begin
+      present(group[index].next_segment(1460, 1, 0));
+      present(group[index].next_segment(DRAIN_FILL - 1460));
+    end
+    while (west_queue.size() > 0 || west_current != null)
+      @(posedge rx_clk);
+    wait_core(200);
+
+    drain_first_cycle.delete();
+    drain_last_cycle.delete();
+    drain_bytes.delete();
+    drain_probe = 1;
+    egress_pattern = 0;
+    foreach (group[index])
+      wait_idle(group[index]);
+    drain_probe = 0;
+
+    foreach (group[index]) begin
+      int key = group[index].conn;
+      real rate;
+      if (!drain_first_cycle.exists(key) || drain_last_cycle[key] == drain_first_cycle[key]) begin
+        fail($sformatf("%s gave no placement words to measure", group[index].name()));
+        continue;
+      end
+      rate = 8.0 * drain_bytes[key] / ((drain_last_cycle[key] - drain_first_cycle[key]) * core_period_ns);
+      $display("  %s: %0d bytes in %0d core cycles, %0.2f Gb/s", group[index].name(), drain_bytes[key],
+               drain_last_cycle[key] - drain_first_cycle[key], rate);
+      if (rate < slowest)
+        slowest = rate;
+    end
+    $display("FIGURE %s %0.2f", figure, slowest);
+    if (slowest < minimum)
+      fail($sformatf("%s is %0.2f Gb/s, below its bar of %0.0f", figure, slowest, minimum));
+    close_all(group);
+    wait_all_settled();
+  endtask
+
   task automatic test_envelope();
     connection group[$];
     group.push_back(new_connection(PROTO_NVME, 1, 1, 4));
@@ -1612,6 +1796,7 @@ module eupheme_rxde_tb;
     measure(group, 9216, 2000.0, 3000.0, "jumbo_gbps");
     close_all(group);
     wait_all_settled();
+    measure_drain("engine_gbps", ENGINE_GBPS_MIN);
   endtask
 
   // RUN
@@ -1645,6 +1830,7 @@ module eupheme_rxde_tb;
       "reset_core": begin
         deadline_ns = 60000;
         reset_case(0, 1, 0, 0, 3.0 * CORE_RESET_MIN_NS, 0, 3000.0, 2000.0);
+        capture_count();
       end
       "reset_ring": begin
         deadline_ns = 60000;
