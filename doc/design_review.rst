@@ -183,13 +183,13 @@ Murphi models run by ``make model``. A run marked planned is not yet in the test
        PDU inside its header digest, and then changes only the phase in the saved word of a context that is
        released at once.
      - Minor
-     - None. Argued in R17, not proved.
+     - None. Argued in R19, not proved.
      - digests (close inside the header digest of an over-cap PDU), which passes with and without the mutant
    * - V4
      - Mutant 96 forces ``is_data`` for every iSCSI PDU in engine 0. It is read only with a finished lookup, and an
        iSCSI lookup starts only after the opcode has named Data-In.
      - Minor
-     - None. Argued in R17. A proof by induction was not closed.
+     - None. Argued in R19. A proof by induction was not closed.
      - digests (non-data iSCSI PDUs with live tags on every engine), which passes with the mutant
    * - V5
      - Mutant 97 keeps the in-flight live flags of a beat reader through a reset.

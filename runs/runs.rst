@@ -161,7 +161,7 @@ synthesized netlist unless noted.
      - 2 tracks at global route
      - 0, no unrouted net
      - port nets kept with their buffers; 154,794 final cells, 65.9% utilization
-   * - R17
+   * - R19
      - b30ec48
      - bench, mutants and coverage
      - n/a

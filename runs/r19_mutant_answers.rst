@@ -1,4 +1,4 @@
-R17: answers to the surviving control mutants
+R19: answers to the surviving control mutants
 =============================================
 
 R14 met the control bar of the mutants check with nothing to spare, 14 of 20, and left seven survivors. We answered
@@ -118,7 +118,7 @@ equivalent, and 17 and 27 are set aside by rule as before.
 
    * -
      - Before (R14, and c1db7bc for coverage and time)
-     - R17 (b30ec48)
+     - R19 (b30ec48)
    * - Control mutants caught
      - 14 of 20, 70%
      - 15 of 20, 75%
