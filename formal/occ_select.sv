@@ -27,7 +27,7 @@ module occ_select (
   logic       occ_enable_q = 1'b0;
   logic [2:0] edges_in_function = 3'd0;  // func_clk edges with test_mode low, up to 3
   logic [2:0] edges_since_fall = 3'd7;   // func_clk edges since scan_en fell, up to 7
-  logic       edge_since_test = 1'b1;    // a func_clk edge since test_mode rose
+  logic [2:0] edges_since_test = 3'd7;   // func_clk edges since test_mode changed, up to 7
 
   always_ff @(posedge step) begin
     started <= 1'b1;
@@ -38,10 +38,10 @@ module occ_select (
     occ_enable_q <= occ_enable;
     if (func_clk && !func_clk_q && !test_mode && edges_in_function != 3'd3)
       edges_in_function <= edges_in_function + 3'd1;
-    if (test_mode && !test_mode_q)
-      edge_since_test <= 1'b0;
-    else if (func_clk && !func_clk_q)
-      edge_since_test <= 1'b1;
+    if (test_mode != test_mode_q)
+      edges_since_test <= 3'd0;
+    else if (func_clk && !func_clk_q && edges_since_test != 3'd7)
+      edges_since_test <= edges_since_test + 3'd1;
     if (scan_en_q && !scan_en)
       edges_since_fall <= 3'd0;
     else if (func_clk && !func_clk_q && edges_since_fall != 3'd7)
@@ -51,8 +51,9 @@ module occ_select (
   // TEST RULES
   // The block powers up in functional mode with its clocks running. A window closes within
   // six functional cycles of the scan_en fall, and scan_en then stays low for 10 ns, which is
-  // at least 7 cycles of either fast clock, so six edges are assumed. scan_en rises only after
-  // a functional edge since test_mode rose, when the gate has shut.
+  // at least 7 cycles of either fast clock, so six edges are assumed. scan_en also stays low
+  // for 10 ns after test_mode changes, while the gate's test pin follows it through its
+  // synchronizer; three edges are assumed there, the fewest after which the gate has shut.
   always_comb begin
     if (!started) begin
       assume (!test_mode);
@@ -67,7 +68,7 @@ module occ_select (
         assume (!scan_clk && !scan_clk_q);
       if (scan_en && !scan_en_q) begin
         assume (edges_since_fall >= 3'd6);
-        assume (edge_since_test);
+        assume (edges_since_test >= 3'd3);
       end
     end
   end
