@@ -32,8 +32,8 @@ changes = sorted((int(time), level) for level, time in re.findall(r"^CHANGE test
 change_times = [time for time, level in changes]
 
 # KINDS
-# The first stage of each OCC synchronizer samples scan_en, which is asynchronous, so
-# its setup and hold rows are expected. Any other row in an OCC, and a pulse width or
+# The first stages of each OCC's two synchronizers sample scan_en and test_mode, which
+# are asynchronous, so their setup and hold rows are expected. Any other row in an OCC, and a pulse width or
 # period row anywhere, fails. Rows on other data pins come from asynchronous inputs such
 # as test_mode and are counted only. A violation that several conditional checks report
 # at once counts as one event.
@@ -52,7 +52,7 @@ for number, row in enumerate(rows[1:], start=2):
     if time < settled:
         early += 1
     elif ".u_occ_" in instance:
-        if ".occ_scan_en_sync.meta" in instance and check in ("$setup", "$hold", "$setuphold"):
+        if re.search(r"\.occ_(scan_en|test_mode)_sync\.meta", instance) and check in ("$setup", "$hold", "$setuphold"):
             expected.add(event)
             continue
         if event in failures:
@@ -72,7 +72,7 @@ for number, row in enumerate(rows[1:], start=2):
         elsewhere[(check, "within" if near else "beyond")] += 1
 
 print(f"occ timing checks: {len(rows) - 1} rows, {early} before {settled} ps; {len(expected)} events on the OCC "
-      f"synchronizers' first stages (asynchronous scan_en); {len(changes)} test_mode changes")
+      f"synchronizers' first stages (asynchronous scan_en and test_mode); {len(changes)} test_mode changes")
 if elsewhere:
     print(f"occ timing checks on other data pins, not judged: " + ", ".join(
         f"{count} {check} {place} {DATA_REACH} ps of a test_mode change" for (check, place), count in sorted(elsewhere.items())))

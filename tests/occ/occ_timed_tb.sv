@@ -17,6 +17,7 @@ module occ_timed_tb;
 
   localparam int PERIOD [2] = '{CORE_HIGH + CORE_LOW, RX_HIGH + RX_LOW};
   localparam int HALF [2] = '{CORE_HIGH, RX_HIGH};
+  localparam int RUNT_FLOOR [2] = '{HALF[0] * 9 / 10, HALF[1] * 9 / 10};
   localparam string DOMAIN [2] = '{"core", "rx"};
 
   logic core_clk = 1'b0;
@@ -192,8 +193,11 @@ module occ_timed_tb;
       longint last_rise = -1;
       int rise_epoch = -1;
 
-      // Every phase after settling is held to the half period, in every mode and across
-      // every change, and rising edges are never closer than the functional period.
+      // No phase after settling may be a runt, in any mode or across any change, and rising
+      // edges are never closer than the functional period. The floor is 90% of the half
+      // period: a latch caught at its edge gives tens of ps, while the trees' own rise and
+      // fall delays move a leaf's functional phases up to 17 ps off the half period, more
+      // than the skew. Changes are held to each point's own functional phases below.
       always @(probe[i][p]) begin
         longint phase;
         longint interval;
@@ -211,7 +215,7 @@ module occ_timed_tb;
               if (phase < shortest_high[i][p][window != FUNC])
                 shortest_high[i][p][window != FUNC] = phase;
             end
-            if (phase < HALF[i] - skew[i])
+            if (phase < RUNT_FLOOR[i])
               fail($sformatf("%s %s phase of %0d ps", point_name(i, p), probe[i][p] ? "low" : "high", phase));
 
             if (probe[i][p]) begin
@@ -448,9 +452,9 @@ module occ_timed_tb;
           if (shortest_low[i][p][mode] < low[p > 0][mode])
             low[p > 0][mode] = shortest_low[i][p][mode];
         end
-      $display("occ_timed_%s_%s: shortest high and low phase in functional mode, then in test mode and changes: output %0d %0d, %0d %0d ps; %0d leaves %0d %0d, %0d %0d ps; bar %.1f ps",
+      $display("occ_timed_%s_%s: shortest high and low phase in functional mode, then in test mode and changes: output %0d %0d, %0d %0d ps; %0d leaves %0d %0d, %0d %0d ps; runt floor %0d ps",
                corner, DOMAIN[i], high[0][0], low[0][0], high[0][1], low[0][1], LEAVES, high[1][0], low[1][0],
-               high[1][1], low[1][1], HALF[i] - skew[i]);
+               high[1][1], low[1][1], RUNT_FLOOR[i]);
       $display("occ_timed_%s_%s: pairs %0d to %0d ps apart at the output, %0d to %0d ps at the leaves (%0d +/- %.1f ps); insertion %0d to %0d ps",
                corner, DOMAIN[i], spacing_least[i][0], spacing_most[i][0], spacing_least[i][1], spacing_most[i][1],
                PERIOD[i], skew[i], insertion_least[i], insertion_most[i]);
