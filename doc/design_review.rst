@@ -6,6 +6,7 @@ The plan was reviewed against the Eupheme-RXDE requirements before design work, 
 worked concrete cases through it. R1 to R14 are that review's findings. S1 to S5 are the cases of a second review of
 the plan that held. M1 to M3 are the counterexamples of the message model, each kept as a case in ``tests/cases``. V1 to V6 are the control
 mutants that survived the R14 draw, each with the run or proof that answers it (``make formal`` runs the proofs).
+C1 to C4 are the findings of the closure runs R17 and R18.
 Each fix below is in the Eupheme-RXDE specification and, where it shows at a port, in the Eupheme-RXDE interface.
 The last column names the testbench runs (the ``+test`` names), and the message and pipeline models are the two
 Murphi models run by ``make model``. A run marked planned is not yet in the testbench, and a weakness of a run is named beside it.
@@ -174,8 +175,9 @@ Murphi models run by ``make model``. A run marked planned is not yet in the test
        functional high phase and scan_en follow before that phase ends, so the gate was still open when the select
        rose, and the mux cut the pulse short.
      - Moderate
-     - A test rule in the specification (On-chip clock controllers): scan_en rises at least one rx_clk period after
-       test_mode. Under the rules the mutant gives the same clock, so no run can show it.
+     - A test rule in the specification (On-chip clock controllers): scan_en stays low for 10 ns after each change
+       of test_mode, which also covers the gate's test-pin synchronizer of C3. Under the rules the mutant gives the
+       same clock, so no run can show it.
      - occ_select proof, which fails without the new rule. reset_core counts the core edges of captures through the
        tag sweep, which catches OCC faults but not this mutant
    * - V3
@@ -201,3 +203,33 @@ Murphi models run by ``make model``. A run marked planned is not yet in the test
      - Minor
      - None. The engine holds that copy for one cycle, in which it cannot stop, so the copy is never used.
      - engine_checks proof, which fails when moved one cycle later
+   * - C1
+     - A netlist or floorplan change after RTL freeze grows the outline past the frozen die of 241.7 x 301.9 um
+       (64% utilization at 1.25:1), which the chip's floorplan has reserved.
+     - Serious
+     - The specification's limits carry a goal of at most 73,000 um2 on the die, and the floorplan derives the
+       outline from the netlist at 64%.
+     - sign-off's goals check; R18 die 241.70 x 301.86 um (72,959 um2)
+   * - C2
+     - The placer fills the open bank slot of the south row with the read-data selection of all 16 banks. The read
+       data of the middle and north rows then climbs into it over banks 4 and 6, where only M5 and M7 run
+       vertically, and global routing overflows along their lower edge (R16: 2 tracks, 25 before an adjustment).
+     - Moderate
+     - The open slot moved to the middle row, which the banks of the other rows reach through the gaps between the
+       rows. The route stage stops on any overflow.
+     - R17 and R18: no overflow at global route, no router DRC marker
+   * - C3
+     - test_mode drives each OCC clock gate's test pin without a synchronizer. In the timed netlist simulation of
+       R16, 11 of 256 test_mode changes at SS reached the pin inside its latch's setup window, where a real latch can
+       cut a pulse of the whole tree short.
+     - Serious
+     - A two-flop synchronizer on the functional clock drives the test pin, and the test rules keep scan_en low for
+       10 ns after each change of test_mode.
+     - check-occ-timed at SS and FF on R18: no event on a test pin; occ_select proof under the new rule
+   * - C4
+     - About 1,050 nets cross the FIFO column between the ingress strip and the writer, over which only M6 runs from
+       west to east. After the change of C3 a third of them met within 20 um of its height, and global routing
+       overflowed by 1 track at the column's east edge.
+     - Moderate
+     - The slices stand in pairs with a 4.32 um channel between pairs, where M2 and M4 cross as well.
+     - R18: no overflow at global route

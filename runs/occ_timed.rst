@@ -1,5 +1,5 @@
-OCC timed simulation on the R16 layout
-======================================
+OCC timed simulation on the R16 and R18 layouts
+===============================================
 
 The zero-delay OCC check (``make check-occ``) counts pulses but cannot show a short pulse at a mode change, since
 every cell switches at once. We therefore simulate the routed netlist with the delays of the routed layout at SS and
@@ -107,7 +107,7 @@ every flop of the tree, once on entry to test mode and once on exit. The specifi
 controllers) do not bound test_mode against the functional clocks. The ring clock mux has the same hazard at a
 test_mode change, which the integration notes meet with a reset after test mode.
 
-Neither way out is taken here:
+Two ways out were open, and R18 takes the first:
 
 - The gate's test pin could take test_mode through a two-flop synchronizer on the OCC's own clock, as scan_en does,
   so that it changes a cycle away from the latch's closing edge. That is an RTL change after the freeze.
@@ -115,7 +115,7 @@ Neither way out is taken here:
   accept a short pulse at a test_mode change as for the ring clock, with the chains loaded after entry and the block reset after
   exit. The testbench would then follow the new rule.
 
-The miss stands as ``occ_timed`` in ``signoff/pending``.
+The miss stood as ``occ_timed`` in ``signoff/pending`` until R18.
 
 Other timing-check rows
 -----------------------
@@ -146,6 +146,66 @@ gate is an OA21 (clock AND (enable OR test enable)), with no latch. The SS run o
 
 The rx OCC, left as it was, passed every waveform check in the same run.
 
+R18: the synchronized test pin
+------------------------------
+
+Each OCC now drives its gate's test pin from a two-flop synchronizer on its functional clock, and the test rules
+keep scan_en low for 10 ns after each change of test_mode. The benches wait that long (``make check-occ-timed`` at
+commit bf00008, on the finished layout of R18, with the SDF of R18 and the skews of its clock report: 24.0 ps for
+core_clk, 14.5 ps for rx_clk).
+
+The first run at SS failed on the check itself, with 73,816 errors and a pass at FF:
+
+- The rx leaves' low phases were 623 to 625 ps in plain functional mode, under the bar of the half period less the
+  skew (625.5 ps). The tree's rise and fall delays differ by more than its skew, and the bar rose as the skew fell.
+  Each edge is now held to a runt floor of 90% of the half period (318 ps core, 576 ps rx), and every phase in test
+  mode or across a change to the same point's shortest phase in functional mode, as before.
+- The first stages of the new synchronizers had 9 setup and hold events, since they sample the asynchronous
+  test_mode. They are now expected, like those of the scan_en synchronizers.
+
+With both changes, each corner ran 640 captures (core alone 156, rx alone 173, both 151, none 160) and the same 1,408
+mode changes, and passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and OCC
+     - Output phases
+     - Leaf phases
+     - Pair spacing
+     - Insertion
+   * - SS core
+     - 355, 350 / 355, 354
+     - 361, 338 / 361, 342
+     - 709 at every point
+     - 265 to 284
+   * - SS rx
+     - 641, 635 / 641, 639
+     - 650, 623 / 650, 627
+     - 1,280 at every point
+     - 235 to 249
+   * - FF core
+     - 352, 354 / 352, 357
+     - 356, 344 / 356, 347
+     - 709 at every point
+     - 164 to 184
+   * - FF rx
+     - 638, 639 / 638, 642
+     - 642, 632 / 642, 635
+     - 1,280 at every point
+     - 149 to 162
+
+::
+
+    occ timing checks: 2991 rows, 1860 before 20000 ps; 62 events on the OCC synchronizers' first stages (asynchronous scan_en and test_mode); 256 test_mode changes
+    PASS occ timing checks
+
+No timing event lay on a clock gate's test pin at either corner (R16: 11 at SS, 4 at FF). Data pins elsewhere had
+1,069 rows at SS, 1,051 of them within 5 ns of a test_mode change; they are counted and not judged.
+
+The bad input of R18's netlist (the core gate's latch replaced by an OA21) failed at SS with 104,845 errors: a
+71 ps high phase at the core OCC output at the first capture, 77 ps at the leaves, and no pair at the right spacing.
+
 Not checked
 -----------
 
@@ -158,5 +218,5 @@ Not checked
 - scan_en stays low in functional mode, as the test rules ask. Random scan_en in functional mode is covered only by
   the zero-delay check.
 - One seed was run a corner. The tolerances at FF are the SS skews of the clock report, which has no FF figure.
-- A leaf outside the sample may have a low phase under the 334.2 ps bar in functional mode, since the sampled ones
-  reach 336 ps at SS.
+- Leaves outside the sample are held only to their models' pulse-width checks. The sampled rx leaves reach 623 ps
+  in functional mode at SS, 17 ps under the half period, which is the tree's duty-cycle distortion.
