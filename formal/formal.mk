@@ -4,7 +4,7 @@
 # here at run time and never kept in the repository.
 FORMAL_BUILD ?= build/formal
 FORMAL_TIMEOUT ?= 1800
-FORMAL_PROOFS := occ_select beat_reader_reset engine_checks
+FORMAL_PROOFS := occ_select occ_clear beat_reader_reset engine_checks
 FORMAL_TASKS := $(foreach proof,$(FORMAL_PROOFS),$(proof)-prove $(proof)-cover)
 
 .PHONY: formal
@@ -19,6 +19,15 @@ $(FORMAL_BUILD)/mutants/beat_reader_stale.sv: rtl/beat_reader.sv formal/formal.m
 	grep -q 'stale_mask\[f\]' $@
 
 formal-beat_reader_reset-prove formal-beat_reader_reset-cover: $(FORMAL_BUILD)/mutants/beat_reader_stale.sv
+
+# An OCC whose window, cleared in functional mode, is left at 2'b01 there.
+$(FORMAL_BUILD)/mutants/occ_stale_window.sv: rtl/occ.sv formal/formal.mk
+	mkdir -p $(@D)
+	sed -e 's/^module occ (/module occ_stale_window (/' \
+		-e "/^    if (!test_mode) begin$$/,/^    end else begin$$/s/occ_pulse <= 2'b00;/occ_pulse <= 2'b01;/" $< > $@
+	grep -q "occ_pulse <= 2'b01;" $@
+
+formal-occ_clear-prove formal-occ_clear-cover: $(FORMAL_BUILD)/mutants/occ_stale_window.sv
 
 formal-%:
 	mkdir -p $(FORMAL_BUILD)
