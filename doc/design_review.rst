@@ -4,8 +4,8 @@ Eupheme-RXDE design review
 
 The plan was reviewed against the Eupheme-RXDE requirements before design work, in three independent passes that
 worked concrete cases through it. R1 to R14 are that review's findings. S1 to S5 are the cases of a second review of
-the plan that held. M1 to M3 are the counterexamples of the message model, each kept as a case in ``tests/cases``. V1 to V6 are the control
-mutants that survived the R14 draw, each with the run or proof that answers it (``make formal`` runs the proofs).
+the plan that held. M1 to M3 are the counterexamples of the message model, each kept as a case in ``tests/cases``. V1 to V7 are the control
+mutants that survived the R14 and R18 draws, each with the run or proof that answers it (``make formal`` runs the proofs).
 C1 to C4 are the findings of the closure runs R17 and R18.
 Each fix below is in the Eupheme-RXDE specification and, where it shows at a port, in the Eupheme-RXDE interface.
 The last column names the testbench runs (the ``+test`` names), and the message and pipeline models are the two
@@ -203,6 +203,12 @@ Murphi models run by ``make model``. A run marked planned is not yet in the test
      - Minor
      - None. The engine holds that copy for one cycle, in which it cannot stop, so the copy is never used.
      - engine_checks proof, which fails when moved one cycle later
+   * - V7
+     - Mutant 106 of R18's draw leaves the rx OCC's capture window at 2'b01 in functional mode, where it should be
+       cleared. The stale bit reaches the gate's enable in the first cycle of test mode.
+     - Minor
+     - None. The gate's test pin, now behind its synchronizer (C3), holds the gate open through that cycle.
+     - occ_clear proof, from any start after four functional edges, which fails when judged from the third
    * - C1
      - A netlist or floorplan change after RTL freeze grows the outline past the frozen die of 241.7 x 301.9 um
        (64% utilization at 1.25:1), which the chip's floorplan has reserved.

@@ -1,8 +1,10 @@
-R17 and R18: overflow at its cause, the OCC test pin, and the whole sign-off run
-================================================================================
+R17, R18 and R20: overflow at its cause, the OCC test pin, and the whole sign-off run
+====================================================================================
 
 R17 and R18 were built from an empty build folder on eight threads. R17 is commit b545ec2 with the RTL of 4fe1760.
-R18 is commit fb26a90, whose RTL adds a synchronizer to each OCC. R18's layout is the one that sign-off judged.
+R18 is the layout of commit fb26a90, whose RTL adds a synchronizer to each OCC, and its whole sign-off run ran at
+commit 4d6c3b4, which adds the answers to the surviving mutants to the testbench. R20 repairs the scan_en trees that
+the R18 run found too slow.
 
 Global-route overflow in the bank array
 ---------------------------------------
@@ -152,3 +154,59 @@ in the check:
 - The timing checks flagged 9 setup and hold events on the new synchronizers' first stages (``occ_test_mode_sync.meta``),
   which sample the asynchronous test_mode. They are now expected, as on the scan_en synchronizers' first stages.
   None of the events lay on a clock gate's test pin (R16: 11 at SS, 4 at FF).
+
+R20: the scan_en trees
+----------------------
+
+The whole sign-off run of R18 failed its electrical check on slew: 265 pins at SS (19 at TT) over the 320 ps limit,
+up to 525 ps, all on the scan_en tree (SE pins of scan flops and the B inputs of the scan_out gates). The worst sat
+behind ``rebuffer12526``, an INVx2 from the placement stage's repair that drives one net of 15 pins over
+110 x 183 um. Case analysis holds scan_en and test_mode constant in every mode, and with it the flow's timer read
+113 ps at those pins. Read again with the case analysis of both ports lifted, it read 519 ps, as sign-off did.
+The flow's repairs had therefore passed the tree by since the tree stage, whose ``repair_design -case_ports`` buffers
+only the port nets.
+
+The route stage now lifts the case analysis of both ports for its slew and load repair on the global routes and
+reads the constraints again after it. R20 is R18 with that change (commit fab02ae), rebuilt from the route stage:
+
+::
+
+    R18  RSZ-0034 Found 64 slew violations.    RSZ-0038 Inserted 72 buffers in 67 nets.
+    R20  RSZ-0034 Found 104 slew violations.   RSZ-0038 Inserted 120 buffers in 113 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup at SS, hold worst over the modes, in ps
+     - R18
+     - R20
+   * - global route, repaired
+     - +1.4, 0 overflow
+     - +3.7, 0 overflow
+   * - detailed routing
+     - -2.9
+     - +1.6
+   * - ECO (targets +10 setup, +5 hold)
+     - +6.8, hold +10.0
+     - +11.0, hold +5.8
+   * - sign-off slack check (func SS setup, FF hold)
+     - +12.5, +9.6
+     - +15.3, +9.7
+   * - sign-off electrical check
+     - 13 of 19: slew at SS and TT in all three modes
+     - 19 of 19
+
+R20's sign-off figures come from ``signoff run --only electrical,slack,clocks`` on its finished layout, not from a
+whole run. Its own checks all pass: clock report (core_clk 299.6 ps and 24.4 ps, 328.7 ps in shift; rx_clk 260.0
+and 13.5 ps, 333.4 ps in shift), scan shift through all 16 chains, floorplan and scan check (66.3% of the core),
+OCC simulation without delays, timed OCC simulation at SS and FF (no event on a clock gate's test pin, pairs at the
+functional period at every sampled point), four-state simulation on the RTL and the final netlist, and SLVT share
+(24.9% of 160,530 cells). The die is 241.70 x 301.86 um (72,959 um2).
+
+The thinnest hold at FF in shift mode was +4.0 ps in R16, on seg_data[27] into ``u_ingress.port_data_q[27]`` with
+scan_clk at both ends. In shift the port register's D input is deselected by scan_en, so shift captures nothing
+through it; the timer keeps the check because the kit's scan flop has an unconditional hold arc on D beside the ones
+conditioned on SE low. The offload engine's outputs do move in shift as its own chains shift, so the path is real at
+the pin but guards no captured value. In R18 and R20 that port path is no longer among the 15 worst, and the worst
+hold in shift at FF is +9.6 and +9.7 ps, between two flops of engine 2 (``item[17]`` to ``item[13]``), again a D-pin
+check under shift.

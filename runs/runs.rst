@@ -161,6 +161,33 @@ synthesized netlist unless noted.
      - 2 tracks at global route
      - 0, no unrouted net
      - port nets kept with their buffers; 154,794 final cells, 65.9% utilization
+   * - R17
+     - b545ec2
+     - finish; whole sign-off run stopped after 16 minutes for the OCC change
+     - +8.9 routed, +11.0 after the ECO
+     - 0
+     - +10.4 (FF)
+     - 0 at global route
+     - 0, no unrouted net
+     - open bank slot in the middle row; RTL of 4fe1760, 126,345 synthesized cells, 157,443 final, 66.1%
+   * - R18, first layout
+     - d368cd6
+     - global route, stopped on overflow
+     - -7.7 after repair at global route
+     - -0.02
+     - +10.3 (FF)
+     - 1 track at the FIFO column
+     - n/a
+     - OCC test pin synchronized (RTL of 59f0e48), 127,038 synthesized cells
+   * - R18
+     - fb26a90
+     - finish, hand-off and the whole sign-off run (at 4d6c3b4), which failed electrical on the scan_en tree's slew
+     - -2.9 routed, +6.8 after the ECO; sign-off +12.5
+     - 0
+     - +10.0 (FF); sign-off +9.6
+     - 0 at global route
+     - 0, no unrouted net
+     - FIFO slices in pairs with channels; 127,038 synthesized cells, 161,803 final, 66.5%, die 72,959 um2
    * - R19
      - b30ec48
      - bench, mutants and coverage
@@ -170,6 +197,14 @@ synthesized netlist unless noted.
      - n/a
      - n/a
      - 12 of 12 runs pass, mutants 96.7% and 75%, coverage passes, engine_gbps 172.63
-
+   * - R20
+     - fab02ae
+     - finish; sign-off electrical, slack and clocks only
+     - +1.6 routed, +11.0 after the ECO; sign-off +15.3
+     - 0
+     - +5.8 (ECO, worst scene); sign-off +9.7 (FF)
+     - 0 at global route
+     - 0, no unrouted net
+     - scan_en and test_mode trees repaired for slew; 160,530 final cells, 66.3%; electrical 19 of 19
 
 Records of the runs that changed the design are in this folder.
