@@ -1,5 +1,5 @@
 R17, R18 and R20: overflow at its cause, the OCC test pin, and the whole sign-off run
-====================================================================================
+=====================================================================================
 
 R17 and R18 were built from an empty build folder on eight threads. R17 is commit b545ec2 with the RTL of 4fe1760.
 R18 is the layout of commit fb26a90, whose RTL adds a synchronizer to each OCC, and its whole sign-off run ran at
