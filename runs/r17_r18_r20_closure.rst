@@ -197,7 +197,8 @@ reads the constraints again after it. R20 is R18 with that change (commit fab02a
      - 19 of 19
 
 R20's sign-off figures come from ``signoff run --only electrical,slack,clocks`` on its finished layout, not from a
-whole run. Its own checks all pass: clock report (core_clk 299.6 ps and 24.4 ps, 328.7 ps in shift; rx_clk 260.0
+whole run. Its clocks check waits on the timing audits, about an hour a mode on one core, and was stopped before it
+reported. Its own checks all pass: clock report (core_clk 299.6 ps and 24.4 ps, 328.7 ps in shift; rx_clk 260.0
 and 13.5 ps, 333.4 ps in shift), scan shift through all 16 chains, floorplan and scan check (66.3% of the core),
 OCC simulation without delays, timed OCC simulation at SS and FF (no event on a clock gate's test pin, pairs at the
 functional period at every sampled point), four-state simulation on the RTL and the final netlist, and SLVT share

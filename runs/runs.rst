@@ -199,7 +199,7 @@ synthesized netlist unless noted.
      - 12 of 12 runs pass, mutants 96.7% and 75%, coverage passes, engine_gbps 172.63
    * - R20
      - fab02ae
-     - finish; sign-off electrical, slack and clocks only
+     - finish; sign-off electrical and slack only
      - +1.6 routed, +11.0 after the ECO; sign-off +15.3
      - 0
      - +5.8 (ECO, worst scene); sign-off +9.7 (FF)
