@@ -166,7 +166,8 @@ ci-gate: $(BUILD)/8_eco.odb
 # SIGN-OFF
 # A clean build to GDS and the hand-off folder, the whole sign-off run, then the
 # project's own scripts. Four jobs let the timing audits of two modes run side by side,
-# about an hour each at 160,000 cells; the machine peaked at 36 GB during R18's run, a layout run beside it included.
+# about an hour each at 160,000 cells. The machine peaked at 36 GB during R18's run,
+# a layout run beside it included.
 SIGNOFF_JOBS ?= 4
 
 signoff:
