@@ -211,3 +211,51 @@ conditioned on SE low. The offload engine's outputs do move in shift as its own 
 the pin but guards no captured value. In R18 and R20 that port path is no longer among the 15 worst, and the worst
 hold in shift at FF is +9.6 and +9.7 ps, between two flops of engine 2 (``item[17]`` to ``item[13]``), again a D-pin
 check under shift.
+
+R18 whole sign-off run
+----------------------
+
+``signoff run signoff/eupheme_rxde.toml -j 4 --record`` at commit 4d6c3b4 on R18's finished layout, pinned to twelve
+cores, from 05:54 to 09:05 (11,416 s). The timing audits ran from 06:55, func and shift side by side for 57 minutes,
+then capture. Check lines as printed:
+
+::
+
+    PASS  lock 2/2, size 2/2, design 14/14, structure 6/6, coverage 3/3, bench 18/18, equiv 6/6, grid 7/7, lvs 7/7,
+          rtl 7/7, gatesim 24/24, placement 4/4, crossings 9/9, power 6/6, parasitics 3/3, slack 63/63, corners 14/14,
+          macros 19/19, drc 3/3, mutants 2/2, ir 2/2, exceptions 3/3, constrained 26/26, clocks 27/27, sdc 32/32,
+          routing 6/6, goals 3/3
+    FAIL  electrical   13 of 19 items passed
+          fail slew/func/SS: 265 pins over; worst g_engine[1].u_engine.header_crc[0]$_DFFE_PP_/SE 0.5255 ns (at most 0.32)
+          (the same in shift and capture; 19 pins in each mode at TT)
+    N/A   frozen, rebuilt, antenna, levels, faults, record (19 figures written to runs/signoff.csv)
+    PASS  ir: VDD 2.24% (15.7 mV), VSS 1.80% (12.6 mV), estimates
+    SIGNOFF FAIL eupheme_rxde (not signed off): 27 passed; failed: electrical
+
+Failure classes: slew, 265 pins at SS and 19 at TT in each mode in R18; 0 in R20 (``--only electrical,slack``).
+
+Worst path of each mode and corner, from sign-off's path reports (slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func and capture, SS
+     - +12.5, ``g_engine[0].u_engine.data_offset[6]`` to ``first_address_q[41]``
+     - +26.6, ``u_drain_sched.owner_q[2][21]`` to ``owner_q[0][10]``
+   * - func and capture, FF
+     - +146.9, bank 7 read to ``u_writer.u_rotator.line_q[321]``
+     - +9.6, ``g_engine[2].u_engine.item[17]`` to ``item[13]``
+   * - func and capture, TT
+     - +114.0, bank 10 read to ``u_writer.u_rotator.line_q[463]``
+     - +15.5, as at FF
+   * - shift, SS / FF / TT
+     - +303.4 / +505.8 / +433.5, core_rst_n to ``u_core_reset_sync.sync``
+     - +26.6 / +9.6 / +15.5, as in func
+
+Sign-off's clocks check passed 27 of 27 items, and its mutants check drew survivors 19 (all: the core OCC mux
+select, V2) and 94, 96, 97, 98, 103 and 106 (control), so 29 of 30 and 14 of 20 were caught. Mutant 109 of the
+earlier draw is now caught by the per-engine drain rate. Mutant 106 is new with the synchronizer, and the occ_clear
+proof answers it (V7). The figures of runs/signoff.csv are this run's; the whole run on R20 is to write them again.
