@@ -7,15 +7,18 @@ port's TCP offload engine and its east edge one channel from the DMA, and takes 
 the south edge. The ports and their rules are in the Eupheme-RXDE interface, and the behaviour, clocking and reset
 lengths in the Eupheme-RXDE specification. These notes cover what the chip team must provide and keep.
 
-Figures marked R16 come from that run's final layout (commit 83610f4) and will be replaced by those of the final
-sign-off run. The block is not signed off yet.
+Figures marked R18 come from the final layout of run R18 (commit fb26a90), which the whole sign-off run judges.
+Sign-off figures marked R16 come from the whole sign-off run on the layout of run R16 (commit 83610f4) and stand until
+the run on R18 has reported. The block is not signed off yet.
 
 Pins
 ====
 
-The die of R16 is 241.5 um west to east and 301.3 um south to north. Positions below are from its final layout,
-measured from the south-west corner. The clock and scan pins are fixed by the floorplan script. The others are
-placed by the pin placer inside their edge, so they can move by a few microns from one layout to the next.
+The die of R18 is 241.70 um west to east and 301.86 um south to north. Positions below are from its final layout,
+measured from the south-west corner. core_clk, rx_clk, scan_clk and the scan pins are fixed by the floorplan script,
+and each 64-bit slice of seg_data is held beside its own FIFO macro. The other pins are placed by the pin placer
+inside their edge, so they can move by tens of microns from one layout to the next, as they did between R16 and
+R18.
 
 .. list-table::
    :header-rows: 1
@@ -26,28 +29,29 @@ placed by the pin placer inside their edge, so they can move by a few microns fr
      - Ports
      - Pins
      - Layers
-     - Position (R16)
+     - Position (R18)
    * - West
      - TCP offload engine
      - Segments in (578), seg_ready and the drop report out (60), on rx_clk
      - 638
      - M4, M6
-     - seg_data in bit order beside the FIFO column, bit 0 at y = 45.8 um and bit 511 at 248.3 um. The other
-       seg_* pins lie between y = 38.5 and 199.9 um, seg_ready and the drop report between 99.0 and 139.2 um
+     - seg_data in bit order beside the FIFO column, bit 0 at y = 39.6 um and bit 511 at 255.1 um. The other
+       seg_* pins lie between y = 143.8 and 297.6 um, seg_ready and the drop report between 147.9 and 233.9 um
    * - East
      - DMA
      - Egress stream (604) and tag install (74), on core_clk
      - 678
      - M4, M6
-     - eg_* between y = 65.2 and 252.4 um, tag_* between 133.5 and 190.0 um
+     - eg_* between y = 46.4 and 245.6 um, tag_* between 109.0 and 171.3 um
    * - South
      - Clock, reset, ring and test distribution
      - Clocks (4), resets (3), ring (68), test (36)
      - 111
      - M5, M7
-     - rx_clk at x = 20.3 um, resets between 45.7 and 47.1 um, ring ports between 47.5 and 63.2 um, ring_clk at
-       84.1 um, test_mode, scan_en and the OCC enables between 84.2 and 86.3 um, scan_clk at 117.8 um and core_clk
-       at 120.8 um. Chain k has its scan_in and scan_out 1 um apart, centred at x = 1.08 + (k + 0.5) x 14.96 um
+     - rx_clk at x = 20.3 um, core_rst_n at 43.1 um, rx_rst_n at 55.4 um, ring_rst_n at 62.1 um, ring ports
+       between 62.6 and 71.6 um, ring_clk at 72.8 um, test_mode, scan_en and the OCC enables between 73.4 and
+       75.0 um, scan_clk at 117.9 um and core_clk at 120.9 um. Chain k has its scan_in and scan_out about 1 um
+       apart, centred within 0.05 um of x = 1.1 + (k + 0.5) x 14.97 um
    * - Top
      - NIC power grid
      - VDD and VSS
@@ -63,7 +67,7 @@ ring_clk, and the block needs no phase relation between them. Each pin drives a 
 root of its tree, inside the block. The insertion delay from pin to flop, through the OCC and with the SRAM clock
 pins counted, stays within the specification's 380 ps so that the trees match the neighbours'.
 
-.. list-table:: Clock pins, R16 clock report (late arrival at SS with derates)
+.. list-table:: Clock pins, R18 clock report (late arrival at SS with derates)
    :header-rows: 1
    :widths: 12 16 26 24 22
 
@@ -75,17 +79,17 @@ pins counted, stays within the specification's 380 ps so that the trees match th
    * - core_clk
      - 1.41 GHz
      - Core OCC, core_clk tree
-     - 306.1 ps insertion, 19.8 ps skew
-     - 312.9 ps insertion
+     - 299.1 ps insertion, 24.0 ps skew
+     - 327.8 ps insertion, 24.0 ps skew
    * - rx_clk
      - 781.25 MHz
      - rx OCC, rx_clk tree
-     - 224.4 ps insertion, 17.9 ps skew
-     - 293.5 ps insertion
+     - 261.1 ps insertion, 14.5 ps skew
+     - 334.3 ps insertion, 14.5 ps skew
    * - ring_clk
      - 100 MHz
      - Ring clock mux, ring node
-     - No limit, not reported
+     - 88.2 ps insertion, 2.0 ps skew in func (no limit)
      - Not used
    * - scan_clk
      - 100 MHz
@@ -93,9 +97,10 @@ pins counted, stays within the specification's 380 ps so that the trees match th
      - Ring domain in capture
      - All three domains
 
-The figures come from the project's own clock report on R16's final layout and its extracted parasitics
-(``make check-clocks``). The R16 record gives the shift-mode insertion delays but not the shift-mode skew, which the
-report held under 60 ps. Sign-off's own clock check had not reported for R16.
+The figures come from the project's own clock report on R18's final layout and its extracted parasitics
+(``make check-clocks``). The core_clk tree has 18,608 sinks, the rx_clk tree 3,586 and the ring_clk tree 93. On
+scan_clk the ring domain's insertion is 348.6 ps, in shift and in capture. Sign-off's own clock check had not
+reported for R16.
 
 Port budgets count from the mean clock arrival at the block's registers (Eupheme-RXDE interface, Conventions). In
 the sign-off timing of R16 that arrival is as follows.
@@ -262,7 +267,7 @@ Test
 The block has 16 scan chains, each inside one domain. Chain k runs from scan_in[k] to scan_out[k], and which domain
 it serves follows from the placement, so the netlist with scan is the reference for the pattern generator.
 
-.. list-table:: Scan chains, R16
+.. list-table:: Scan chains, R18
    :header-rows: 1
 
    * - Domain
@@ -407,14 +412,14 @@ and the rows of sign-off's exceptions audit for paths inside each clock are empt
      - shift.sdc, 6 and 7
      - shift
      - All three domains run on scan_clk through their muxes, and ring_clk is blocked.
-     - Scan shift simulation through every chain on the final netlist (R16).
+     - Scan shift simulation through every chain on the final netlist (R18).
    * - ``set_case_analysis`` 1 on test_mode, 0 on scan_en
      - capture.sdc, 6 and 7
      - capture
      - The OCCs issue their pulse pairs on the functional clocks, the ring domain is on scan_clk, and ring_clk is
        blocked.
-     - OCC netlist simulation on the final netlist (R16): two pulses per capture, no short pulse at 2,560 mode
-       changes.
+     - OCC netlist simulation on the final netlist (R18): two pulses per capture in 1,024 captures, no short
+       pulse at 2,560 mode changes.
 
 The endpoints that each exception covers are counted by sign-off's exceptions audit. Those of func and shift come
 from the whole sign-off run of R16. The R16 run had not written its capture audit, so the capture column comes from
