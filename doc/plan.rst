@@ -8,8 +8,8 @@ connection's bytes back in order in a 2 KB window, frames the PDUs, checks their
 placement writes and header descriptors to the DMA.
 
 The block is one flat level, ``eupheme_rxde``, in ASAP7 with the core at 1.41 GHz and 28 SRAM macros. The first
-estimate was 85,000 standard cells. Trial synthesis with three engines gave about 126,000 (126,345 synthesized in run
-R16), and that is now the planned size. This document gives the behaviour, the floorplan and the clocking, with the
+estimate was 85,000 standard cells. Trial synthesis with three engines gave about 126,000, and that is now the planned
+size (127,038 synthesized in run R18). This document gives the behaviour, the floorplan and the clocking, with the
 sizes, budgets and margins derived from them. The ports, the registers and the outcome wherever two requests meet are
 specified in the Eupheme-RXDE interface. Figures that name no run are planning figures, and those that rest on the
 kit's abstract SRAM views are estimates until a run replaces them.
@@ -743,10 +743,10 @@ paths go through the same two cells, so capture closes where the functional mode
 The OCC synchronizes the AND of scan_en and test_mode, so it sees scan_en only in test mode, and a fall of scan_en in
 functional mode arms nothing. The gate's test pin follows test_mode through a second synchronizer on the functional
 clock, so it changes just after a rising edge, while the gate's latch is shut. Entering or leaving test mode then
-stops or starts the functional clock on whole pulses, up to three functional cycles after test_mode changes. The two pulses come within six functional cycles of the scan_en fall (two synchronizer
-stages, one phase, the counter start and the two pulses), 7.68 ns for rx_clk. The mux select is the AND of
-test_mode and scan_en, and it may change only while both mux inputs are low, because the AO22 has no hazard cover. The
-tester therefore keeps these rules:
+stops or starts the functional clock on whole pulses, up to three functional cycles after test_mode changes. The two
+pulses come within six functional cycles of the scan_en fall (two synchronizer stages, one phase, the counter start
+and the two pulses), 7.68 ns for rx_clk. The mux select is the AND of test_mode and scan_en, and it may change only
+while both mux inputs are low, because the AO22 has no hazard cover. The tester therefore keeps these rules:
 
 - test_mode changes only while scan_en is low, and scan_en stays low for at least one scan_clk period of 10 ns
   after each change of test_mode. The gate's test pin follows test_mode up to three functional cycles later (3.84 ns
@@ -904,26 +904,30 @@ Sized on the synthesized cells alone, the outline would have been 61,377 um2 and
 near 67%.
 
 The first synthesis with three engines replaced the estimate, and the core became 239.5 um west to east and 299.7 um
-south to north (die 241.7 by 301.9 um). The layout of run R13 placed at 64.0% and routed at 66% of the core. Run R16,
-on the frozen RTL and its smaller netlist, has a core of 239.4 by 299.2 um (die 241.5 by 301.3 um) and placed at
-64.6% and finished at 65.9%.
+south to north (die 241.7 by 301.9 um). Run R18, on the frozen RTL with the OCC change below, has that core (die
+241.70 by 301.86 um), placed at 64.7% and finished at 66.5% of the core.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 294741e, with the outline above. After freeze an RTL change needs a reason from a report,
 a review or a failing test, written in its commit. The first such change is 4fe1760, which the four-state netlist
-simulation of R13 called for.
+simulation of R13 called for. The second is 59f0e48, the synchronizer on each OCC's test_mode, which the timed OCC
+simulation of R16 called for (On-chip clock controllers).
 
 Arrangement
 -----------
 
-- The west band holds the ingress along the west pins, the eight FIFO regfiles in one column in bus-bit order
-  (8 x 28 = 224 um tall), and the writer with its rotator just east of them.
-- The 16 banks form the middle array in three rows of six slots. Columns are paired face to face with pins inward
-  (MY beside R0), and the pairs stand back to back, so three channels each serve six banks. The channels hold the
-  bank-side registers of both crossbars. Of the two spare slots, one takes the tag table and the other gives the
-  channels room.
+- The west band holds the ingress along the west pins, the eight FIFO regfiles in one column in bus-bit order, and
+  the writer with its rotator just east of them. The slices stand in pairs with a 4.32 um channel between pairs, so
+  the column is 8 x 28.08 + 3 x 4.32 = 237.6 um tall. About 1,000 nets cross the column from the ingress to the
+  writer, and over a macro only M6 runs west to east, so M2 and M4 cross in the channels as well.
+- The 16 banks form the middle array in three rows of six slots. Columns are paired face to face with pins inward (MY
+  beside R0), and the pairs stand back to back, so three channels each serve six banks. The channels hold the
+  bank-side registers of both crossbars. Of the two spare slots, the middle one of the east column takes the tag
+  table. The other is left open in the middle row, in the column nearest the core_clk pin, and the placer fills it
+  with the read-data selection of all 16 banks. The banks of the south and north rows reach it through the gaps
+  between the rows, so no read-data net has to cross over a bank.
 - The array is 6 x 16.72 = 100 um wide without channels and 3 x 84 = 252 um tall, leaving 32 um of height for
   halos and the south band.
 - The east band holds the engines, the context macros, the egress along the east pins and the tag-install side.
