@@ -7,9 +7,13 @@ port's TCP offload engine and its east edge one channel from the DMA, and takes 
 the south edge. The ports and their rules are in the Eupheme-RXDE interface, and the behaviour, clocking and reset
 lengths in the Eupheme-RXDE specification. These notes cover what the chip team must provide and keep.
 
-Figures marked R18 come from the final layout of run R18 (commit fb26a90), which the whole sign-off run judges.
-Sign-off figures marked R16 come from the whole sign-off run on the layout of run R16 (commit 83610f4) and stand until
-the run on R18 has reported. The block is not signed off yet.
+Figures marked R18 come from the final layout of run R18 (commit fb26a90) and from the whole sign-off run on it.
+Figures marked R16 come from the layout of run R16 (commit 83610f4) where R18 has none.
+
+The block is not signed off. The whole sign-off run on R18 ended with SIGNOFF FAIL on the electrical check alone:
+265 pins exceed the 320 ps slew limit at SS and 19 at the typical corner, in every mode. 229 of them are scan enable
+pins of scan flops, and the others lie on the scan_out gates and the buffers before them. The worst is 525.5 ps at SS.
+Every other check passed or had nothing to judge.
 
 Pins
 ====
@@ -99,41 +103,48 @@ pins counted, stays within the specification's 380 ps so that the trees match th
 
 The figures come from the project's own clock report on R18's final layout and its extracted parasitics
 (``make check-clocks``). The core_clk tree has 18,608 sinks, the rx_clk tree 3,586 and the ring_clk tree 93. On
-scan_clk the ring domain's insertion is 348.6 ps, in shift and in capture. Sign-off's own clock check had not
-reported for R16.
+scan_clk the ring domain's insertion is 348.6 ps, in shift and in capture.
+
+Sign-off's clock check passed all 27 items in R18. At every corner the registers on port paths lie within 15.1 ps of
+the mean arrival for core_clk and 10.8 ps for rx_clk, against 35.5 ps and 64 ps (5% of the period), and within
+29.9 ps for scan_clk in shift. The clock-pin slew at the typical corner is at most 26.6 ps.
 
 Port budgets count from the mean clock arrival at the block's registers (Eupheme-RXDE interface, Conventions). In
-the sign-off timing of R16 that arrival is as follows.
+the sign-off timing of R18 that arrival is as follows.
 
-.. list-table:: Clock arrival at the port registers, R16 sign-off timing
+.. list-table:: Mean clock arrival at the registers, R18 whole sign-off run
    :header-rows: 1
 
    * - Clock
      - SS
      - FF
-   * - core_clk
-     - 278.7 ps
-     - 193.5 ps
-   * - rx_clk
-     - 196.4 ps
-     - 128.1 ps
-   * - ring_clk
-     - 76.8 ps
-     - 49.2 ps
+   * - core_clk (func, capture)
+     - 269.1 ps
+     - 179.1 ps
+   * - rx_clk (func, capture)
+     - 239.7 ps
+     - 161.6 ps
+   * - ring_clk (func)
+     - 81.0 ps
+     - 52.3 ps
    * - scan_clk (shift)
-     - 282.7 ps
-     - 194.2 ps
+     - 301.6 ps
+     - 198.1 ps
+   * - scan_clk (capture, ring domain)
+     - 330.5 ps
+     - 209.2 ps
 
 Port budgets
 ============
 
 The budgets are those of the Eupheme-RXDE interface (Port budgets). The requirements give none for the west outputs,
 and the interface sets seg_ready and the drop report to the inputs' 570 ps on rx_clk, because the offload engine
-registers them as the block registers its segments. The slack check of R16's sign-off passed all 63 items, port
-paths included. The worst port slacks in functional mode were these (capture mode gives the same on the west and
-east ports).
+registers them as the block registers its segments. The slack check of R18's whole sign-off run passed all 63
+items, port paths included, with a worst setup slack of +12.5 ps at SS and a worst hold slack of +9.6 ps at FF. The
+worst port slacks in functional mode are these, and capture mode gives the same on the west and east ports. Each is
+the worst path into a port register or out to a port.
 
-.. list-table:: Port budgets and worst slack, R16 sign-off timing, functional mode
+.. list-table:: Port budgets and worst slack, R18 whole sign-off run, functional mode
    :header-rows: 1
    :widths: 24 10 22 22 22
 
@@ -145,37 +156,38 @@ east ports).
    * - seg_* inputs
      - rx_clk
      - 570 / 60 ps
-     - +370.6 ps (seg_data[50])
-     - +47.7 ps (seg_data[27])
+     - +278.8 ps (seg_data[136])
+     - +99.3 ps (seg_data[223])
    * - seg_ready, seg_drop_*
      - rx_clk
      - 570 / 0 ps
-     - +341.2 ps (seg_ready)
-     - +73.0 ps (seg_drop_len[1])
+     - +273.6 ps (seg_ready)
+     - +58.1 ps (seg_drop_valid)
    * - eg_*, tag_* inputs
      - core_clk
      - 285 / 0 ps
-     - +26.2 ps (eg_ready)
-     - +17.5 ps (tag_data[34])
+     - +17.9 ps (eg_ready)
+     - +29.9 ps (tag_data[25])
    * - eg_*, tag_* outputs
      - core_clk
      - 285 / 0 ps
-     - +109.6 ps (eg_addr[21])
-     - +59.0 ps (eg_data[181])
+     - +107.7 ps (eg_data[52])
+     - +51.1 ps (eg_data[280])
    * - ring_* inputs
      - ring_clk
      - 4.5 / 0 ns
-     - +4,467.4 ps
-     - +23.6 ps
+     - +4,657.4 ps (ring_out_ready)
+     - +55.8 ps (ring_in_data[24])
    * - ring_* outputs
      - ring_clk
      - 4.5 / 0 ns
-     - +4,914.6 ps
-     - +73.4 ps
+     - +4,979.5 ps (ring_out_data[6])
+     - +56.5 ps (ring_out_data[29])
 
-In both test modes the ring ports keep their 4.5 ns on scan_clk, and in capture their hold slack at FF is +8.9 ps. In
-shift every data port is timed on scan_clk with 5 ns outside the block each way. The worst hold of all ports is there,
-+4.0 ps at FF on seg_data[27], because the minimum input delay is 0.
+In both test modes the ring ports keep their 4.5 ns on scan_clk, and in capture their hold slack at FF is +38.6 ps
+(ring_in_data[24]). In shift every other data port is timed on scan_clk with 5 ns outside the block each way, and the
+minimum input delay is 0. The worst hold of all ports is there, +26.7 ps at FF on ring_in_data[24], with +28.2 ps on
+seg_data[223]. In R16 it was +4.0 ps on seg_data[27].
 
 Resets
 ======
