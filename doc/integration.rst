@@ -320,27 +320,36 @@ The block spends the requirements' 3% per rail inside itself, from its M9 pins t
 grid down to those pins adds to it and is budgeted by chip integration. The figures below rest on the kit's
 typical-only SRAM views and the specification's power figure for each macro, so they are estimates.
 
-.. list-table:: Power and static IR drop, R16 sign-off (estimates)
+.. list-table:: Power and static IR drop, R18 whole sign-off run (estimates)
    :header-rows: 1
 
    * - Figure
-     - R16
+     - R18
      - Limit
-   * - Total power at the typical corner (0.7 V), activity from a zero-delay simulation
-     - 290 mW
+   * - Total power at the typical corner (0.7 V), activity from a zero-delay simulation of the workload
+     - 290.4 mW
      -
-   * - The 28 SRAMs, at the specification's figure for each macro, which the analysis takes
-     - 79.5 mW
+   * - Standard cells (clock 17.6, sequential 37.5, combinational 26.8 mW)
+     - 81.9 mW
+     -
+   * - The 28 SRAMs as the analysis counts them
+     - 208.5 mW
      -
    * - Static IR drop, VDD
-     - 2.20% (15.4 mV)
+     - 2.24% (15.7 mV)
      - 3%
    * - Static IR drop, VSS
      - 1.80% (12.6 mV)
      - 3%
 
-The zero-delay activity leaves glitch power out. The check takes its percentages of the typical 0.7 V. Both drops
-are also under 18.9 mV, which is 3% of the 0.63 V of the SS corner.
+The SRAM figure is the sum of two parts. 79.5 mW is the specification's figure for each macro, and 129.0 mW is
+what the analysis takes from the SRAMs' own typical views at the workload's activity. If the specification's
+figure is meant as each macro's whole power, the SRAMs are counted twice, and the total and both drops are high
+rather than low. R16 gave the same total, and drops within 0.04 points of these.
+
+The zero-delay activity leaves glitch power out. The check takes its percentages of the typical 0.7 V. The worst
+drop on both rails lies at context-state macro 1, at (206.7, 150.7) um. Both drops are also under 18.9 mV,
+which is 3% of the 0.63 V of the SS corner.
 
 Constraints by mode
 ===================
