@@ -376,9 +376,10 @@ Timing exceptions
 -----------------
 
 Every exception of the three modes is listed here. There is no multicycle path, no ``set_disable_timing`` and no
-clock group, and the sign-off command's procedure file that each mode file sources defines procedures only. No exception acts on a path
-inside one clock. Every false path is a hold false path between asynchronous clocks or from an input with no clock,
-and the rows of sign-off's exceptions audit for paths inside each clock are empty in every mode.
+clock group, and the sign-off command's procedure file that each mode file sources defines procedures only. No
+exception acts on a path inside one clock. Every false path is a hold false path between asynchronous clocks or from
+an input with no clock, and the rows of sign-off's exceptions audit for paths inside each clock are empty in every
+mode (R18). Sign-off's exceptions, constrained and sdc checks passed in R18.
 
 .. list-table::
    :header-rows: 1
@@ -396,9 +397,10 @@ and the rows of sign-off's exceptions audit for paths inside each clock are empt
      - Every path between two clocks ends in a two-flop synchronizer or is a word held stable behind one (Gray
        pointers and descriptor words of the FIFOs, release and drop mailboxes, peer reset, ring handshakes). The
        bound keeps the bits of a pointer or word within one cycle of the sampling clock.
-     - Sign-off's crossings check (9 of 9 in R16) shows each synchronizer and qualified word. It does not judge
+     - Sign-off's crossings check (9 of 9 items and 20,154 crossings in R18, of which 20,104 are qualified words)
+       shows each synchronizer and qualified word. It does not judge
        Gray coding or the stability of held words, and no bench assertion checks them. The bench's workload and
-       reset runs exercise them end to end. The slack check of R16 meets the bounds.
+       reset runs exercise them end to end. The slack check of R18 meets the bounds.
    * - ``set_false_path -hold`` on the same pairs
      - crossings.sdc, 19 and 20
      - all
@@ -421,14 +423,17 @@ and the rows of sign-off's exceptions audit for paths inside each clock are empt
      - scan_in reaches only the scan inputs of the chains' first flops, which take it only while scan_en is 1.
        Case analysis holds scan_en at 0 in these modes. In shift scan_in is timed on scan_clk.
      - In func the equivalence proof of the final netlist against the RTL, with scan_en and test_mode at 0, shows
-       that scan_in reaches no functional state (R16). In capture there is no proof or assertion. It rests on the
-       same scan_en select.
+       that scan_in reaches no functional state (R16). The proof was not run on R18. Sign-off's comparison of R18's
+       final netlist with the RTL, with scan_en at 0, passed, but 197 of its 71,132 compare points rest on 20,000
+       random cycles and not on proof. In capture there is no proof or assertion. It rests on the same scan_en
+       select.
    * - ``set_case_analysis`` 0 on test_mode and scan_en
      - func.sdc, 6 and 7
      - func
      - The tester holds both low in functional mode. The OCC muxes select the functional clocks and the OCC enables
        are gated off, so scan_clk, occ_core_en and occ_rx_en are blocked.
-     - Equivalence proof of the final netlist with both at 0 (R16).
+     - Equivalence proof of the final netlist with both at 0 (R16), and sign-off's comparison with the RTL with
+       scan_en at 0 (R18).
    * - ``set_case_analysis`` 1 on test_mode and scan_en
      - shift.sdc, 6 and 7
      - shift
@@ -442,18 +447,17 @@ and the rows of sign-off's exceptions audit for paths inside each clock are empt
      - OCC netlist simulation on the final netlist (R18): two pulses per capture in 1,024 captures, no short
        pulse at 2,560 mode changes.
 
-The endpoints that each exception covers are counted by sign-off's exceptions audit. Those of func and shift come
-from the whole sign-off run of R16. The R16 run had not written its capture audit, so the capture column comes from
-the early run (``signoff run --early``) on the placed layout before R16, with the same constraints.
+The endpoints that each exception covers are counted by sign-off's exceptions audit, here in the whole sign-off run
+of R18 at SS.
 
 .. list-table:: Endpoints covered, by file and line
    :header-rows: 1
 
    * - Lines
      - Paths
-     - func (R16)
-     - shift (R16)
-     - capture (early run)
+     - func (R18)
+     - shift (R18)
+     - capture (R18)
    * - crossings.sdc 17, 19
      - core_clk to rx_clk
      - 107
@@ -491,12 +495,13 @@ the early run (``signoff run --early``) on the placed layout before R16, with th
      - 12
    * - test.sdc 9, 10
      - scan_in
-     - 22
+     - 31
      - not set
-     - 30
+     - 31
 
 In shift only the OCC control flops run on core_clk and rx_clk, so the crossing lines match nothing there. They
-match in the other two modes. The early run counted 30 scan_in endpoints in func as well, on the placed layout.
+match in the other two modes. The crossing counts equal those of R16. The scan_in count follows the buffering of the
+layout (22 in R16's whole run, 30 in an early run on a placed layout).
 
 Hand-off views
 ==============
