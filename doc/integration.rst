@@ -7,15 +7,22 @@ port's TCP offload engine and its east edge one channel from the DMA, and takes 
 the south edge. The ports and their rules are in the Eupheme-RXDE interface, and the behaviour, clocking and reset
 lengths in the Eupheme-RXDE specification. These notes cover what the chip team must provide and keep.
 
-Figures marked R16 come from that run's final layout (commit 83610f4) and will be replaced by those of the final
-sign-off run. The block is not signed off yet.
+Figures marked R18 come from the final layout of run R18 (commit fb26a90) and from the whole sign-off run on it.
+Figures marked R16 come from the layout of run R16 (commit 83610f4) where R18 has none.
+
+The block is not signed off. The whole sign-off run on R18 ended with SIGNOFF FAIL on the electrical check alone:
+265 pins exceed the 320 ps slew limit at SS and 19 at the typical corner, in every mode. 229 of them are scan enable
+pins of scan flops, and the others lie on the scan_out gates and the buffers before them. The worst is 525.5 ps at SS.
+Every other check passed or had nothing to judge.
 
 Pins
 ====
 
-The die of R16 is 241.5 um west to east and 301.3 um south to north. Positions below are from its final layout,
-measured from the south-west corner. The clock and scan pins are fixed by the floorplan script. The others are
-placed by the pin placer inside their edge, so they can move by a few microns from one layout to the next.
+The die of R18 is 241.70 um west to east and 301.86 um south to north. Positions below are from its final layout,
+measured from the south-west corner. core_clk, rx_clk, scan_clk and the scan pins are fixed by the floorplan script,
+and each 64-bit slice of seg_data is held beside its own FIFO macro. The other pins are placed by the pin placer
+inside their edge, so they can move by tens of microns from one layout to the next, as they did between R16 and
+R18.
 
 .. list-table::
    :header-rows: 1
@@ -26,28 +33,29 @@ placed by the pin placer inside their edge, so they can move by a few microns fr
      - Ports
      - Pins
      - Layers
-     - Position (R16)
+     - Position (R18)
    * - West
      - TCP offload engine
      - Segments in (578), seg_ready and the drop report out (60), on rx_clk
      - 638
      - M4, M6
-     - seg_data in bit order beside the FIFO column, bit 0 at y = 45.8 um and bit 511 at 248.3 um. The other
-       seg_* pins lie between y = 38.5 and 199.9 um, seg_ready and the drop report between 99.0 and 139.2 um
+     - seg_data in bit order beside the FIFO column, bit 0 at y = 39.6 um and bit 511 at 255.1 um. The other
+       seg_* pins lie between y = 143.8 and 297.6 um, seg_ready and the drop report between 147.9 and 233.9 um
    * - East
      - DMA
      - Egress stream (604) and tag install (74), on core_clk
      - 678
      - M4, M6
-     - eg_* between y = 65.2 and 252.4 um, tag_* between 133.5 and 190.0 um
+     - eg_* between y = 46.4 and 245.6 um, tag_* between 109.0 and 171.3 um
    * - South
      - Clock, reset, ring and test distribution
      - Clocks (4), resets (3), ring (68), test (36)
      - 111
      - M5, M7
-     - rx_clk at x = 20.3 um, resets between 45.7 and 47.1 um, ring ports between 47.5 and 63.2 um, ring_clk at
-       84.1 um, test_mode, scan_en and the OCC enables between 84.2 and 86.3 um, scan_clk at 117.8 um and core_clk
-       at 120.8 um. Chain k has its scan_in and scan_out 1 um apart, centred at x = 1.08 + (k + 0.5) x 14.96 um
+     - rx_clk at x = 20.3 um, core_rst_n at 43.1 um, rx_rst_n at 55.4 um, ring_rst_n at 62.1 um, ring ports
+       between 62.6 and 71.6 um, ring_clk at 72.8 um, test_mode, scan_en and the OCC enables between 73.4 and
+       75.0 um, scan_clk at 117.9 um and core_clk at 120.9 um. Chain k has its scan_in and scan_out about 1 um
+       apart, centred within 0.05 um of x = 1.1 + (k + 0.5) x 14.97 um
    * - Top
      - NIC power grid
      - VDD and VSS
@@ -63,7 +71,7 @@ ring_clk, and the block needs no phase relation between them. Each pin drives a 
 root of its tree, inside the block. The insertion delay from pin to flop, through the OCC and with the SRAM clock
 pins counted, stays within the specification's 380 ps so that the trees match the neighbours'.
 
-.. list-table:: Clock pins, R16 clock report (late arrival at SS with derates)
+.. list-table:: Clock pins, R18 clock report (late arrival at SS with derates)
    :header-rows: 1
    :widths: 12 16 26 24 22
 
@@ -75,17 +83,17 @@ pins counted, stays within the specification's 380 ps so that the trees match th
    * - core_clk
      - 1.41 GHz
      - Core OCC, core_clk tree
-     - 306.1 ps insertion, 19.8 ps skew
-     - 312.9 ps insertion
+     - 299.1 ps insertion, 24.0 ps skew
+     - 327.8 ps insertion, 24.0 ps skew
    * - rx_clk
      - 781.25 MHz
      - rx OCC, rx_clk tree
-     - 224.4 ps insertion, 17.9 ps skew
-     - 293.5 ps insertion
+     - 261.1 ps insertion, 14.5 ps skew
+     - 334.3 ps insertion, 14.5 ps skew
    * - ring_clk
      - 100 MHz
      - Ring clock mux, ring node
-     - No limit, not reported
+     - 88.2 ps insertion, 2.0 ps skew in func (no limit)
      - Not used
    * - scan_clk
      - 100 MHz
@@ -93,42 +101,50 @@ pins counted, stays within the specification's 380 ps so that the trees match th
      - Ring domain in capture
      - All three domains
 
-The figures come from the project's own clock report on R16's final layout and its extracted parasitics
-(``make check-clocks``). The R16 record gives the shift-mode insertion delays but not the shift-mode skew, which the
-report held under 60 ps. Sign-off's own clock check had not reported for R16.
+The figures come from the project's own clock report on R18's final layout and its extracted parasitics
+(``make check-clocks``). The core_clk tree has 18,608 sinks, the rx_clk tree 3,586 and the ring_clk tree 93. On
+scan_clk the ring domain's insertion is 348.6 ps, in shift and in capture.
+
+Sign-off's clock check passed all 27 items in R18. At every corner the registers on port paths lie within 15.1 ps of
+the mean arrival for core_clk and 10.8 ps for rx_clk, against 35.5 ps and 64 ps (5% of the period), and within
+29.9 ps for scan_clk in shift. The clock-pin slew at the typical corner is at most 26.6 ps.
 
 Port budgets count from the mean clock arrival at the block's registers (Eupheme-RXDE interface, Conventions). In
-the sign-off timing of R16 that arrival is as follows.
+the sign-off timing of R18 that arrival is as follows.
 
-.. list-table:: Clock arrival at the port registers, R16 sign-off timing
+.. list-table:: Mean clock arrival at the registers, R18 whole sign-off run
    :header-rows: 1
 
    * - Clock
      - SS
      - FF
-   * - core_clk
-     - 278.7 ps
-     - 193.5 ps
-   * - rx_clk
-     - 196.4 ps
-     - 128.1 ps
-   * - ring_clk
-     - 76.8 ps
-     - 49.2 ps
+   * - core_clk (func, capture)
+     - 269.1 ps
+     - 179.1 ps
+   * - rx_clk (func, capture)
+     - 239.7 ps
+     - 161.6 ps
+   * - ring_clk (func)
+     - 81.0 ps
+     - 52.3 ps
    * - scan_clk (shift)
-     - 282.7 ps
-     - 194.2 ps
+     - 301.6 ps
+     - 198.1 ps
+   * - scan_clk (capture, ring domain)
+     - 330.5 ps
+     - 209.2 ps
 
 Port budgets
 ============
 
 The budgets are those of the Eupheme-RXDE interface (Port budgets). The requirements give none for the west outputs,
 and the interface sets seg_ready and the drop report to the inputs' 570 ps on rx_clk, because the offload engine
-registers them as the block registers its segments. The slack check of R16's sign-off passed all 63 items, port
-paths included. The worst port slacks in functional mode were these (capture mode gives the same on the west and
-east ports).
+registers them as the block registers its segments. The slack check of R18's whole sign-off run passed all 63
+items, port paths included, with a worst setup slack of +12.5 ps at SS and a worst hold slack of +9.6 ps at FF. The
+worst port slacks in functional mode are these, and capture mode gives the same on the west and east ports. Each is
+the worst path into a port register or out to a port.
 
-.. list-table:: Port budgets and worst slack, R16 sign-off timing, functional mode
+.. list-table:: Port budgets and worst slack, R18 whole sign-off run, functional mode
    :header-rows: 1
    :widths: 24 10 22 22 22
 
@@ -140,37 +156,38 @@ east ports).
    * - seg_* inputs
      - rx_clk
      - 570 / 60 ps
-     - +370.6 ps (seg_data[50])
-     - +47.7 ps (seg_data[27])
+     - +278.8 ps (seg_data[136])
+     - +99.3 ps (seg_data[223])
    * - seg_ready, seg_drop_*
      - rx_clk
      - 570 / 0 ps
-     - +341.2 ps (seg_ready)
-     - +73.0 ps (seg_drop_len[1])
+     - +273.6 ps (seg_ready)
+     - +58.1 ps (seg_drop_valid)
    * - eg_*, tag_* inputs
      - core_clk
      - 285 / 0 ps
-     - +26.2 ps (eg_ready)
-     - +17.5 ps (tag_data[34])
+     - +17.9 ps (eg_ready)
+     - +29.9 ps (tag_data[25])
    * - eg_*, tag_* outputs
      - core_clk
      - 285 / 0 ps
-     - +109.6 ps (eg_addr[21])
-     - +59.0 ps (eg_data[181])
+     - +107.7 ps (eg_data[52])
+     - +51.1 ps (eg_data[280])
    * - ring_* inputs
      - ring_clk
      - 4.5 / 0 ns
-     - +4,467.4 ps
-     - +23.6 ps
+     - +4,657.4 ps (ring_out_ready)
+     - +55.8 ps (ring_in_data[24])
    * - ring_* outputs
      - ring_clk
      - 4.5 / 0 ns
-     - +4,914.6 ps
-     - +73.4 ps
+     - +4,979.5 ps (ring_out_data[6])
+     - +56.5 ps (ring_out_data[29])
 
-In both test modes the ring ports keep their 4.5 ns on scan_clk, and in capture their hold slack at FF is +8.9 ps. In
-shift every data port is timed on scan_clk with 5 ns outside the block each way. The worst hold of all ports is there,
-+4.0 ps at FF on seg_data[27], because the minimum input delay is 0.
+In both test modes the ring ports keep their 4.5 ns on scan_clk, and in capture their hold slack at FF is +38.6 ps
+(ring_in_data[24]). In shift every other data port is timed on scan_clk with 5 ns outside the block each way, and the
+minimum input delay is 0. The worst hold of all ports is there, +26.7 ps at FF on ring_in_data[24], with +28.2 ps on
+seg_data[223]. In R16 it was +4.0 ps on seg_data[27].
 
 Resets
 ======
@@ -262,7 +279,7 @@ Test
 The block has 16 scan chains, each inside one domain. Chain k runs from scan_in[k] to scan_out[k], and which domain
 it serves follows from the placement, so the netlist with scan is the reference for the pattern generator.
 
-.. list-table:: Scan chains, R16
+.. list-table:: Scan chains, R18
    :header-rows: 1
 
    * - Domain
@@ -303,27 +320,36 @@ The block spends the requirements' 3% per rail inside itself, from its M9 pins t
 grid down to those pins adds to it and is budgeted by chip integration. The figures below rest on the kit's
 typical-only SRAM views and the specification's power figure for each macro, so they are estimates.
 
-.. list-table:: Power and static IR drop, R16 sign-off (estimates)
+.. list-table:: Power and static IR drop, R18 whole sign-off run (estimates)
    :header-rows: 1
 
    * - Figure
-     - R16
+     - R18
      - Limit
-   * - Total power at the typical corner (0.7 V), activity from a zero-delay simulation
-     - 290 mW
+   * - Total power at the typical corner (0.7 V), activity from a zero-delay simulation of the workload
+     - 290.4 mW
      -
-   * - The 28 SRAMs, at the specification's figure for each macro, which the analysis takes
-     - 79.5 mW
+   * - Standard cells (clock 17.6, sequential 37.5, combinational 26.8 mW)
+     - 81.9 mW
+     -
+   * - The 28 SRAMs as the analysis counts them
+     - 208.5 mW
      -
    * - Static IR drop, VDD
-     - 2.20% (15.4 mV)
+     - 2.24% (15.7 mV)
      - 3%
    * - Static IR drop, VSS
      - 1.80% (12.6 mV)
      - 3%
 
-The zero-delay activity leaves glitch power out. The check takes its percentages of the typical 0.7 V. Both drops
-are also under 18.9 mV, which is 3% of the 0.63 V of the SS corner.
+The SRAM figure is the sum of two parts. 79.5 mW is the specification's figure for each macro, and 129.0 mW is
+what the analysis takes from the SRAMs' own typical views at the workload's activity. If the specification's
+figure is meant as each macro's whole power, the SRAMs are counted twice, and the total and both drops are high
+rather than low. R16 gave the same total, and drops within 0.04 points of these.
+
+The zero-delay activity leaves glitch power out. The check takes its percentages of the typical 0.7 V. The worst
+drop on both rails lies at context-state macro 1, at (206.7, 150.7) um. Both drops are also under 18.9 mV,
+which is 3% of the 0.63 V of the SS corner.
 
 Constraints by mode
 ===================
@@ -350,9 +376,10 @@ Timing exceptions
 -----------------
 
 Every exception of the three modes is listed here. There is no multicycle path, no ``set_disable_timing`` and no
-clock group, and the sign-off command's procedure file that each mode file sources defines procedures only. No exception acts on a path
-inside one clock. Every false path is a hold false path between asynchronous clocks or from an input with no clock,
-and the rows of sign-off's exceptions audit for paths inside each clock are empty in every mode.
+clock group, and the sign-off command's procedure file that each mode file sources defines procedures only. No
+exception acts on a path inside one clock. Every false path is a hold false path between asynchronous clocks or from
+an input with no clock, and the rows of sign-off's exceptions audit for paths inside each clock are empty in every
+mode (R18). Sign-off's exceptions, constrained and sdc checks passed in R18.
 
 .. list-table::
    :header-rows: 1
@@ -370,9 +397,10 @@ and the rows of sign-off's exceptions audit for paths inside each clock are empt
      - Every path between two clocks ends in a two-flop synchronizer or is a word held stable behind one (Gray
        pointers and descriptor words of the FIFOs, release and drop mailboxes, peer reset, ring handshakes). The
        bound keeps the bits of a pointer or word within one cycle of the sampling clock.
-     - Sign-off's crossings check (9 of 9 in R16) shows each synchronizer and qualified word. It does not judge
+     - Sign-off's crossings check (9 of 9 items and 20,154 crossings in R18, of which 20,104 are qualified words)
+       shows each synchronizer and qualified word. It does not judge
        Gray coding or the stability of held words, and no bench assertion checks them. The bench's workload and
-       reset runs exercise them end to end. The slack check of R16 meets the bounds.
+       reset runs exercise them end to end. The slack check of R18 meets the bounds.
    * - ``set_false_path -hold`` on the same pairs
      - crossings.sdc, 19 and 20
      - all
@@ -395,39 +423,41 @@ and the rows of sign-off's exceptions audit for paths inside each clock are empt
      - scan_in reaches only the scan inputs of the chains' first flops, which take it only while scan_en is 1.
        Case analysis holds scan_en at 0 in these modes. In shift scan_in is timed on scan_clk.
      - In func the equivalence proof of the final netlist against the RTL, with scan_en and test_mode at 0, shows
-       that scan_in reaches no functional state (R16). In capture there is no proof or assertion. It rests on the
-       same scan_en select.
+       that scan_in reaches no functional state (R16). The proof was not run on R18. Sign-off's comparison of R18's
+       final netlist with the RTL, with scan_en at 0, passed, but 197 of its 71,132 compare points rest on 20,000
+       random cycles and not on proof. In capture there is no proof or assertion. It rests on the same scan_en
+       select.
    * - ``set_case_analysis`` 0 on test_mode and scan_en
      - func.sdc, 6 and 7
      - func
      - The tester holds both low in functional mode. The OCC muxes select the functional clocks and the OCC enables
        are gated off, so scan_clk, occ_core_en and occ_rx_en are blocked.
-     - Equivalence proof of the final netlist with both at 0 (R16).
+     - Equivalence proof of the final netlist with both at 0 (R16), and sign-off's comparison with the RTL with
+       scan_en at 0 (R18).
    * - ``set_case_analysis`` 1 on test_mode and scan_en
      - shift.sdc, 6 and 7
      - shift
      - All three domains run on scan_clk through their muxes, and ring_clk is blocked.
-     - Scan shift simulation through every chain on the final netlist (R16).
+     - Scan shift simulation through every chain on the final netlist (R18).
    * - ``set_case_analysis`` 1 on test_mode, 0 on scan_en
      - capture.sdc, 6 and 7
      - capture
      - The OCCs issue their pulse pairs on the functional clocks, the ring domain is on scan_clk, and ring_clk is
        blocked.
-     - OCC netlist simulation on the final netlist (R16): two pulses per capture, no short pulse at 2,560 mode
-       changes.
+     - OCC netlist simulation on the final netlist (R18): two pulses per capture in 1,024 captures, no short
+       pulse at 2,560 mode changes.
 
-The endpoints that each exception covers are counted by sign-off's exceptions audit. Those of func and shift come
-from the whole sign-off run of R16. The R16 run had not written its capture audit, so the capture column comes from
-the early run (``signoff run --early``) on the placed layout before R16, with the same constraints.
+The endpoints that each exception covers are counted by sign-off's exceptions audit, here in the whole sign-off run
+of R18 at SS.
 
 .. list-table:: Endpoints covered, by file and line
    :header-rows: 1
 
    * - Lines
      - Paths
-     - func (R16)
-     - shift (R16)
-     - capture (early run)
+     - func (R18)
+     - shift (R18)
+     - capture (R18)
    * - crossings.sdc 17, 19
      - core_clk to rx_clk
      - 107
@@ -465,12 +495,13 @@ the early run (``signoff run --early``) on the placed layout before R16, with th
      - 12
    * - test.sdc 9, 10
      - scan_in
-     - 22
+     - 31
      - not set
-     - 30
+     - 31
 
 In shift only the OCC control flops run on core_clk and rx_clk, so the crossing lines match nothing there. They
-match in the other two modes. The early run counted 30 scan_in endpoints in func as well, on the placed layout.
+match in the other two modes. The crossing counts equal those of R16. The scan_in count follows the buffering of the
+layout (22 in R16's whole run, 30 in an early run on a placed layout).
 
 Hand-off views
 ==============
