@@ -819,6 +819,12 @@ Each reset alone
 Every handshake between domains returns to idle when either side resets. No port accepts a transfer while the logic
 behind it is in reset. What each port shows during and after each reset is given in the Eupheme-RXDE interface.
 
+The ready and valid outputs of the rx and core domains (seg_ready, seg_drop_valid, eg_valid, tag_ready) are masked
+by the domain's synchronized reset as well as cleared by it, so they are low from the moment the reset asserts. The
+flops behind them clear only on a clock edge, and at power-up each OCC's test-mode synchronizer starts in a random
+state and can hold its domain's clock for two cycles before it settles. The ring clock has no OCC, and ring_out_valid
+clears on the first ring_clk edge.
+
 Minimum lengths
 ---------------
 

@@ -109,7 +109,9 @@ module egress
   end
 
   // EAST PORT
-  assign eg_valid = port_valid_q;
+  // Masked by the reset as well as cleared, since at power-up the OCC can hold the core
+  // tree for two cycles and the flop clears only on an edge.
+  assign eg_valid = port_valid_q && rst_n;
   assign {eg_kind, eg_data, eg_addr, eg_bytes, eg_ctx, eg_conn} = port_word_q;
 
 endmodule

@@ -236,7 +236,9 @@ module ingress
     end
   end
 
-  assign seg_drop_valid = drop_valid_q;
+  // The reset masks the report directly. At power-up the OCC can hold the rx tree for two
+  // cycles while its test-mode synchronizer settles, and the flop clears only on an edge.
+  assign seg_drop_valid = drop_valid_q && rst_n;
   assign seg_drop_conn = drop_conn_q;
   assign seg_drop_seq = drop_seq_q;
   assign seg_drop_len = drop_len_q;
