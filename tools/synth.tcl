@@ -38,7 +38,12 @@ set clock_cells [get_cells -hierarchical {*.u_icg *.u_mux *.u_select_inv}]
 puts "clock cells kept: [llength $clock_cells]"
 set_dont_touch $clock_cells
 
-synthesize -stages $build/stages
+# EFFORT
+# The engines' CRC folds set the clock, and their mapping moves by about 2% of the period
+# with any change of the text. The two-gate reset mask of 6a7942e remapped the header CRC
+# of engine 0 some 50 ps slower, and the layout then missed by 35 ps after repair on the
+# global routes. High effort also builds at medium and keeps the better of the two.
+synthesize -effort high -stages $build/stages
 report_results
 report_cell_usage > $build/synth_cells.txt
 report_estimate -path_count 4 > $build/synth_estimate.txt
