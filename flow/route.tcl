@@ -77,6 +77,7 @@ if {[file exists $congestion_report]} {
 }
 puts "route overflow $overflow"
 if {$overflow > 0} {
+    write_db $build/7_route_global.odb
     error "global route overflows by $overflow tracks, see $congestion_report"
 }
 
