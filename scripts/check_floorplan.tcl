@@ -259,8 +259,9 @@ proc clock_root {iterm} {
     }
     return ""
 }
-# Buffers that repair put on a chain are followed to the next SI pin, and the last
-# flop reaches scan_out through the chain's own AND gate with scan_en (input A).
+# Buffers and inverters that repair put on a chain, clock inverters among them, are
+# followed to the next SI pin, and the last flop reaches scan_out through the chain's
+# own AND gate with scan_en (input A).
 proc chain_step {net chain} {
     set found [list "" 0]
     set queue [list $net]
@@ -277,7 +278,7 @@ proc chain_step {net chain} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
                 lset found 0 $inst
-            } elseif {[regexp {^(BUF|INV|HB)} $master]
+            } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]
                 || ([$inst getName] eq "scan_out_gate_$chain" && [string match AND2* $master]
                     && [[$iterm getMTerm] getName] eq "A")} {
                 foreach output [$inst getITerms] {
