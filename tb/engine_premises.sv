@@ -71,7 +71,7 @@ module engine_premises
   end
 
   assert property (@(posedge clk) set_up |-> !(other_opcode && lookup_done))
-    else $error("tag lookup complete beside iSCSI opcode %h in engine context %0d", pdu_type, ctx);
+    else $error("tag lookup complete beside iSCSI opcode %h in context %0d", $sampled(pdu_type), $sampled(ctx));
 
   // OVER-CAP LOSS FLAG
   // after_apart: lost_after is high only through the write for an over-cap
@@ -101,7 +101,7 @@ module engine_premises
   // so the drain pointer, the give-back flag and the saved fields agree. Only
   // the saved phase differs.
   assert property (@(posedge clk) set_up && lost_apart |-> state != RUN && !passed_section && consumed == pdu_start)
-    else $error("over-cap loss flag read in state %0d of context %0d", state, ctx);
+    else $error("over-cap loss flag read in state %0d of context %0d", $sampled(state), $sampled(ctx));
 
   // A word saved in that state is never restored. The next grant of its context
   // must be fresh, or come after a core reset, whose sweep rewrites every word.
@@ -119,7 +119,7 @@ module engine_premises
   end
 
   assert property (@(posedge clk) set_up && rst_n && gnt_valid && !gnt_fresh |-> !saved_apart[gnt_ctx])
-    else $error("context %0d restored from a word saved with the over-cap loss flag", gnt_ctx);
+    else $error("context %0d restored from a word saved with the over-cap loss flag", $sampled(gnt_ctx));
 
 endmodule
 
