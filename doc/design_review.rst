@@ -6,7 +6,7 @@ The plan was reviewed against the Eupheme-RXDE requirements before design work, 
 worked concrete cases through it. R1 to R14 are that review's findings. S1 to S5 are the cases of a second review of
 the plan that held. M1 to M3 are the counterexamples of the message model, each kept as a case in ``tests/cases``. V1 to V7 are the control
 mutants that survived the R14 and R18 draws, each with the run or proof that answers it (``make formal`` runs the proofs).
-C1 to C4 are the findings of the closure runs R17 and R18.
+C1 to C4 are the findings of the closure runs R17 and R18, C5 and C6 those of R21 and R22.
 Each fix below is in the Eupheme-RXDE specification and, where it shows at a port, in the Eupheme-RXDE interface.
 The last column names the testbench runs (the ``+test`` names), and the message and pipeline models are the two
 Murphi models run by ``make model``. A run marked planned is not yet in the testbench, and a weakness of a run is named beside it.
@@ -186,13 +186,17 @@ Murphi models run by ``make model``. A run marked planned is not yet in the test
        released at once.
      - Minor
      - None. Argued in R19, not proved.
-     - digests (close inside the header digest of an over-cap PDU), which passes with and without the mutant
+     - digests (close inside the header digest of an over-cap PDU), which passes with and without the mutant;
+       bench assertions on the argument's premises in every engine (``tb/engine_premises.sv``), which hold in all
+       twelve runs with and without the mutant and fail on two scratch RTL copies that break a premise
    * - V4
      - Mutant 96 forces ``is_data`` for every iSCSI PDU in engine 0. It is read only with a finished lookup, and an
        iSCSI lookup starts only after the opcode has named Data-In.
      - Minor
-     - None. Argued in R19. A proof by induction was not closed.
-     - digests (non-data iSCSI PDUs with live tags on every engine), which passes with the mutant
+     - None. Argued in R19. Proofs by induction, in R19 and again with the assertion below, did not close.
+     - digests (non-data iSCSI PDUs with live tags on every engine), which passes with the mutant; a bench
+       assertion that no lookup completes beside a non-Data-In iSCSI header, which holds in all twelve runs with
+       and without the mutant and fails in 10 of 12 on a scratch RTL copy that lets any opcode complete
    * - V5
      - Mutant 97 keeps the in-flight live flags of a beat reader through a reset.
      - Minor
@@ -239,3 +243,18 @@ Murphi models run by ``make model``. A run marked planned is not yet in the test
      - Moderate
      - The slices stand in pairs with a 4.32 um channel between pairs, where M2 and M4 cross as well.
      - R18: no overflow at global route
+   * - C5
+     - At power-up each OCC's test-mode synchronizer starts in a random state and can hold its domain's tree for
+       two cycles. The flops behind seg_drop_valid and eg_valid clear only on an edge, so either output could stay
+       high in the first cycles of the power-up reset. Sign-off's gate-level simulation from drawn start values
+       showed it for seg_drop_valid on R21 (seed 3, all twelve runs).
+     - Moderate
+     - Both outputs are masked by their domain's synchronized reset, as seg_ready and tag_ready were (6a7942e).
+     - R22: gatesim 24 of 24
+   * - C6
+     - The synthesized netlist of the reset mask mapped the header CRC of engine 0 some 50 ps slower, and the
+       layout missed by 35 ps with overflow, because the CRC folds set the clock and their mapping moves by about
+       2% of the period with any change of the text.
+     - Moderate
+     - Synthesis at high effort; the repair prices area low from the tree stage.
+     - R22: +17.0 ps routed, 0 overflow. The SLVT share rose to 34.3% of 35%

@@ -10,10 +10,12 @@ lengths in the Eupheme-RXDE specification. These notes cover what the chip team 
 Figures marked R18 come from the final layout of run R18 (commit fb26a90) and from the whole sign-off run on it.
 Figures marked R16 come from the layout of run R16 (commit 83610f4) where R18 has none.
 
-The block is not signed off. The whole sign-off run on R18 ended with SIGNOFF FAIL on the electrical check alone:
-265 pins exceed the 320 ps slew limit at SS and 19 at the typical corner, in every mode. 229 of them are scan enable
-pins of scan flops, and the others lie on the scan_out gates and the buffers before them. The worst is 525.5 ps at SS.
-Every other check passed or had nothing to judge.
+The block is not signed off. The current layout is R22 (commit 0fac4d8), whose RTL masks seg_drop_valid and
+eg_valid with their domain's reset (Resets, below). Its die is 240.84 x 300.78 um, and its pin positions, clock
+arrivals, port slacks, exception counts and power differ from R18's. They will be taken into these notes from the
+whole sign-off run on R22, which has not been made. On R22 sign-off's gate-level simulation, equivalence and
+comparison with the RTL passed, and the project's clock report gives core_clk 294.4 ps insertion and 29.2 ps skew
+(315.7 ps in shift) and rx_clk 257.7 ps and 18.7 ps (306.1 ps in shift).
 
 Pins
 ====
@@ -200,6 +202,11 @@ clocks running. Each enters a two-flop synchronizer of its own domain. At power-
 #. Assert the three resets and hold them for at least 80 ns.
 #. Release them in any order. Segments, tag installs and ring accesses may then be offered at once. They wait for
    their ready, as below.
+
+seg_ready, seg_drop_valid, eg_valid and tag_ready are low from the moment their domain's reset asserts, also at
+power-up. The data outputs mean nothing while their valid is low. A domain's flops take the reset from the third
+edge of its clock at the latest, since an OCC can hold its tree for two cycles at power-up while its test-mode
+synchronizer settles.
 
 .. list-table:: What each reset does
    :header-rows: 1
@@ -423,7 +430,7 @@ mode (R18). Sign-off's exceptions, constrained and sdc checks passed in R18.
      - scan_in reaches only the scan inputs of the chains' first flops, which take it only while scan_en is 1.
        Case analysis holds scan_en at 0 in these modes. In shift scan_in is timed on scan_clk.
      - In func the equivalence proof of the final netlist against the RTL, with scan_en and test_mode at 0, shows
-       that scan_in reaches no functional state (R16). The proof was not run on R18. Sign-off's comparison of R18's
+       that scan_in reaches no functional state (R16, R20 and R22). Sign-off's comparison of R18's
        final netlist with the RTL, with scan_en at 0, passed, but 197 of its 71,132 compare points rest on 20,000
        random cycles and not on proof. In capture there is no proof or assertion. It rests on the same scan_en
        select.
@@ -432,7 +439,7 @@ mode (R18). Sign-off's exceptions, constrained and sdc checks passed in R18.
      - func
      - The tester holds both low in functional mode. The OCC muxes select the functional clocks and the OCC enables
        are gated off, so scan_clk, occ_core_en and occ_rx_en are blocked.
-     - Equivalence proof of the final netlist with both at 0 (R16), and sign-off's comparison with the RTL with
+     - Equivalence proof of the final netlist with both at 0 (R16, R20 and R22), and sign-off's comparison with the RTL with
        scan_en at 0 (R18).
    * - ``set_case_analysis`` 1 on test_mode and scan_en
      - shift.sdc, 6 and 7

@@ -206,5 +206,41 @@ synthesized netlist unless noted.
      - 0 at global route
      - 0, no unrouted net
      - scan_en and test_mode trees repaired for slew; 160,530 final cells, 66.3%; electrical 19 of 19
+   * - R21
+     - e51c575
+     - finish from an empty build folder (R20 byte for byte); whole sign-off run stopped after gatesim failed
+     - as R20
+     - as R20
+     - as R20
+     - as R20
+     - as R20
+     - gatesim 12 of 24: seg_drop_valid high in the power-up reset from a random start (seed 3)
+   * - R22a
+     - 6a7942e
+     - global route, stopped on overflow
+     - -76.5 after the trees, -51.1 repaired at global route
+     - -7.09
+     - +21.7
+     - 2 tracks
+     - n/a
+     - reset mask on seg_drop_valid and eg_valid; 126,449 synthesized cells
+   * - R22b
+     - 7456c70 (tree-stage hook only)
+     - global route, stopped on overflow
+     - -62.9 after the trees, -35.4 repaired at global route
+     - -0.78
+     - +28.3
+     - 3 tracks
+     - n/a
+     - repair prices area low from the tree stage
+   * - R22
+     - 0fac4d8
+     - finish; sign-off gatesim, rtl, equiv, electrical and slack only
+     - +5.8 after the trees, +5.0 at global route, +17.0 routed, ECO unchanged
+     - 0
+     - +10.8 (FF)
+     - 0 at global route
+     - 0, no unrouted net
+     - synthesis at high effort: 121,427 synthesized cells, 152,764 final, 66.5%, die 72,440 um2; gatesim 24 of 24
 
 Records of the runs that changed the design are in this folder.
