@@ -185,6 +185,21 @@ Sign-off checks on R22
      - +492.6
      - +9.9
 
+``signoff run --only crossings,placement,grid,lvs,routing,macros -j 4`` at commit cb49e59 on the same layout:
+
+::
+
+    PASS  placement    4 of 4 items passed, 102 s
+    PASS  crossings    9 of 9 items passed, 268 s
+    PASS  lvs          7 of 7 items passed, 300 s
+    PASS  grid         7 of 7 items passed, 384 s
+    PASS  macros       19 of 19 items passed, 968 s
+    PASS  routing      6 of 6 items passed, 1243 s
+    figures: die_area_um2=72440 core_area_um2=71275 cell_area_um2=21786 wire_length_um=1.7775e+06
+
+``make handoff RUN=R22`` built the hand-off folder, and each mode's stand-alone SDC gave the committed SDC's timed
+figures at SS and FF within 0.05 ps (44 in func and capture, 28 in shift).
+
 The worst hold at FF is ``g_engine[0].u_engine.u_data_crc.lead[0][2]`` to the scan input of ``lead[0][4]``, a
 path of the chain. The early constraint check on the placed layout and the flow gate on the ECO stage's figures
 pass, and the project's equivalence proof of the final netlist says equivalent.
@@ -192,7 +207,6 @@ pass, and the project's equivalence proof of the final netlist says equivalent.
 Not run on R22
 --------------
 
-No whole sign-off run has been made on R22, and it is not signed off. DRC, LVS, IR drop, power, routing, clocks,
-crossings and the timing audits (sdc, constrained, exceptions) were not run on it, and the hand-off folder was not
-rebuilt for it. R22 was built by rerunning every stage from synthesis in the existing build folder, not from an
+No whole sign-off run has been made on R22, and it is not signed off. DRC, IR drop, power, parasitics, corners,
+clocks, the timing audits (sdc, constrained, exceptions), goals and the record check were not run on it. R22 was built by rerunning every stage from synthesis in the existing build folder, not from an
 empty one.
