@@ -112,3 +112,34 @@ $(OCC_TIMED)/final_latch_bypassed.v: $(BUILD)/final.v
 	sed -e '/u_occ_core\.occ_clock_gate\.u_icg /,/;/{s/ICGx2_ASAP7_75t_SL/OA21x2_ASAP7_75t_SL/;s/\.ENA(/.A1(/;s/\.SE(/.A2(/;s/\.CLK(/.B(/;s/\.GCLK(/.Y(/}' \
 		$< > $@
 	grep -q 'OA21x2_ASAP7_75t_SL \\u_occ_core\.occ_clock_gate\.u_icg ' $@
+
+# PREMISES OF MUTANTS 94 AND 96
+# The premise checker binds into every engine, which sign-off's bench may not do, so it
+# runs here: each of the bench's runs (read from design.json) in the simulator, with the
+# checker added. A run fails on a nonzero exit, an ERROR line (a failed assertion), a
+# BENCH FAIL line or a missing BENCH PASS line. PREMISES_CHECKER names the checker, so
+# that a broken copy can be given to see the check fail.
+PREMISES := build/checks/premises
+PREMISES_CHECKER ?= tb/engine_premises.sv
+PREMISES_PERIOD_NS ?= 0.709
+
+.PHONY: check-premises
+check-premises:
+	mkdir -p $(PREMISES)
+	sed 's#^tb/eupheme_rxde_tb.sv$$#$(PREMISES_CHECKER)\n&#' tb/tb.f > $(PREMISES)/files.f
+	grep -qx '$(PREMISES_CHECKER)' $(PREMISES)/files.f
+	python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
+		> $(PREMISES)/runs.txt
+	test -s $(PREMISES)/runs.txt
+	failed=0; count=0; \
+	while read -r args; do \
+		count=$$((count + 1)); name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
+		$(SIMULATE) $$args +period_ns=$(PREMISES_PERIOD_NS) -f $(PREMISES)/files.f --top eupheme_rxde_tb \
+			> $(PREMISES)/$$name.log 2>&1; status=$$?; \
+		if [ $$status -ne 0 ] || grep -q -e '^ERROR' -e 'BENCH FAIL' $(PREMISES)/$$name.log \
+			|| ! grep -q '^BENCH PASS' $(PREMISES)/$$name.log; then \
+			failed=$$((failed + 1)); echo "FAIL premises $$args (exit $$status)"; \
+			grep -e '^ERROR' -e 'BENCH FAIL' $(PREMISES)/$$name.log | head -3; \
+		else echo "pass premises $$args"; fi; \
+	done < $(PREMISES)/runs.txt; \
+	echo "premises: $$((count - failed)) of $$count runs pass with the checker bound"; test $$failed -eq 0
