@@ -143,6 +143,7 @@ ci:
 	mkdir -p $(CI_OUT)
 	$(MAKE) -k -j3 ci-function ci-early ci-route
 	$(MAKE) check-floorplan
+	$(MAKE) check-premises
 	$(MAKE) ci-gate
 	$(MAKE) equiv
 
@@ -183,7 +184,7 @@ signoff-run:
 		tail -30 $(CI_OUT)/$(DESIGN).log; exit $$status
 
 signoff-scripts:
-	$(MAKE) -k check-occ check-xprop check-scan check-clocks check-occ-timed check-floorplan check-slvt \
+	$(MAKE) -k check-occ check-xprop check-scan check-clocks check-occ-timed check-floorplan check-slvt check-premises \
 		SCAN_NETLIST=$(BUILD)/final.v OCC_NETLIST=$(BUILD)/final.v XPROP_NETLIST=$(BUILD)/final.v \
 		CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef CHECK_DEF=$(BUILD)/final.def \
 		SLVT_NETLIST=$(BUILD)/final.def

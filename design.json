@@ -81,7 +81,6 @@
    "tb/cells/ICGx2_ASAP7_75t_SL.v",
    "tb/cells/INVx2_ASAP7_75t_SL.v",
    "tb/rxde_ref_pkg.sv",
-   "tb/engine_premises.sv",
    "tb/eupheme_rxde_tb.sv"
   ],
   "inc": [],

@@ -187,15 +187,18 @@ Murphi models run by ``make model``. A run marked planned is not yet in the test
      - Minor
      - None. Argued in R19, not proved.
      - digests (close inside the header digest of an over-cap PDU), which passes with and without the mutant;
-       bench assertions on the argument's premises in every engine (``tb/engine_premises.sv``), which hold in all
-       twelve runs with and without the mutant and fail on two scratch RTL copies that break a premise
+       assertions on the argument's premises in a checker bound into every engine (``tb/engine_premises.sv``),
+       which hold in all twelve bench runs with and without the mutant and fail on two scratch RTL copies that
+       break a premise. The checker runs in the project's premise check (``make check-premises``, in CI), not in
+       sign-off's bench, whose rules forbid a bench that reaches inside the design
    * - V4
      - Mutant 96 forces ``is_data`` for every iSCSI PDU in engine 0. It is read only with a finished lookup, and an
        iSCSI lookup starts only after the opcode has named Data-In.
      - Minor
      - None. Argued in R19. Proofs by induction, in R19 and again with the assertion below, did not close.
-     - digests (non-data iSCSI PDUs with live tags on every engine), which passes with the mutant; a bench
-       assertion that no lookup completes beside a non-Data-In iSCSI header, which holds in all twelve runs with
+     - digests (non-data iSCSI PDUs with live tags on every engine), which passes with the mutant; an
+       assertion in the same checker (``make check-premises``) that no lookup completes beside a non-Data-In
+       iSCSI header, which holds in all twelve runs with
        and without the mutant and fails in 10 of 12 on a scratch RTL copy that lets any opcode complete
    * - V5
      - Mutant 97 keeps the in-flight live flags of a beat reader through a reset.

@@ -123,8 +123,8 @@ follows clock inverters and buffers too (commit 0cc0930).
 The SLVT share rose from 24.9% to 34.3%, near the specification's 35%. High-effort synthesis and the lower price
 of area both spend SLVT cells for speed. It is the figure closest to its limit.
 
-Bench assertions for mutants 94 and 96
---------------------------------------
+Premise assertions for mutants 94 and 96
+----------------------------------------
 
 A checker bound into every engine (``tb/engine_premises.sv``) asserts the premises on which the two mutants
 were argued equivalent: no tag lookup completes while an iSCSI header that is not Data-In is held (96), and
@@ -147,6 +147,13 @@ bench runs in the simulator:
      - the loss-flag assertion fails (digests) and the bench fails in 10 of 12 runs
    * - bad input: a saved context granted again as not fresh
      - the restore assertion fails (digests)
+
+The checker first stood in sign-off's bench. Sign-off's design check then failed the bench (``bench/inside``:
+a bench may not reach inside the design; CI of commit 2fddbb8), so the checker left the bench's file list and
+runs in the project's premise check instead (``make check-premises``, in CI and ``make signoff``): each of the
+bench's twelve runs in the simulator with the checker bound. On the RTL of 6a7942e it passes 12 of 12 runs;
+with the opcode assertion inverted, as a bad input, it fails 12 of 12. Sign-off's bench check without the
+checker: 18 of 18.
 
 The assertions cover the bench's runs, not every input. A SymbiYosys proof of the opcode property on the engine
 alone ended undecided (induction failed) and is not kept in formal/, so 96 rests on the assertion and 94 on
