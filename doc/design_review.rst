@@ -6,7 +6,8 @@ The plan was reviewed against the Eupheme-RXDE requirements before design work, 
 worked concrete cases through it. R1 to R14 are that review's findings. S1 to S5 are the cases of a second review of
 the plan that held. M1 to M3 are the counterexamples of the message model, each kept as a case in ``tests/cases``. V1 to V7 are the control
 mutants that survived the R14 and R18 draws, each with the run or proof that answers it (``make formal`` runs the proofs).
-C1 to C4 are the findings of the closure runs R17 and R18, C5 and C6 those of R21 and R22.
+C1 to C4 are the findings of the closure runs R17 and R18, C5 and C6 those of R21 and R22, and C7 that of CI
+before R23.
 Each fix below is in the Eupheme-RXDE specification and, where it shows at a port, in the Eupheme-RXDE interface.
 The last column names the testbench runs (the ``+test`` names), and the message and pipeline models are the two
 Murphi models run by ``make model``. A run marked planned is not yet in the testbench, and a weakness of a run is named beside it.
@@ -261,3 +262,10 @@ Murphi models run by ``make model``. A run marked planned is not yet in the test
      - Moderate
      - Synthesis at high effort; the repair prices area low from the tree stage.
      - R22: +17.0 ps routed, 0 overflow. The SLVT share rose to 34.3% of 35%
+   * - C7
+     - The checker of the premises of mutants 94 and 96 was bound into every engine from sign-off's bench. Sign-off's
+       design check forbids a bench that reaches inside the design, and CI failed on it (commit 2fddbb8).
+     - Minor
+     - The checker left the bench's file list. The project's premise check (``make check-premises``, in CI and
+       ``make signoff``) runs each of the bench's runs with it bound.
+     - Premise check 12 of 12 runs; 0 of 12 with the opcode assertion inverted. R23: design 14 of 14, bench 18 of 18

@@ -7,24 +7,20 @@ port's TCP offload engine and its east edge one channel from the DMA, and takes 
 the south edge. The ports and their rules are in the Eupheme-RXDE interface, and the behaviour, clocking and reset
 lengths in the Eupheme-RXDE specification. These notes cover what the chip team must provide and keep.
 
-Figures marked R18 come from the final layout of run R18 (commit fb26a90) and from the whole sign-off run on it.
-Figures marked R16 come from the layout of run R16 (commit 83610f4) where R18 has none.
-
-The block is not signed off. The current layout is R22 (commit 0fac4d8), whose RTL masks seg_drop_valid and
-eg_valid with their domain's reset (Resets, below). Its die is 240.84 x 300.78 um, and its pin positions, clock
-arrivals, port slacks, exception counts and power differ from R18's. They will be taken into these notes from the
-whole sign-off run on R22, which has not been made. On R22 sign-off's gate-level simulation, equivalence and
-comparison with the RTL passed, and the project's clock report gives core_clk 294.4 ps insertion and 29.2 ps skew
-(315.7 ps in shift) and rx_clk 257.7 ps and 18.7 ps (306.1 ps in shift).
+The block is signed off: the whole sign-off run on R23 ended SIGNOFF PASS (runs/r23_signoff.rst). R23 is
+commit f9741bf built from an empty build folder; its final DEF is byte for byte that of R22 (commit 0fac4d8, RTL of
+6a7942e, whose RTL masks seg_drop_valid and eg_valid with their domain's reset, Resets, below). Figures marked R23
+come from its final layout, from the project's own checks on it, and from that run. Figures marked R16 or R18 come
+from the earlier layouts of those runs where R23 has none, and say so.
 
 Pins
 ====
 
-The die of R18 is 241.70 um west to east and 301.86 um south to north. Positions below are from its final layout,
-measured from the south-west corner. core_clk, rx_clk, scan_clk and the scan pins are fixed by the floorplan script,
-and each 64-bit slice of seg_data is held beside its own FIFO macro. The other pins are placed by the pin placer
-inside their edge, so they can move by tens of microns from one layout to the next, as they did between R16 and
-R18.
+The die of R23 is 240.84 um west to east and 300.78 um south to north. Positions below are from its final layout
+(R23, whose final DEF is byte for byte that of R22), measured from the south-west corner. core_clk, rx_clk,
+scan_clk and the scan pins are fixed by the floorplan script, and each 64-bit slice of seg_data is held beside its
+own FIFO macro. The other pins are placed by the pin placer inside their edge, so they can move by tens of microns
+from one layout to the next, as they did between R16, R18 and R22.
 
 .. list-table::
    :header-rows: 1
@@ -35,29 +31,30 @@ R18.
      - Ports
      - Pins
      - Layers
-     - Position (R18)
+     - Position (R23)
    * - West
      - TCP offload engine
      - Segments in (578), seg_ready and the drop report out (60), on rx_clk
      - 638
      - M4, M6
-     - seg_data in bit order beside the FIFO column, bit 0 at y = 39.6 um and bit 511 at 255.1 um. The other
-       seg_* pins lie between y = 143.8 and 297.6 um, seg_ready and the drop report between 147.9 and 233.9 um
+     - seg_data in bit order beside the FIFO column, bit 0 at y = 39.0 um and bit 511 at 254.3 um. The other
+       seg_* inputs lie between y = 101.6 and 278.5 um, seg_ready at 117.4 um and the drop report between 129.9
+       and 230.7 um
    * - East
      - DMA
      - Egress stream (604) and tag install (74), on core_clk
      - 678
      - M4, M6
-     - eg_* between y = 46.4 and 245.6 um, tag_* between 109.0 and 171.3 um
+     - eg_* between y = 58.6 and 242.1 um, tag_* between 121.9 and 174.2 um
    * - South
      - Clock, reset, ring and test distribution
      - Clocks (4), resets (3), ring (68), test (36)
      - 111
      - M5, M7
-     - rx_clk at x = 20.3 um, core_rst_n at 43.1 um, rx_rst_n at 55.4 um, ring_rst_n at 62.1 um, ring ports
-       between 62.6 and 71.6 um, ring_clk at 72.8 um, test_mode, scan_en and the OCC enables between 73.4 and
-       75.0 um, scan_clk at 117.9 um and core_clk at 120.9 um. Chain k has its scan_in and scan_out about 1 um
-       apart, centred within 0.05 um of x = 1.1 + (k + 0.5) x 14.97 um
+     - rx_clk at x = 20.3 um, core_rst_n at 27.9 um, rx_rst_n at 29.3 um, ring_rst_n at 31.4 um, ring ports
+       between 31.6 and 38.7 um, ring_clk at 40.2 um, test_mode, scan_en and the OCC enables between 40.7 and
+       42.1 um, scan_clk at 117.4 um and core_clk at 120.4 um. Chain k has its scan_in and scan_out about 1 um
+       apart, centred within 0.05 um of x = 1.08 + (k + 0.5) x 14.916 um
    * - Top
      - NIC power grid
      - VDD and VSS
@@ -73,7 +70,7 @@ ring_clk, and the block needs no phase relation between them. Each pin drives a 
 root of its tree, inside the block. The insertion delay from pin to flop, through the OCC and with the SRAM clock
 pins counted, stays within the specification's 380 ps so that the trees match the neighbours'.
 
-.. list-table:: Clock pins, R18 clock report (late arrival at SS with derates)
+.. list-table:: Clock pins, R23 clock report (late arrival at SS with derates)
    :header-rows: 1
    :widths: 12 16 26 24 22
 
@@ -85,17 +82,17 @@ pins counted, stays within the specification's 380 ps so that the trees match th
    * - core_clk
      - 1.41 GHz
      - Core OCC, core_clk tree
-     - 299.1 ps insertion, 24.0 ps skew
-     - 327.8 ps insertion, 24.0 ps skew
+     - 294.4 ps insertion, 29.2 ps skew
+     - 315.7 ps insertion, 29.2 ps skew
    * - rx_clk
      - 781.25 MHz
      - rx OCC, rx_clk tree
-     - 261.1 ps insertion, 14.5 ps skew
-     - 334.3 ps insertion, 14.5 ps skew
+     - 257.7 ps insertion, 18.7 ps skew
+     - 306.1 ps insertion, 18.7 ps skew
    * - ring_clk
      - 100 MHz
      - Ring clock mux, ring node
-     - 88.2 ps insertion, 2.0 ps skew in func (no limit)
+     - 81.8 ps insertion, 3.0 ps skew in func (no limit)
      - Not used
    * - scan_clk
      - 100 MHz
@@ -103,50 +100,50 @@ pins counted, stays within the specification's 380 ps so that the trees match th
      - Ring domain in capture
      - All three domains
 
-The figures come from the project's own clock report on R18's final layout and its extracted parasitics
+The figures come from the project's own clock report on R23's final layout and its extracted parasitics
 (``make check-clocks``). The core_clk tree has 18,608 sinks, the rx_clk tree 3,586 and the ring_clk tree 93. On
-scan_clk the ring domain's insertion is 348.6 ps, in shift and in capture.
+scan_clk the ring domain's insertion is 308.3 ps, in shift and in capture.
 
-Sign-off's clock check passed all 27 items in R18. At every corner the registers on port paths lie within 15.1 ps of
-the mean arrival for core_clk and 10.8 ps for rx_clk, against 35.5 ps and 64 ps (5% of the period), and within
-29.9 ps for scan_clk in shift. The clock-pin slew at the typical corner is at most 26.6 ps.
+Sign-off's clock check passed all 27 items in R23. At every corner the registers on port paths lie within 13.1 ps of
+the mean arrival for core_clk and 10.1 ps for rx_clk, against 35.5 ps and 64 ps (5% of the period), and within
+13.4 ps for scan_clk in shift. The clock-pin slew at the typical corner is at most 28.6 ps.
 
 Port budgets count from the mean clock arrival at the block's registers (Eupheme-RXDE interface, Conventions). In
-the sign-off timing of R18 that arrival is as follows.
+the sign-off timing of R23 that arrival is as follows.
 
-.. list-table:: Mean clock arrival at the registers, R18 whole sign-off run
+.. list-table:: Mean clock arrival at the registers, R23 whole sign-off run
    :header-rows: 1
 
    * - Clock
      - SS
      - FF
    * - core_clk (func, capture)
-     - 269.1 ps
-     - 179.1 ps
+     - 261.8 ps
+     - 178.7 ps
    * - rx_clk (func, capture)
-     - 239.7 ps
-     - 161.6 ps
+     - 233.9 ps
+     - 157.5 ps
    * - ring_clk (func)
-     - 81.0 ps
-     - 52.3 ps
+     - 74.6 ps
+     - 48.2 ps
    * - scan_clk (shift)
-     - 301.6 ps
-     - 198.1 ps
+     - 284.1 ps
+     - 191.7 ps
    * - scan_clk (capture, ring domain)
-     - 330.5 ps
-     - 209.2 ps
+     - 291.5 ps
+     - 187.0 ps
 
 Port budgets
 ============
 
 The budgets are those of the Eupheme-RXDE interface (Port budgets). The requirements give none for the west outputs,
 and the interface sets seg_ready and the drop report to the inputs' 570 ps on rx_clk, because the offload engine
-registers them as the block registers its segments. The slack check of R18's whole sign-off run passed all 63
-items, port paths included, with a worst setup slack of +12.5 ps at SS and a worst hold slack of +9.6 ps at FF. The
+registers them as the block registers its segments. The slack check of R23's whole sign-off run passed all 63
+items, port paths included, with a worst setup slack of +21.6 ps at SS and a worst hold slack of +9.9 ps at FF. The
 worst port slacks in functional mode are these, and capture mode gives the same on the west and east ports. Each is
 the worst path into a port register or out to a port.
 
-.. list-table:: Port budgets and worst slack, R18 whole sign-off run, functional mode
+.. list-table:: Port budgets and worst slack, R23 whole sign-off run, functional mode
    :header-rows: 1
    :widths: 24 10 22 22 22
 
@@ -158,38 +155,42 @@ the worst path into a port register or out to a port.
    * - seg_* inputs
      - rx_clk
      - 570 / 60 ps
-     - +278.8 ps (seg_data[136])
-     - +99.3 ps (seg_data[223])
+     - +370.5 ps (seg_data[50])
+     - +79.9 ps (seg_data[28])
    * - seg_ready, seg_drop_*
      - rx_clk
      - 570 / 0 ps
-     - +273.6 ps (seg_ready)
-     - +58.1 ps (seg_drop_valid)
+     - +233.0 ps (seg_ready)
+     - +57.8 ps (seg_drop_conn[5])
    * - eg_*, tag_* inputs
      - core_clk
      - 285 / 0 ps
-     - +17.9 ps (eg_ready)
-     - +29.9 ps (tag_data[25])
+     - +34.7 ps (eg_ready)
+     - +12.0 ps (tag_data[34])
    * - eg_*, tag_* outputs
      - core_clk
      - 285 / 0 ps
-     - +107.7 ps (eg_data[52])
-     - +51.1 ps (eg_data[280])
+     - +104.2 ps (eg_data[181])
+     - +52.8 ps (eg_data[102])
    * - ring_* inputs
      - ring_clk
      - 4.5 / 0 ns
-     - +4,657.4 ps (ring_out_ready)
-     - +55.8 ps (ring_in_data[24])
+     - +4,635.8 ps (ring_out_ready)
+     - +29.2 ps (ring_in_data[30])
    * - ring_* outputs
      - ring_clk
      - 4.5 / 0 ns
-     - +4,979.5 ps (ring_out_data[6])
-     - +56.5 ps (ring_out_data[29])
+     - +4,957.0 ps (ring_in_ready)
+     - +65.7 ps (ring_out_data[29])
 
-In both test modes the ring ports keep their 4.5 ns on scan_clk, and in capture their hold slack at FF is +38.6 ps
-(ring_in_data[24]). In shift every other data port is timed on scan_clk with 5 ns outside the block each way, and the
-minimum input delay is 0. The worst hold of all ports is there, +26.7 ps at FF on ring_in_data[24], with +28.2 ps on
-seg_data[223]. In R16 it was +4.0 ps on seg_data[27].
+In both test modes the ring ports keep their 4.5 ns on scan_clk, and in capture their hold slack at FF is +13.9 ps
+(ring_in_data[30]). In shift every other data port is timed on scan_clk with 5 ns outside the block each way, and the
+minimum input delay is 0. The thinnest port hold of all is there, at FF: +11.1 ps from tag_data[34], +16.4 ps from
+ring_in_data[30] and +19.1 ps from seg_data[28], each into the D pin of a port register. In shift those flops take
+their scan input, since scan_en is high, so a change of such a port while the neighbour shifts on scan_clk is not
+captured, and these are not real paths in shift; the timer checks them all the same, and they stay positive. The real
+port paths in shift are scan_in into the first flop of each chain, +14.7 ps at FF (scan_in[10]), and scan_out,
++64.8 ps (scan_out[5]). In R16 the thinnest was +4.0 ps on seg_data[27], in R18 +26.7 ps on ring_in_data[24].
 
 Resets
 ======
@@ -286,7 +287,7 @@ Test
 The block has 16 scan chains, each inside one domain. Chain k runs from scan_in[k] to scan_out[k], and which domain
 it serves follows from the placement, so the netlist with scan is the reference for the pattern generator.
 
-.. list-table:: Scan chains, R18
+.. list-table:: Scan chains, R23
    :header-rows: 1
 
    * - Domain
@@ -327,35 +328,35 @@ The block spends the requirements' 3% per rail inside itself, from its M9 pins t
 grid down to those pins adds to it and is budgeted by chip integration. The figures below rest on the kit's
 typical-only SRAM views and the specification's power figure for each macro, so they are estimates.
 
-.. list-table:: Power and static IR drop, R18 whole sign-off run (estimates)
+.. list-table:: Power and static IR drop, R23 whole sign-off run (estimates)
    :header-rows: 1
 
    * - Figure
-     - R18
+     - R23
      - Limit
    * - Total power at the typical corner (0.7 V), activity from a zero-delay simulation of the workload
-     - 290.4 mW
+     - 290.9 mW
      -
-   * - Standard cells (clock 17.6, sequential 37.5, combinational 26.8 mW)
-     - 81.9 mW
+   * - Standard cells (clock 17.5, sequential 37.5, combinational 27.4 mW)
+     - 82.4 mW
      -
    * - The 28 SRAMs as the analysis counts them
      - 208.5 mW
      -
    * - Static IR drop, VDD
-     - 2.24% (15.7 mV)
+     - 2.29% (16.1 mV)
      - 3%
    * - Static IR drop, VSS
-     - 1.80% (12.6 mV)
+     - 1.84% (12.9 mV)
      - 3%
 
 The SRAM figure is the sum of two parts. 79.5 mW is the specification's figure for each macro, and 129.0 mW is
 what the analysis takes from the SRAMs' own typical views at the workload's activity. If the specification's
 figure is meant as each macro's whole power, the SRAMs are counted twice, and the total and both drops are high
-rather than low. R16 gave the same total, and drops within 0.04 points of these.
+rather than low. R16 and R18 gave totals within 0.5 mW, and drops within 0.05 points of these.
 
 The zero-delay activity leaves glitch power out. The check takes its percentages of the typical 0.7 V. The worst
-drop on both rails lies at context-state macro 1, at (206.7, 150.7) um. Both drops are also under 18.9 mV,
+drop on both rails lies at context-state macro 1, at (206.3, 150.1) um. Both drops are also under 18.9 mV,
 which is 3% of the 0.63 V of the SS corner.
 
 Constraints by mode
@@ -386,7 +387,8 @@ Every exception of the three modes is listed here. There is no multicycle path, 
 clock group, and the sign-off command's procedure file that each mode file sources defines procedures only. No
 exception acts on a path inside one clock. Every false path is a hold false path between asynchronous clocks or from
 an input with no clock, and the rows of sign-off's exceptions audit for paths inside each clock are empty in every
-mode (R18). Sign-off's exceptions, constrained and sdc checks passed in R18.
+mode (R18 and R23). Sign-off's exceptions (3 of 3: every exception has a reason and matches a path in some mode, none is a
+blanket), constrained (26 of 26) and sdc (32 of 32) checks passed in R23, as in R18.
 
 .. list-table::
    :header-rows: 1
@@ -404,10 +406,10 @@ mode (R18). Sign-off's exceptions, constrained and sdc checks passed in R18.
      - Every path between two clocks ends in a two-flop synchronizer or is a word held stable behind one (Gray
        pointers and descriptor words of the FIFOs, release and drop mailboxes, peer reset, ring handshakes). The
        bound keeps the bits of a pointer or word within one cycle of the sampling clock.
-     - Sign-off's crossings check (9 of 9 items and 20,154 crossings in R18, of which 20,104 are qualified words)
+     - Sign-off's crossings check (9 of 9 items and 20,154 crossings in R18 and R23, of which 20,104 are qualified words)
        shows each synchronizer and qualified word. It does not judge
        Gray coding or the stability of held words, and no bench assertion checks them. The bench's workload and
-       reset runs exercise them end to end. The slack check of R18 meets the bounds.
+       reset runs exercise them end to end. The slack check of R18 and of R23 meets the bounds.
    * - ``set_false_path -hold`` on the same pairs
      - crossings.sdc, 19 and 20
      - all
@@ -430,7 +432,7 @@ mode (R18). Sign-off's exceptions, constrained and sdc checks passed in R18.
      - scan_in reaches only the scan inputs of the chains' first flops, which take it only while scan_en is 1.
        Case analysis holds scan_en at 0 in these modes. In shift scan_in is timed on scan_clk.
      - In func the equivalence proof of the final netlist against the RTL, with scan_en and test_mode at 0, shows
-       that scan_in reaches no functional state (R16, R20 and R22). Sign-off's comparison of R18's
+       that scan_in reaches no functional state (R16, R20 and R22). Sign-off's comparison of R23's
        final netlist with the RTL, with scan_en at 0, passed, but 197 of its 71,132 compare points rest on 20,000
        random cycles and not on proof. In capture there is no proof or assertion. It rests on the same scan_en
        select.
@@ -440,31 +442,31 @@ mode (R18). Sign-off's exceptions, constrained and sdc checks passed in R18.
      - The tester holds both low in functional mode. The OCC muxes select the functional clocks and the OCC enables
        are gated off, so scan_clk, occ_core_en and occ_rx_en are blocked.
      - Equivalence proof of the final netlist with both at 0 (R16, R20 and R22), and sign-off's comparison with the RTL with
-       scan_en at 0 (R18).
+       scan_en at 0 (R23).
    * - ``set_case_analysis`` 1 on test_mode and scan_en
      - shift.sdc, 6 and 7
      - shift
      - All three domains run on scan_clk through their muxes, and ring_clk is blocked.
-     - Scan shift simulation through every chain on the final netlist (R18).
+     - Scan shift simulation through every chain on the final netlist (R23).
    * - ``set_case_analysis`` 1 on test_mode, 0 on scan_en
      - capture.sdc, 6 and 7
      - capture
      - The OCCs issue their pulse pairs on the functional clocks, the ring domain is on scan_clk, and ring_clk is
        blocked.
-     - OCC netlist simulation on the final netlist (R18): two pulses per capture in 1,024 captures, no short
-       pulse at 2,560 mode changes.
+     - OCC netlist simulation on the final netlist (R23): two pulses per capture in 1,024 captures, no short
+       pulse at 2,560 mode changes; the timed OCC simulation with the SDF of SS and FF (R23).
 
 The endpoints that each exception covers are counted by sign-off's exceptions audit, here in the whole sign-off run
-of R18 at SS.
+of R23 at SS.
 
 .. list-table:: Endpoints covered, by file and line
    :header-rows: 1
 
    * - Lines
      - Paths
-     - func (R18)
-     - shift (R18)
-     - capture (R18)
+     - func (R23)
+     - shift (R23)
+     - capture (R23)
    * - crossings.sdc 17, 19
      - core_clk to rx_clk
      - 107
@@ -502,13 +504,13 @@ of R18 at SS.
      - 12
    * - test.sdc 9, 10
      - scan_in
-     - 31
+     - 29
      - not set
-     - 31
+     - 29
 
 In shift only the OCC control flops run on core_clk and rx_clk, so the crossing lines match nothing there. They
-match in the other two modes. The crossing counts equal those of R16. The scan_in count follows the buffering of the
-layout (22 in R16's whole run, 30 in an early run on a placed layout).
+match in the other two modes. The crossing counts equal those of R16 and R18. The scan_in count follows the buffering
+of the layout (22 in R16's whole run, 31 in R18's, 30 in an early run on a placed layout).
 
 Hand-off views
 ==============

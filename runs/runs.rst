@@ -242,5 +242,14 @@ synthesized netlist unless noted.
      - 0 at global route
      - 0, no unrouted net
      - synthesis at high effort: 121,427 synthesized cells, 152,764 final, 66.5%, die 72,440 um2; gatesim 24 of 24
+   * - R23
+     - f9741bf (layout as R22)
+     - finish from an empty build folder; whole sign-off run, SIGNOFF PASS (runs/r23_signoff.rst)
+     - +17.0 routed; +21.6 in sign-off
+     - 0
+     - +10.8 (FF); +9.9 in sign-off
+     - 0 at global route
+     - 0, no unrouted net
+     - final DEF identical to R22's; sign-off counts 121,399 synthesized cells, die 72,440 um2
 
 Records of the runs that changed the design are in this folder.

@@ -1,0 +1,122 @@
+==========================
+Eupheme-RXDE release notes
+==========================
+
+Release 1.0
+===========
+
+Release 1.0 is not yet declared. The block is signed off: the whole sign-off run of R23 (commit f9741bf, the layout
+rebuilt from an empty build folder) ended SIGNOFF PASS and its record is committed (runs/r23_signoff.rst). The
+release waits for ``signoff run --release``, a whole run of its own that has not been made, and for ``make signoff``
+from a clean checkout reproducing the record's figures.
+
+Deliverables
+------------
+
+Every view is built from the committed files by ``make``: ``make finish`` runs the flow from synthesis to the
+finished layout in ``build/eupheme_rxde``, and ``make handoff`` copies the views into ``build/eupheme_rxde/handoff``
+with ``manifest.txt``, which lists each file with its size, SHA-256, the commit and the run. ``make signoff`` does
+both from an empty build folder, then the whole sign-off run and the project's own checks. No view is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Deliverable
+     - File in the hand-off folder
+     - Made by
+   * - Routed database
+     - eupheme_rxde.odb
+     - The flow's finish stage (``flow/finish.tcl``), after routing (``flow/route.tcl``) and the ECO stage
+       (``flow/eco.tcl``)
+   * - DEF
+     - eupheme_rxde.def
+     - The finish stage
+   * - GDS
+     - eupheme_rxde.gds
+     - ``flow/gds.py``, merging the finished DEF with the kit's cell layouts; the SRAMs stay empty cells, since
+       the kit has no layout of them
+   * - LEF abstract
+     - eupheme_rxde.lef
+     - The finish stage
+   * - Gate-level netlist with scan
+     - eupheme_rxde.v
+     - The finish stage, without fill and tap cells
+   * - SPEF
+     - eupheme_rxde.spef
+     - The finish stage, with the kit's single extraction model, which serves SS and FF
+   * - SDF at SS and FF
+     - eupheme_rxde_ss.sdf, eupheme_rxde_ff.sdf
+     - ``flow/sdf.tcl``, one session a corner
+   * - Liberty timing models at SS and FF
+     - eupheme_rxde_slow.lib, eupheme_rxde_fast.lib
+     - ``flow/views.tcl``, one session a corner, from the functional SDC without driving cells
+   * - SDC of func, shift and capture, standing alone
+     - eupheme_rxde_func.sdc, eupheme_rxde_shift.sdc, eupheme_rxde_capture.sdc
+     - ``flow/handoff_sdc.tcl`` from ``constraints/``, each checked against the committed SDC by
+       ``scripts/check_handoff_sdc.tcl``
+   * - Manifest
+     - manifest.txt
+     - ``scripts/handoff_manifest.py``
+
+Documents and records:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Document
+     - Contents
+   * - Eupheme-RXDE specification
+     - Behaviour, clocking, resets, test, outline and the targets
+   * - Eupheme-RXDE interface
+     - Ports, their rules and their budgets
+   * - Eupheme-RXDE integration notes
+     - Pin map, clock pins and arrivals, port slack, resets, test procedure, power and IR drop, constraints by mode,
+       the timing exceptions with their reasons, and the hand-off views
+   * - Eupheme-RXDE design review
+     - Every finding, with its test or run and result
+   * - Eupheme-RXDE protocol models
+     - The two Murphi models of the mailboxes and the drain (``make model``)
+   * - Run records (``runs/``)
+     - Each run's figures, with the sign-off excerpts; ``runs/runs.rst`` lists the runs and their commits
+
+Checks that the release rests on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Made by
+   * - Sign-off
+     - The machine's ``signoff`` command, configured by ``signoff/eupheme_rxde.toml`` with the locked limits
+   * - Self-checking bench and reference model
+     - ``tb/``, run by sign-off's bench, coverage, mutants and gate-level simulation checks
+   * - OCC netlist simulation, zero delay and timed at SS and FF
+     - ``make check-occ`` and ``make check-occ-timed`` (``tests/occ/``)
+   * - Four-state reset simulation, scan shift, clock report, floorplan and scan check, SLVT share, premise check
+     - ``make signoff-scripts``
+   * - Equivalence of the final netlist with the RTL
+     - ``make equiv``
+   * - Proofs of the OCC select, the OCC clear, the beat reader's reset and engine properties
+     - ``make formal`` (``formal/``), outside CI
+
+Known limits
+------------
+
+- Power, IR drop and the timing of SRAM paths rest on the kit's typical-only SRAM views and are estimates. The
+  power analysis may count the SRAMs twice (the specification's per-macro figure and the views' own power), so
+  power and drop may be high.
+- The locked limits give no budget for the west outputs seg_ready and seg_drop_* (the interface sets 570 ps on
+  rx_clk, and sign-off times them so) and none for shift mode.
+- Mutants 94 and 96 survive and are argued equivalent; their premises are asserted in every bench run by the
+  premise check, but not proved.
+- The SLVT share is 34.3% against the specification's 35%, the figure nearest its limit. Setup slack (+21.6 ps)
+  moves by about 2% of the period with any change of the synthesized text.
+- The kit has no LVS deck and no layout of its SRAMs: sign-off traces the GDS's metal and vias to the cells' pins,
+  and the SRAMs are black boxes in DRC and LVS. DRC runs on 155 of the die's 775 windows.
+- Sign-off's comparison of the final netlist with the RTL leaves 197 compare points of engine 0's data CRC to
+  20,000 random cycles; the project's own equivalence proof (``make equiv``) proved R22's final netlist equivalent
+  to the RTL with scan_en
+  and test_mode at 0.
