@@ -118,5 +118,4 @@ Known limits
   and the SRAMs are black boxes in DRC and LVS. DRC runs on 155 of the die's 775 windows.
 - Sign-off's comparison of the final netlist with the RTL leaves 197 compare points of engine 0's data CRC to
   20,000 random cycles; the project's own equivalence proof (``make equiv``) proved R22's final netlist equivalent
-  to the RTL with scan_en
-  and test_mode at 0.
+  to the RTL with scan_en and test_mode at 0.
