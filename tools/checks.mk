@@ -143,3 +143,49 @@ check-premises:
 		else echo "pass premises $$args"; fi; \
 	done < $(PREMISES)/runs.txt; \
 	echo "premises: $$((count - failed)) of $$count runs pass with the checker bound"; test $$failed -eq 0
+
+# CROSSING ASSERTIONS
+# The Gray pointer and held word checkers bind into the crossings, which sign-off's bench
+# may not do, so they run here like the premise checker: each of the bench's runs, with
+# the checkers added. The RTL and bench come from CROSSING_SOURCE and the file list from
+# its tb/tb.f, so release 1.1 is checked with CROSSING_SOURCE=build/eupheme_rxde_eco1/src
+# and CROSSING_DESIGN=eco/eupheme_rxde_eco1.json after make eco-source. CROSSING_PATCH is
+# applied to a copy of the sources, to see the check fail. A run fails on a nonzero exit,
+# a time-out, an ERROR line, a BENCH FAIL line, a missing BENCH PASS line or a count of
+# bound checkers other than CROSSING_CHECKERS.
+CROSSING_SOURCE ?= .
+CROSSING_DESIGN ?= design.json
+CROSSING_PATCH ?=
+CROSSING_CHECKERS ?= 11
+CROSSING_CPUS ?= 12-14
+CROSSING_SECONDS ?= 600
+CROSSING_NAME ?= $(if $(filter .,$(CROSSING_SOURCE)),rtl,$(notdir $(patsubst %/src,%,$(CROSSING_SOURCE))))$(if $(CROSSING_PATCH),_$(basename $(notdir $(CROSSING_PATCH))))
+CROSSING := build/checks/crossing/$(CROSSING_NAME)
+CROSSING_TREE := $(if $(CROSSING_PATCH),$(CROSSING)/src,$(CROSSING_SOURCE))
+CROSSING_SIMULATE = timeout $(CROSSING_SECONDS) taskset -c $(CROSSING_CPUS) poppy sim --threads 1 --timescale 1ns/1ps --seed $(CHECK_SEED)
+
+.PHONY: check-crossing-assertions
+check-crossing-assertions:
+	rm -rf $(CROSSING)
+	mkdir -p $(CROSSING)
+	test -f $(CROSSING_SOURCE)/tb/tb.f
+	$(if $(CROSSING_PATCH),mkdir -p $(CROSSING)/src && cp -r $(CROSSING_SOURCE)/rtl $(CROSSING_SOURCE)/tb $(CROSSING)/src/)
+	$(if $(CROSSING_PATCH),patch -d $(CROSSING)/src -p1 --no-backup-if-mismatch < $(CROSSING_PATCH))
+	sed -e 's#^#$(CROSSING_TREE)/#' -e 's#^.*/tb/eupheme_rxde_tb\.sv$$#tb/crossing_assertions.sv\n&#' \
+		$(CROSSING_TREE)/tb/tb.f > $(CROSSING)/files.f
+	grep -qx 'tb/crossing_assertions.sv' $(CROSSING)/files.f
+	python3 -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' \
+		$(CROSSING_DESIGN) > $(CROSSING)/runs.txt
+	test -s $(CROSSING)/runs.txt
+	failed=0; count=0; \
+	while read -r args; do \
+		count=$$((count + 1)); log=$(CROSSING)/$$(echo "$$args" | tr -d '+' | tr ' =' '_-').log; \
+		$(CROSSING_SIMULATE) $$args -f $(CROSSING)/files.f --top eupheme_rxde_tb < /dev/null > $$log 2>&1; status=$$?; \
+		bound=$$(grep -c '^CHECKER .* bound$$' $$log); \
+		if [ $$status -ne 0 ] || [ $$bound -ne $(CROSSING_CHECKERS) ] || grep -q -e '^ERROR' -e 'BENCH FAIL' $$log \
+			|| ! grep -q '^BENCH PASS' $$log; then \
+			failed=$$((failed + 1)); echo "FAIL crossings $$args (exit $$status, $$bound checkers bound)"; \
+			grep -e '^ERROR' -e 'BENCH FAIL' $$log | head -3; \
+		else echo "pass crossings $$args ($$bound checkers bound)"; fi; \
+	done < $(CROSSING)/runs.txt; \
+	echo "crossings: $$((count - failed)) of $$count runs pass with the checkers bound"; test $$failed -eq 0
