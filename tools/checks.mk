@@ -119,17 +119,21 @@ $(OCC_TIMED)/final_latch_bypassed.v: $(BUILD)/final.v
 # checker added. A run fails on a nonzero exit, an ERROR line (a failed assertion), a
 # BENCH FAIL line or a missing BENCH PASS line. PREMISES_CHECKER names the checker, so
 # that a broken copy can be given to see the check fail.
-PREMISES := build/checks/premises
+# PREMISES_SOURCE and PREMISES_DESIGN point it at the patched copy of release 1.1.
+PREMISES_SOURCE ?= .
+PREMISES_DESIGN ?= design.json
+PREMISES := build/checks/premises$(if $(filter .,$(PREMISES_SOURCE)),,_$(notdir $(patsubst %/src,%,$(PREMISES_SOURCE))))
 PREMISES_CHECKER ?= tb/engine_premises.sv
 PREMISES_PERIOD_NS ?= 0.709
 
 .PHONY: check-premises
 check-premises:
 	mkdir -p $(PREMISES)
-	sed 's#^tb/eupheme_rxde_tb.sv$$#$(PREMISES_CHECKER)\n&#' tb/tb.f > $(PREMISES)/files.f
+	sed -e 's#^#$(PREMISES_SOURCE)/#' -e 's#^.*/tb/eupheme_rxde_tb\.sv$$#$(PREMISES_CHECKER)\n&#' \
+		$(PREMISES_SOURCE)/tb/tb.f > $(PREMISES)/files.f
 	grep -qx '$(PREMISES_CHECKER)' $(PREMISES)/files.f
-	python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
-		> $(PREMISES)/runs.txt
+	python3 -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' \
+		$(PREMISES_DESIGN) > $(PREMISES)/runs.txt
 	test -s $(PREMISES)/runs.txt
 	failed=0; count=0; \
 	while read -r args; do \

@@ -2,7 +2,10 @@
 # eqcheck proves the last netlist of the flow equal to the RTL in functional mode. It
 # refuses paths through a symbolic link and inputs in its own working folder, so it runs
 # in the resolved build folder and reads its inputs from in/ below it.
-EQUIV_DIR := $(BUILD)/equiv
+# EQUIV_GOLDEN names a netlist to prove the last one against in place of the RTL, as the
+# second step of a proof through the synthesized netlist.
+EQUIV_GOLDEN ?=
+EQUIV_DIR := $(BUILD)/equiv$(if $(EQUIV_GOLDEN),_netlist)
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 900
 
@@ -30,7 +33,7 @@ comma := ,
 # domain crossings unchecked here. The crossing check of sign-off covers the crossings.
 define EQUIV_JOB
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/$(if $(EQUIV_GOLDEN),golden,ref).v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$(DESIGN)'
 verilog_design2_top: '$(DESIGN)'
@@ -41,7 +44,7 @@ coarse_cells: true
 clock: [core_clk, rx_clk, ring_clk, scan_clk]
 constants: {scan_en: 0, test_mode: 0}
 control_rule: off
-hints: ['$(realpath $(BUILD)/stages)']
+$(if $(EQUIV_GOLDEN),,hints: ['$(realpath $(BUILD)/stages)'])
 threads: $(EQUIV_THREADS)
 budget_wall_s: $(EQUIV_WALL)
 report_json: 'report.json'
@@ -60,6 +63,10 @@ equiv: $(EQUIV_NETLIST)
 		-o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	perl -0777 -pe 's/^(module\s+$(DESIGN)\s*\([^;]*?)(?:,\s*scan_out\b|\bscan_out\s*,)/$$1/m;' \
 		-e 's/^(\s*)output(\s*(?:\[[^\]]*\])?\s*scan_out\s*;)/$$1wire$$2/m' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	if [ -n "$(EQUIV_GOLDEN)" ]; then \
+		perl -0777 -pe 's/^(module\s+$(DESIGN)\s*\([^;]*?)(?:,\s*scan_out\b|\bscan_out\s*,)/$$1/m;' \
+			-e 's/^(\s*)output(\s*(?:\[[^\]]*\])?\s*scan_out\s*;)/$$1wire$$2/m' $(EQUIV_GOLDEN) > $(EQUIV_DIR)/in/golden.v; \
+	fi
 	printf '%s\n' "$$EQUIV_JOB_TEXT" > $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && $(PIN) eqcheck --config job.yaml > eqcheck.out 2>&1; \
 		status=$$?; grep -h "Verdict" eqcheck.out; echo "$(EQUIV_NETLIST): exit $$status"; exit $$status

@@ -1,7 +1,8 @@
 # LATE STAGES
 # Clock trees, routing, the ECO on the routed layout and finish. The layout scripts take options that only
 # the layout tool knows from tools/hooks.
-late_layout = $(PIN) env BUILD=$(BUILD) THREADS=$(THREADS) LAYOUT_HOOKS=tools/hooks laypnr -exit $(1) \
+LAYOUT_HOOKS ?= tools/hooks
+late_layout = $(PIN) env BUILD=$(BUILD) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -exit $(1) \
 	> $(BUILD)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(2).log; exit 1; }
 
 .PHONY: cts route views sdf eco check-clocks check-repair-config
@@ -15,7 +16,7 @@ LATE_SETUP := $(FLOW_SETUP) flow/fast_corner.tcl flow/clock_tree.tcl flow/report
 	$(wildcard constraints/*.sdc)
 INPUTS_cts := $(BUILD)/5_place.odb flow/cts.tcl $(LATE_SETUP) $(wildcard tools/hooks/cts.tcl)
 INPUTS_route := $(BUILD)/6_cts.odb flow/route.tcl flow/route_figures.tcl $(LATE_SETUP)
-INPUTS_eco := $(BUILD)/7_route.odb flow/eco.tcl flow/route_figures.tcl $(LATE_SETUP) $(wildcard tools/hooks/eco.tcl)
+INPUTS_eco := $(BUILD)/7_route.odb flow/eco.tcl flow/route_figures.tcl $(LATE_SETUP) $(wildcard $(LAYOUT_HOOKS)/eco.tcl)
 INPUTS_finish := $(BUILD)/8_eco.odb flow/finish.tcl $(LATE_SETUP)
 
 $(BUILD)/cts.stamp: $(BUILD)/5_place.odb
