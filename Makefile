@@ -52,6 +52,7 @@ include tools/checks.mk
 -include tools/equiv.mk
 -include model/model.mk
 -include formal/formal.mk
+include eco/eco.mk
 
 # STAGES
 $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
@@ -93,6 +94,8 @@ picture: $(BUILD)/5_place.odb
 # checksums, commit and run. RUN names the run in the manifest. The SDF files come from
 # the rule that writes final_ss.sdf and final_ff.sdf.
 RUN ?=
+HANDOFF_ECO ?=
+HANDOFF_START ?=
 HANDOFF_VIEWS := database:all:$(DESIGN).odb def:all:$(DESIGN).def gds:all:$(DESIGN).gds lef:all:$(DESIGN).lef \
 	netlist:all:$(DESIGN).v spef:SS,FF:$(DESIGN).spef liberty:SS:$(DESIGN)_slow.lib liberty:FF:$(DESIGN)_fast.lib \
 	sdf:SS:$(DESIGN)_ss.sdf sdf:FF:$(DESIGN)_ff.sdf $(foreach mode,$(HANDOFF_MODES),sdc:$(mode):$(DESIGN)_$(mode).sdc)
@@ -111,6 +114,7 @@ $(HANDOFF)/$(DESIGN)_%.sdf: $(BUILD)/final_%.sdf
 
 handoff: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(lastword $(subst :, ,$(view)))) check-handoff-sdc
 	python3 scripts/handoff_manifest.py $(HANDOFF) --build $(BUILD) --run "$(RUN)" \
+		$(if $(HANDOFF_ECO),--eco $(HANDOFF_ECO) --start $(HANDOFF_START)) \
 		--rules $(EXTRACTION_RULES) $(addprefix --check ,$(SDC_CHECK_LOGS)) $(HANDOFF_VIEWS)
 
 # CHECKS
@@ -129,7 +133,9 @@ check-slvt: $(SLVT_NETLIST)
 
 # CI
 # The function runs and the early sign-off run on their own cores while the flow runs
-# through detailed routing. The bench passes, so mutants and coverage run too.
+# through detailed routing. Mutants and coverage run on the shipped design, the ECO of
+# release 1.1; release 1.0's bench runs alone, since its mutants and coverage are on
+# record from its release run and the two would double the function job's time.
 CI_BENCH_CHECKS ?= ,mutants,coverage
 SIGNOFF_CPUS ?= 8-14
 CI_OUT := build/signoff
@@ -138,21 +144,26 @@ SIGNOFF_PIN = taskset -c $(SIGNOFF_CPUS)
 # Only PASS, OPEN and PARTIAL let a run through. A run that ends without its verdict fails.
 signoff_verdict = grep -E "^SIGNOFF (PASS|OPEN|PARTIAL)" $(1) || { tail -40 $(1); exit 1; }
 
-.PHONY: ci ci-function ci-route ci-early ci-gate signoff signoff-run signoff-scripts
+.PHONY: ci ci-function ci-route ci-early ci-gate ci-eco signoff signoff-run signoff-scripts
 ci:
 	mkdir -p $(CI_OUT)
 	$(MAKE) -k -j3 ci-function ci-early ci-route
 	$(MAKE) check-floorplan
 	$(MAKE) check-premises
+	$(MAKE) check-crossing-assertions
 	$(MAKE) ci-gate
 	$(MAKE) check-repair-config
 	$(MAKE) equiv
+	$(MAKE) ci-eco
 
-ci-function:
+ci-function: eco-source
 	mkdir -p $(CI_OUT)
-	$(SIGNOFF_PIN) signoff run $(SIGNOFF) --only lock,design,bench$(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_function \
+	$(SIGNOFF_PIN) signoff run $(SIGNOFF) --only lock,design,bench --out $(CI_OUT)/ci_function \
 		> $(CI_OUT)/ci_function.log 2>&1; status=$$?; \
-		$(call signoff_verdict,$(CI_OUT)/ci_function.log); exit $$status
+		$(call signoff_verdict,$(CI_OUT)/ci_function.log); test $$status -eq 0 || exit $$status; \
+	$(SIGNOFF_PIN) signoff run $(ECO_SIGNOFF) --only lock,design,bench$(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_eco_function \
+		> $(CI_OUT)/ci_eco_function.log 2>&1; status=$$?; \
+		$(call signoff_verdict,$(CI_OUT)/ci_eco_function.log); exit $$status
 
 ci-early: $(BUILD)/5_place.odb
 	mkdir -p $(CI_OUT)
@@ -165,6 +176,15 @@ ci-route: $(BUILD)/8_eco.odb
 ci-gate: $(BUILD)/8_eco.odb
 	python3 scripts/flow_gate.py $(BUILD)/8_eco.figures signoff/pending
 
+# The ECO of release 1.1 on the 1.0 layout, through its ECO stage, with the flow gate and
+# the project's checks that need no finished layout.
+ci-eco:
+	$(MAKE) eco-route
+	$(ECO_MAKE) $(ECO)/8_eco.odb
+	python3 scripts/flow_gate.py $(ECO)/8_eco.figures signoff/pending
+	$(MAKE) check-crossing-assertions CROSSING_SOURCE=$(ECO_SOURCE) CROSSING_DESIGN=eco/$(DESIGN)_eco1.json
+	$(MAKE) check-repair-config REPAIR_CONFIG_DBS="$(ECO)/7_route.odb $(ECO)/8_eco.odb"
+
 # SIGN-OFF
 # A clean build to GDS and the hand-off folder, the whole sign-off run, then the
 # project's own scripts. Four jobs let the timing audits of two modes run side by side,
@@ -173,23 +193,37 @@ ci-gate: $(BUILD)/8_eco.odb
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--release applies the release bars (nothing may be open); --record
 # renews runs/signoff.csv. A release is made by 'make signoff SIGNOFF_FLAGS=--release RUN=name'
-# from a clean checkout.
+# from a clean checkout. It signs off the shipped design, the ECO of release 1.1, after
+# rebuilding 1.0 under it; SHIP=1.0 signs off release 1.0 alone.
 SIGNOFF_FLAGS ?=
+SHIP ?= 1.1
+ifeq ($(SHIP),1.0)
+SHIP_BUILD := $(BUILD)
+SHIP_SIGNOFF := $(SIGNOFF)
+SHIP_MAKE := $(MAKE)
+else
+SHIP_BUILD := $(ECO)
+SHIP_SIGNOFF := $(ECO_SIGNOFF)
+SHIP_MAKE = $(ECO_MAKE)
+endif
 
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO)
 	$(MAKE) finish
-	$(MAKE) handoff
+	$(if $(filter 1.0,$(SHIP)),,$(MAKE) eco-finish)
+	$(SHIP_MAKE) handoff
 	$(MAKE) signoff-run
-	$(MAKE) -k signoff-scripts
+	$(SHIP_MAKE) -k signoff-scripts
 
 signoff-run:
 	mkdir -p $(CI_OUT)
-	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CI_OUT)/$(DESIGN).log 2>&1; status=$$?; \
-		tail -30 $(CI_OUT)/$(DESIGN).log; exit $$status
+	$(if $(filter 1.0,$(SHIP)),,$(MAKE) eco-source)
+	signoff run $(SHIP_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CI_OUT)/$(notdir $(SHIP_BUILD)).log 2>&1; \
+		status=$$?; tail -30 $(CI_OUT)/$(notdir $(SHIP_BUILD)).log; exit $$status
 
 signoff-scripts:
 	$(MAKE) -k check-occ check-xprop check-scan check-clocks check-occ-timed check-floorplan check-slvt check-premises \
+		check-crossing-assertions \
 		check-repair-config REPAIR_CONFIG_DBS="$(BUILD)/7_route.odb $(BUILD)/8_eco.odb $(BUILD)/final.odb" \
 		SCAN_NETLIST=$(BUILD)/final.v OCC_NETLIST=$(BUILD)/final.v XPROP_NETLIST=$(BUILD)/final.v \
 		CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef CHECK_DEF=$(BUILD)/final.def \

@@ -35,6 +35,8 @@ parser.add_argument("--build", type=Path, required=True)
 parser.add_argument("--run", default="")
 parser.add_argument("--rules", type=Path, required=True, help="extraction rules of the SPEF")
 parser.add_argument("--check", type=Path, action="append", default=[], help="log whose PASS lines are kept")
+parser.add_argument("--eco", default="", help="name of the ECO that made the layout")
+parser.add_argument("--start", type=Path, help="the layout that the ECO started from")
 parser.add_argument("views", nargs="+", help="VIEW:SCOPE:FILE, the file in the folder")
 arguments = parser.parse_args()
 
@@ -92,6 +94,10 @@ lines = [
     f"inputs      {inputs}",
     f"parasitics  {parasitics}",
 ]
+if arguments.eco:
+    if not arguments.start or not arguments.start.is_file():
+        sys.exit(f"FAIL manifest: the start layout of {arguments.eco} is missing")
+    lines.append(f"eco         {arguments.eco}, from {arguments.start} (sha256 {sha256(arguments.start)})")
 lines += [f"check       {line}" for line in checks]
 lines.append("")
 widths = [max(len(row[column]) for row in rows + [("view", "scope", "file", "bytes", "sha256")]) for column in range(5)]
@@ -100,4 +106,4 @@ for row in [("view", "scope", "file", "bytes", "sha256")] + rows:
 lines += ["", "stage log                  written"]
 lines += [f"{path.name:26} {stamped(path)}" for path in logs]
 (arguments.folder / "manifest.txt").write_text("\n".join(lines) + "\n")
-print("\n".join(lines[:5 + len(checks)]))
+print("\n".join(lines[:5 + len(checks) + bool(arguments.eco)]))
