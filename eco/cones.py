@@ -147,6 +147,7 @@ class Design:
                     self.loads.setdefault(net, []).append((name, pin))
         self.leaves = leaves
         self.values = {}
+        self.seed = 0
         self.evaluate()
 
     def kind(self, name):
@@ -164,8 +165,16 @@ class Design:
 
     def leaf_value(self, key):
         if key not in self.leaves:
-            self.leaves[key] = biased_random(key)
+            self.leaves[key] = biased_random(key, self.seed)
         return self.leaves[key]
+
+    def resimulate(self, leaves, seed):
+        saved = self.leaves, self.values, self.seed
+        self.leaves, self.values, self.seed = leaves, {}, seed
+        self.evaluate()
+        values = self.values
+        self.leaves, self.values, self.seed = saved
+        return values
 
     def evaluate(self):
         values = self.values
@@ -257,8 +266,8 @@ OUTPUT_PINS = {
 }
 
 
-def biased_random(key):
-    generator = random.Random(repr(key))
+def biased_random(key, seed=0):
+    generator = random.Random(repr((seed, key)) if seed else repr(key))
     quarter = WIDTH // 4
     words = [generator.getrandbits(WIDTH) for _ in range(3)]
     even = words[0]
@@ -297,6 +306,8 @@ class Patch:
                     key = self.key(cell, output, {pin: self.root(pins[pin]) for pin in inputs})
                     self.structure.setdefault(key, pins[output])
         self.tainted = set()
+        self.banned = set()
+        self.matched = {}
         self.memo = {}
         self.cells = []
         self.connections = []
@@ -346,12 +357,14 @@ class Patch:
             return self.memo[net]
         value = self.new.values.get(net)
         if value is not None and distinctive(value) and net not in self.tainted:
-            if value in self.index:
+            if value in self.index and net not in self.banned:
                 self.reused += 1
+                self.matched[net] = (self.index[value], False)
                 self.memo[net] = self.index[value]
                 return self.memo[net]
-            if value ^ MASK in self.index:
+            if value ^ MASK in self.index and net not in self.banned:
                 source = self.index[value ^ MASK]
+                self.matched[net] = (source, True)
                 instance = self.fresh('cell')
                 output = self.fresh('net')
                 self.cells.append((instance, 'INVx1_ASAP7_75t_R', {'A': source, 'Y': output}, None))
@@ -483,22 +496,43 @@ def main():
             changed.append(key)
     changed.sort()
 
-    patch = Patch(new, old, arguments.prefix)
-    patch.tainted = tainted
-    for name in added_registers:
-        patch.new_registers[name] = {'outputs': {}}
-    rewired = []
-    for key in changed:
-        name, pin = key
-        if name == 'port':
-            raise SystemExit('output port %s changed: not handled by this script' % pin)
-        net = new.instances[name][1][pin]
-        rewired.append((name, pin, patch.resolve(net)))
+    # A second draw of patterns checks every net taken from the layout by its values. A
+    # net that parts from its match is copied instead, and the cones are drawn again.
+    leaves_again = {}
+    new_again = new.resimulate(leaves_again, 1)
+    old_again = old.resimulate(leaves_again, 1)
+    banned = set()
+    for attempt in range(8):
+        patch = Patch(new, old, arguments.prefix)
+        patch.tainted = tainted
+        patch.banned = banned
+        for name in added_registers:
+            patch.new_registers[name] = {'outputs': {}}
+        rewired = []
+        for key in changed:
+            name, pin = key
+            if name == 'port':
+                raise SystemExit('output port %s changed: not handled by this script' % pin)
+            net = new.instances[name][1][pin]
+            rewired.append((name, pin, patch.resolve(net)))
+        for name in added_registers:
+            patch.new_registers[name]['D'] = patch.resolve(new.instances[name][1]['D'])
+        parted = set()
+        for net, (layout_net, inverted) in patch.matched.items():
+            expected = old_again.get(layout_net)
+            if expected is None or new_again.get(net) != (expected ^ MASK if inverted else expected):
+                parted.add(net)
+        print('draw %d: %d nets taken from the layout, %d part on the second patterns'
+              % (attempt + 1, len(patch.matched), len(parted)))
+        if not parted:
+            break
+        banned |= parted
+    else:
+        raise SystemExit('nets still part from their matches after eight draws')
     registers = []
     for name in added_registers:
         cell, pins = new.instances[name]
         entry = patch.new_registers[name]
-        entry['D'] = patch.resolve(pins['D'])
         clock = pins['CLK']
         siblings = [other for other, _ in new.loads.get(clock, ())
                     if other in old.instances and new.kind(other) == 'register']
@@ -579,6 +613,7 @@ def main():
         for cell in sorted(usage):
             report.write('  %s %d\n' % (cell, usage[cell]))
         report.write('nets reused from the layout %d by function, %d by structure\n' % (patch.reused, patch.shared))
+        report.write('nets copied after parting on the second patterns %d\n' % len(banned))
     print(open(arguments.report).read())
 
 

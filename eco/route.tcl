@@ -110,10 +110,13 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
+# The repair sizes and rebuilds logic but adds no buffers for setup: with buffering it
+# added 632 buffers, most of them on 1.0 nets that the global routes read slower than
+# their wires. Hold is repaired where it fails, without the padding of ends that meet it.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 5 -skip_buffering
+repair_timing -hold -hold_margin -0.001
 
 # The legalizer moves only the cells that the repair added or sized.
 set locked {}

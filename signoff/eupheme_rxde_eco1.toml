@@ -133,3 +133,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops replace plain flops after the floorplan and the chains are stitched by place after global placement"
 
+
+# ECO TARGETS
+# The patch's cones need 243 cells (239 gates and four registers), so the ECO may add at
+# most twice that. Cells of the 1.0 layout move only where the route step's repair sized
+# them beyond their free sites, and R25's repair needed 785 such moves.
+[[goal]]
+figure = "cells_added"
+max = 486
+
+[[goal]]
+figure = "cells_moved"
+max = 785
