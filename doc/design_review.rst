@@ -7,7 +7,8 @@ worked concrete cases through it. R1 to R14 are that review's findings. S1 to S5
 the plan that held. M1 to M3 are the counterexamples of the message model, each kept as a case in ``tests/cases``. V1 to V7 are the control
 mutants that survived the R14 and R18 draws, each with the run or proof that answers it (``make formal`` runs the proofs).
 C1 to C4 are the findings of the closure runs R17 and R18, C5 and C6 those of R21 and R22, and C7 that of CI
-before R23.
+before R23. E1 to E6 are the cases of the release 1.1 change (REG_CONTROL bit 2), taken from the patched RTL, and X1 and X2
+the crossing hazards that the project's crossing assertions cover.
 Each fix below is in the Eupheme-RXDE specification and, where it shows at a port, in the Eupheme-RXDE interface.
 The last column names the testbench runs (the ``+test`` names), and the message and pipeline models are the two
 Murphi models run by ``make model``. A run marked planned is not yet in the testbench, and a weakness of a run is named beside it.
@@ -269,3 +270,65 @@ Murphi models run by ``make model``. A run marked planned is not yet in the test
      - The checker left the bench's file list. The project's premise check (``make check-premises``, in CI and
        ``make signoff``) runs each of the bench's runs with it bound.
      - Premise check 12 of 12 runs; 0 of 12 with the opcode assertion inverted. R23: design 14 of 14, bench 18 of 18
+   * - E1
+     - A C2HData with SUCCESS set and LAST_PDU clear, a pair that NVMe/TCP does not allow, is framed by its lengths
+       in release 1.0. On a tag hit its data is placed, it ends with ``ST_PDU_DONE``, and the PDUs behind it are
+       framed as usual.
+     - Serious
+     - In release 1.1 the PDU is malformed while REG_CONTROL bit 2 is set: header descriptor, ``ST_PDU_MALFORMED``,
+       no placement or payload word, and the stream discarded until the context is bound again, on a hit and on a
+       miss. With bit 2 clear the framing is that of release 1.0.
+     - the 1.1 bench's directed cases (digests run, and the contexts run for a new binding)
+   * - E2
+     - Such a PDU whose tag misses is counted in REG_TAG_MISSES, since the engine counts a miss at the decision
+       of every data PDU that it looked up. The 1.0 reference model counts no miss for a PDU that stops the stream.
+     - Minor
+     - None in the RTL. The interface states that the miss is counted while REG_CONTROL bit 1 is set, and that a
+       hit marks nothing as placed.
+     - the 1.1 bench's directed cases (digests run, and the contexts run for a new binding)
+   * - E3
+     - Such a PDU whose header digest fails gets ``ST_PDU_MALFORMED``, not the ``ST_PDU_DONE`` of a failed header
+       digest, although the flags may be the damaged bytes. REG_HDGST_ERRORS counts it and REG_PDUS_DONE does not,
+       while the 1.0 reference model counts header digest errors only from ``ST_PDU_DONE`` words.
+     - Moderate
+     - None in the RTL, where the malformed code wins as it does for the length rule of release 1.0. The interface
+       states the code, the failure bits on both words and the counters.
+     - the 1.1 bench's directed cases (digests run, and the contexts run for a new binding)
+   * - E4
+     - A close cuts such a PDU inside its header digest, after the engine has taken the length fields with bit 2
+       set.
+     - Minor
+     - None. The rule needs the whole header and digest, so the PDU gets ``ST_PDU_TRUNCATED`` with type and flags
+       zero, as any cut header does. As with the length rule of release 1.0, the context is then saved in phase 3
+       instead of 0, which nothing reads, because the context is released at once.
+     - the 1.1 bench's directed cases (digests run, and the contexts run for a new binding)
+   * - E5
+     - An engine takes the length fields of such a PDU with bit 2 set, stops in the header digest to wait for bytes
+       and gives the context back, and bit 2 is cleared before the next grant.
+     - Minor
+     - None. The context is saved at the PDU boundary and the next engine reads the header and bit 2 again, so the
+       later reading decides and no word shows the first. The engine cannot stop between the header digest and
+       the decision. Both are specified (Ends of a stream).
+     - the 1.1 bench's directed cases (digests run, and the contexts run for a new binding)
+   * - E6
+     - Software written for release 1.0 never writes REG_CONTROL, or writes it with bit 2 set, and gets the new
+       rule after every core reset.
+     - Moderate
+     - None in the RTL, since the reset value of 1 is part of the change. The interface, the integration notes and
+       the release notes give the new reset value of 0x0007 and the write of 0x0003 that keeps the 1.0 framing.
+     - the 1.1 bench's directed cases (digests run, and the contexts run for a new binding)
+   * - X1
+     - A write or read pointer of the segment FIFO that moves more than one bit in one edge of its own clock can be
+       taken by the other clock as a value that it never held. Sign-off's crossing check does not judge Gray coding.
+     - Serious
+     - None in the RTL. The four pointers are asserted to change at most one bit an edge, the edge of a hold
+       aside, in every run of the bench (make check-crossing-assertions). A copy whose descriptor read pointer is
+       binary fails all twelve runs while the bench alone passes them.
+     - all twelve runs, with the crossing checkers bound, on the 1.0 RTL and on the 1.1 RTL
+   * - X2
+     - A held word (descriptor entry, mailbox word, ring read data or ring access word) that changes before the
+       far side has taken it is read torn. Sign-off's crossing check takes such words on their qualifier alone.
+     - Serious
+     - None in the RTL. Each word is asserted to stay as launched until the destination takes it. A copy whose
+       mailbox loads while its request is up fails all twelve runs. The ring access words were never seen to fail.
+     - all twelve runs, with the crossing checkers bound, on the 1.0 RTL and on the 1.1 RTL

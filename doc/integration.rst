@@ -243,6 +243,10 @@ synchronizer settles.
 - After an rx or core reset all connections are unbound. The offload engine must open each connection again with
   seg_open at a PDU boundary, which in practice means the host resets those connections.
 - After a core reset the tag table is empty, and the installer installs again the tags of the commands still live.
+- In release 1.1 a core reset sets REG_CONTROL to 0x0007, where release 1.0 set 0x0003. The new bit 2 makes a
+  C2HData with SUCCESS and without LAST_PDU end its context's stream with ``ST_PDU_MALFORMED`` (Eupheme-RXDE
+  interface, Registers). Software that needs the 1.0 framing writes 0x0003 after each core reset, before connections
+  are opened again, since the rule applies until the write has landed.
 - The ring master must not wait without limit for the response to an access that a ring reset cut.
 
 Offload engine
@@ -412,9 +416,15 @@ blanket), constrained (26 of 26) and sdc (32 of 32) checks passed in R23, as in 
        pointers and descriptor words of the FIFOs, release and drop mailboxes, peer reset, ring handshakes). The
        bound keeps the bits of a pointer or word within one cycle of the sampling clock.
      - Sign-off's crossings check (9 of 9 items and 20,154 crossings in R18 and R23, of which 20,104 are qualified words)
-       shows each synchronizer and qualified word. It does not judge
-       Gray coding or the stability of held words, and no bench assertion checks them. The bench's workload and
-       reset runs exercise them end to end. The slack check of R18 and of R23 meets the bounds.
+       shows each synchronizer and qualified word. It does not judge Gray coding or the stability of held words.
+       The crossing assertions (``make check-crossing-assertions``) judge both in all twelve bench runs, reset runs
+       included, with eleven checkers bound into the segment FIFO, both mailboxes and the register ring. Each of
+       the four Gray pointers changes at most one bit per edge of its own clock, except where a reset hold clears
+       it. Each qualified word (descriptor entries, mailbox words, both registers' read data and the ring's access
+       word) keeps its value from the rise of its qualifier until the destination takes it, or, after a reset
+       drops the qualifier, for two more destination edges. All twelve runs pass on the RTL of 1.0 and of 1.1.
+       The simulation has no delays or metastability, and the data FIFO's macro entries are not checked. The
+       slack check of R18 and of R23 meets the bounds.
    * - ``set_false_path -hold`` on the same pairs
      - crossings.sdc, 19 and 20
      - all

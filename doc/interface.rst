@@ -350,7 +350,7 @@ Egress words
      - eg_bytes bytes (1 to 64) of PDU data to be written at eg_addr. Bits 63:49 of eg_addr are zero
    * - 1
      - Header descriptor
-     - The PDU's header, for a data PDU whose tag missed and for all other PDUs
+     - The PDU's header, for a data PDU whose tag missed or that stops the stream, and for all other PDUs
    * - 2
      - Payload
      - eg_bytes bytes of the PDU's data section, in stream order, after its header descriptor
@@ -475,7 +475,8 @@ Status codes
    * - 0x00
      - ST_PDU_DONE
      - A PDU ends, with its digest results. A failed header digest also gives this code, after the PDU's header
-       descriptor, and the engine then discards the context's stream until the context is bound again
+       descriptor, when the PDU is neither malformed nor over the cap. The engine then discards the context's
+       stream until the context is bound again
    * - 0x01
      - ST_PDU_TRUNCATED
      - A close cuts a PDU short
@@ -485,8 +486,9 @@ Status codes
        engine state). Sent and followed as for a failed header digest
    * - 0x03
      - ST_PDU_MALFORMED
-     - An NVMe/TCP PDU's length fields contradict each other (Eupheme-RXDE specification, Ends of a stream).
-       Sent and followed as for a failed header digest
+     - An NVMe/TCP PDU's length fields contradict each other (Eupheme-RXDE specification, Ends of a stream), or,
+       in release 1.1 with REG_CONTROL bit 2 set, a C2HData has SUCCESS set and LAST_PDU clear. Sent and followed
+       as for a failed header digest
    * - 0x10
      - ST_DROP_DUPLICATE
      - A segment ends at or before rcv_nxt
@@ -514,6 +516,69 @@ Status codes
    * - 0x21
      - ST_CTX_FREED
      - An rx reset frees the context
+
+C2HData with SUCCESS and without LAST_PDU
+-----------------------------------------
+
+In release 1.1, while REG_CONTROL bit 2 is set, a C2HData (type 0x07) with FLAGS bit 3 (SUCCESS) set and bit 2
+(LAST_PDU) clear is malformed whatever its lengths (Eupheme-RXDE specification, Ends of a stream). Once its header
+and header digest are in order, its context sends the PDU's header descriptor and ``ST_PDU_MALFORMED``, and then no
+engine word until the context is bound again. No placement or payload word of the PDU leaves. In release 1.0, and in
+1.1 with bit 2 clear, the same PDU leaves as any C2HData: placement words on a tag hit, or a header descriptor and
+payload words on a miss, then ``ST_PDU_DONE``, and the PDUs behind it follow.
+
+.. list-table:: Words of such a PDU in release 1.1
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Field
+     - Value
+   * - Header descriptor, eg_data and eg_bytes
+     - The header, as in every header descriptor
+   * - Header descriptor bits 23:0 (data length)
+     - 0, although PLEN and PDO announce data
+   * - Header descriptor bit 24, status word bit 13 and bits 111:96
+     - 0, also on a tag hit
+   * - Header digest checked (descriptor bit 25, status bit 9)
+     - Set when the connection has header digests and REG_CONTROL bit 0 is set
+   * - Header digest failed (descriptor bit 26, status bit 10)
+     - The result of the check over the header, as for any PDU
+   * - Status bits 7:0
+     - 0x03 (``ST_PDU_MALFORMED``)
+   * - Status bits 11 and 12
+     - 0, since the data digest is not framed
+   * - Status bits 21:16 and 23:22
+     - 0x07 in bits 21:16, bit 23 set and bit 22 clear
+   * - Status bits 63:32
+     - The ``rcv_nxt`` that the engine saw when it decided, from where it discards the stream
+
+Where the rule meets the other outcomes of a PDU:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case
+     - Outcome
+   * - Tag hit
+     - The header descriptor, not marked as placed, and ``ST_PDU_MALFORMED``. No data is placed and no tag miss
+       is counted.
+   * - Tag miss
+     - The same words. REG_TAG_MISSES counts one while REG_CONTROL bit 1 is set.
+   * - Failed header digest
+     - ``ST_PDU_MALFORMED``, with the failure shown in descriptor bit 26 and status bit 10, although the flags
+       that the rule reads may be the damaged bytes. The malformed and over-cap codes win over a failed header
+       digest in the same way, which gives ``ST_PDU_DONE`` only where no other rule stops the PDU.
+       REG_HDGST_ERRORS counts one, and REG_PDUS_DONE does not count the PDU.
+   * - Data over the cap
+     - ``ST_PDU_MALFORMED`` instead of ``ST_PDU_OVER_CAP``, since the PDU is framed as a header alone.
+   * - Close inside the header or its digest
+     - ``ST_PDU_TRUNCATED`` alone, with type and flags zero, as for any header that a close cuts. The rule applies
+       only to a complete header and digest.
+   * - Context given back inside the header or its digest
+     - Nothing of the PDU has left, and the context is saved at the PDU's first byte. The next engine reads the
+       header again from there and reads REG_CONTROL bit 2 again, and that reading decides. If bit 2 is written
+       between the two readings, the PDU follows the new value, and no word shows the first reading.
 
 Tag table
 =========
@@ -589,10 +654,12 @@ own domain.
    * - 0x01
      - REG_CONTROL
      - RW
-     - 0x0003
+     - 0x0007, 0x0003 in release 1.0
      - Bit 0 enables the digest checks. With it clear, digests are framed and skipped but not checked, and the
        status words show them unchecked. Bit 1 enables the tag lookups. With it clear, data PDUs leave as header
-       descriptors and payload words, and no tag miss is counted
+       descriptors and payload words, and no tag miss is counted. Bit 2, new in release 1.1, enables the flag rule
+       for C2HData (C2HData with SUCCESS and without LAST_PDU). With it clear, the block frames every PDU as
+       release 1.0 does. In release 1.0 bit 2 reads as 0 and ignores writes
    * - 0x10 to 0x16
      - REG_DROP_BASE + i
      - RC
@@ -725,7 +792,9 @@ Where requests meet
    * - Ring access and traffic
      - A counter read in the cycle of one of its events may or may not include it. A write to a configuration
        register applies from a cycle between the request and its response, and a PDU in flight then may see either
-       value.
+       value. Each engine registers REG_CONTROL bits 0 to 2, so all three take effect in the same core_clk cycle.
+       A PDU is judged by bit 2 as the engine read it with the header's first 8 bytes, at the last reading of them
+       (C2HData with SUCCESS and without LAST_PDU).
 
 Ports at a reset
 ================

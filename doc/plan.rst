@@ -383,7 +383,8 @@ Drain engines
 Framing
 -------
 
-The engine frames a PDU from its length fields alone, so all PDU types are framed.
+The engine frames a PDU from its length fields, so all PDU types are framed. In release 1.1 the flags of a C2HData can
+also make it a header alone (Ends of a stream).
 
 .. list-table::
    :header-rows: 1
@@ -480,10 +481,26 @@ Ends of a stream
   leaves no data byte before the data digest. The header and data digests count here only where they are in force
   for the PDU type. The engine frames a malformed PDU as a header alone and sends its header descriptor and
   ``ST_PDU_MALFORMED``. iSCSI lengths cannot contradict each other.
+- In release 1.1 a C2HData (type 0x07) with FLAGS bit 3 (SUCCESS) set and bit 2 (LAST_PDU) clear is malformed as well,
+  whatever its lengths, while REG_CONTROL bit 2 is set (Eupheme-RXDE interface, Registers). That bit resets to 1. The
+  engine frames such a PDU as a header alone, HLEN bytes and the header digest where it is in force, so PDO and PLEN
+  are not used, there is no data digest and the cap below does not apply. It sends the header descriptor and
+  ``ST_PDU_MALFORMED`` as for the length rule, whether the tag lookup hits or misses, and places no data. In release
+  1.0, and in 1.1 with bit 2 clear, the same PDU is framed by its lengths like any C2HData and, unless another rule of
+  this section applies, ends with ``ST_PDU_DONE``. A C2HData with both flags set or without SUCCESS, the other
+  NVMe/TCP types and every iSCSI PDU are framed as in release 1.0.
+- Each engine registers REG_CONTROL bit 2 as it registers bits 0 and 1, and reads its copy in the cycle in which it
+  takes the length fields (header bytes 0 to 7). A context given back before its header and header digest are complete is saved at the PDU
+  boundary (Saved engine state), so the next engine reads the header and bit 2 again from the PDU's first byte, and
+  that later reading decides. The engine does not stop between the end of the header digest and the decision, so
+  a change of bit 2 after that point does not affect the PDU. A header framed alone waits only for HLEN bytes and
+  the header digest to be in order, not for the pad up to PDO. A close that cuts the header or its digest gives
+  ``ST_PDU_TRUNCATED`` as above, because the rule applies only to a complete header and digest.
 - An NVMe/TCP PDU with more data bytes than the data-left field can hold (Saved engine state) gets its header
   descriptor and ``ST_PDU_OVER_CAP``.
 - After a failed header digest, a malformed PDU or one over the cap, the engine cannot trust the next PDU boundary. It
-  discards the rest of the context's stream, in the saved phase 3, until the context is bound again.
+  discards the rest of the context's stream, in the saved phase 3, until the context is bound again. The C2HData of
+  release 1.1 is treated the same way, although its lengths may be sound.
 - Bytes discarded by the engine get no drop report, because presenting them again cannot help.
 
 Egress
@@ -504,7 +521,7 @@ the east port. A PDU leaves as one of these word sequences:
      - Header descriptor marked as placed, placement words, status word
    * - data PDU with a miss, any other PDU
      - Header descriptor, payload words, status word
-   * - failed header digest, malformed PDU, PDU over the cap
+   * - failed header digest, malformed PDU, PDU over the cap, with a tag hit or not
      - Header descriptor, status word, then no engine word of the context until it is bound again
    * - PDU cut by a close
      - The words already sent, then ``ST_PDU_TRUNCATED``

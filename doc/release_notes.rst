@@ -2,6 +2,32 @@
 Eupheme-RXDE release notes
 ==========================
 
+Release 1.1
+===========
+
+Release 1.1 adds one rule to the engines' framing of NVMe/TCP. It is an ECO on the routed database of release 1.0.
+The RTL change is a patch in ``eco/`` that ``make eco-source`` applies to a copy of ``rtl/`` and ``tb/``, and the
+ECO has its own sign-off configuration, ``signoff/eupheme_rxde_eco1.toml``, with the same limits. The 1.0 sources
+and scripts are unchanged, so the 1.0 database still rebuilds from them.
+
+Changes seen by software
+------------------------
+
+- REG_CONTROL resets to 0x0007 instead of 0x0003. Its new bit 2 enables the rule below and is read and written like
+  bits 0 and 1. Software that never writes REG_CONTROL, or writes bit 2 set, gets the rule.
+- While bit 2 is set, a C2HData with SUCCESS set and LAST_PDU clear ends its context's stream. The context sends the
+  PDU's header descriptor (data length 0, not marked as placed) and ``ST_PDU_MALFORMED``, and then no engine word
+  until the context is bound again. This holds on a tag hit and on a miss, and no data of the PDU is placed or sent
+  as payload. Release 1.0 framed such a PDU by its lengths, placed its data on a hit and ended it with
+  ``ST_PDU_DONE``.
+- With bit 2 clear the block frames every PDU as release 1.0 does, so writing 0x0003 after each core reset keeps the
+  1.0 behaviour.
+
+Every other PDU is framed as in release 1.0: C2HData with SUCCESS and LAST_PDU, C2HData without SUCCESS, the other
+NVMe/TCP types and all iSCSI PDUs. The ports, the word formats and the status codes are unchanged. The rule's
+outcomes with a tag hit, a failed header digest, a close and a give-back inside the header are given in the
+Eupheme-RXDE interface (C2HData with SUCCESS and without LAST_PDU).
+
 Release 1.0
 ===========
 
