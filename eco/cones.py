@@ -9,11 +9,13 @@ import sys
 # RANDOM PATTERNS
 # Both netlists are simulated on the same 65,536 patterns of register states, ports and
 # macro outputs, a quarter of them sparse and a quarter dense. A net of the new netlist
-# whose values equal a layout net's is taken from the layout. The patterns cannot show a
+# whose values equal a layout net's is taken from the layout. A net that is 1 or 0 in
+# fewer than 256 patterns is always copied: with two or three ones, a load enable of R25
+# matched layout nets that agreed on those patterns only. The patterns cannot show a
 # difference that they never reach, so the equivalence check of the ECO decides.
 WIDTH = 1 << 16
 MASK = (1 << WIDTH) - 1
-RARE = 2
+RARE = WIDTH // 256
 
 
 # LIBERTY
@@ -496,11 +498,12 @@ def main():
             changed.append(key)
     changed.sort()
 
-    # A second draw of patterns checks every net taken from the layout by its values. A
+    # Two more draws of patterns check every net taken from the layout by its values. A
     # net that parts from its match is copied instead, and the cones are drawn again.
-    leaves_again = {}
-    new_again = new.resimulate(leaves_again, 1)
-    old_again = old.resimulate(leaves_again, 1)
+    draws = []
+    for seed in (1, 2):
+        leaves_again = {}
+        draws.append((new.resimulate(leaves_again, seed), old.resimulate(leaves_again, seed)))
     banned = set()
     for attempt in range(8):
         patch = Patch(new, old, arguments.prefix)
@@ -519,10 +522,11 @@ def main():
             patch.new_registers[name]['D'] = patch.resolve(new.instances[name][1]['D'])
         parted = set()
         for net, (layout_net, inverted) in patch.matched.items():
-            expected = old_again.get(layout_net)
-            if expected is None or new_again.get(net) != (expected ^ MASK if inverted else expected):
-                parted.add(net)
-        print('draw %d: %d nets taken from the layout, %d part on the second patterns'
+            for new_again, old_again in draws:
+                expected = old_again.get(layout_net)
+                if expected is None or new_again.get(net) != (expected ^ MASK if inverted else expected):
+                    parted.add(net)
+        print('draw %d: %d nets taken from the layout, %d part on later patterns'
               % (attempt + 1, len(patch.matched), len(parted)))
         if not parted:
             break
@@ -613,7 +617,7 @@ def main():
         for cell in sorted(usage):
             report.write('  %s %d\n' % (cell, usage[cell]))
         report.write('nets reused from the layout %d by function, %d by structure\n' % (patch.reused, patch.shared))
-        report.write('nets copied after parting on the second patterns %d\n' % len(banned))
+        report.write('nets copied after parting on later patterns %d\n' % len(banned))
     print(open(arguments.report).read())
 
 
