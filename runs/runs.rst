@@ -261,5 +261,15 @@ synthesized netlist unless noted.
      - 0 at global route
      - 0, no unrouted net
      - final DEF identical to R22's; every recorded figure equal to R23's
+   * - R25
+     - f5d9c7f, ECO 1 of release 1.1 on R24's layout
+     - cone edits, incremental route and repair, ECO stage, finish; ``signoff --only frozen,equiv,slack``: frozen and
+       slack pass, equiv fails on 2 registers (runs/r25_eco1.rst)
+     - -2.3 after the ECO stage; +4.4 in sign-off
+     - -0.002
+     - +10.9 (FF); +9.9 in sign-off
+     - 0 after the incremental global route
+     - 0, no unrouted net
+     - 153,232 final cells; 553 added, 162 removed, 330 moved
 
 Records of the runs that changed the design are in this folder.
