@@ -10,6 +10,14 @@ The RTL change is a patch in ``eco/`` that ``make eco-source`` applies to a copy
 ECO has its own sign-off configuration, ``signoff/eupheme_rxde_eco1.toml``, with the same limits. The 1.0 sources
 and scripts are unchanged, so the 1.0 database still rebuilds from them.
 
+Status
+------
+
+Release 1.1 is not signed off. Its ECO (run R25, commit f5d9c7f) passes sign-off's frozen and slack checks (setup
++4.4 ps at SS, hold +9.9 ps at FF) and the project's own checks, but sign-off's equivalence check finds two
+registers of engine 0 whose next state differs from the patched synthesis, and the whole sign-off run of the ECO
+configuration has not been made. ``runs/r25_eco1.rst`` has the figures and what remains.
+
 Changes seen by software
 ------------------------
 
