@@ -144,7 +144,7 @@ SIGNOFF_PIN = taskset -c $(SIGNOFF_CPUS)
 # Only PASS, OPEN and PARTIAL let a run through. A run that ends without its verdict fails.
 signoff_verdict = grep -E "^SIGNOFF (PASS|OPEN|PARTIAL)" $(1) || { tail -40 $(1); exit 1; }
 
-.PHONY: ci ci-function ci-route ci-early ci-gate ci-eco signoff signoff-run signoff-scripts
+.PHONY: ci ci-function ci-route ci-early ci-gate ci-eco signoff signoff-run signoff-scripts signoff-ship-scripts
 ci:
 	mkdir -p $(CI_OUT)
 	$(MAKE) -k -j3 ci-function ci-early ci-route
@@ -186,9 +186,9 @@ ci-eco:
 	$(MAKE) check-repair-config REPAIR_CONFIG_DBS="$(ECO)/7_route.odb $(ECO)/8_eco.odb"
 
 # SIGN-OFF
-# A clean build to GDS and the hand-off folder, the whole sign-off run, then the
-# project's own scripts. Four jobs let the timing audits of two modes run side by side,
-# about an hour each at 160,000 cells. The machine peaked at 36 GB during R18's run,
+# A clean build to GDS and the hand-off folder, then the whole sign-off run and, beside
+# it on the cores of CPUS, the project's own scripts. Four jobs let the timing audits of
+# two modes run side by side, about an hour each at 160,000 cells. The machine peaked at 36 GB during R18's run,
 # a layout run beside it included.
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--release applies the release bars (nothing may be open); --record
@@ -212,7 +212,9 @@ signoff:
 	$(MAKE) finish
 	$(if $(filter 1.0,$(SHIP)),,$(MAKE) eco-finish)
 	$(SHIP_MAKE) handoff
-	$(MAKE) signoff-run
+	$(MAKE) -k -j2 signoff-run signoff-ship-scripts
+
+signoff-ship-scripts:
 	$(SHIP_MAKE) -k signoff-scripts
 
 signoff-run:

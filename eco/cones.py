@@ -4,6 +4,8 @@ import gzip
 import os
 import random
 import re
+import shutil
+import subprocess
 import sys
 
 # RANDOM PATTERNS
@@ -12,10 +14,11 @@ import sys
 # whose values equal a layout net's is taken from the layout. A net that is 1 or 0 in
 # fewer than 256 patterns is always copied: with two or three ones, a load enable of R25
 # matched layout nets that agreed on those patterns only. The patterns cannot show a
-# difference that they never reach, so the equivalence check of the ECO decides.
+# difference that they never reach, so each match is then proved by a solver (PROOF).
 WIDTH = 1 << 16
 MASK = (1 << WIDTH) - 1
 RARE = WIDTH // 256
+PROOF_SECONDS = 60
 
 
 # LIBERTY
@@ -286,6 +289,142 @@ def distinctive(value):
     return RARE <= ones <= WIDTH - RARE
 
 
+# PROOF
+# A match is taken only when z3 proves the new net equal to its layout net (or to its
+# complement) over the registers, ports and macro pins that both cones read. A match that
+# is refuted, or that z3 cannot decide within PROOF_SECONDS, is copied instead.
+class Term:
+    def __init__(self, text):
+        self.text = text
+
+    @staticmethod
+    def of(value):
+        if isinstance(value, Term):
+            return value
+        return Term('true' if value else 'false')
+
+    def __and__(self, other):
+        return Term('(and %s %s)' % (self.text, Term.of(other).text))
+
+    def __or__(self, other):
+        return Term('(or %s %s)' % (self.text, Term.of(other).text))
+
+    def __xor__(self, other):
+        return Term('(xor %s %s)' % (self.text, Term.of(other).text))
+
+    def __invert__(self):
+        return Term('(not %s)' % self.text)
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
+
+
+def term_function(text, names):
+    expression = text.replace('!', '~').replace('*', '&').replace('+', '|')
+    expression = re.sub(r"(\w+)'", r'(~\1)', expression)
+    if expression.strip() in ('0', '1'):
+        constant = Term('true' if expression.strip() == '1' else 'false')
+        return lambda **values: constant
+    return eval('lambda %s: (%s)' % (', '.join(names), expression), {})
+
+
+class Prover:
+    def __init__(self, new, old):
+        if shutil.which('z3') is None:
+            raise SystemExit('z3 is not installed: the matches cannot be proved')
+        self.designs = {'n': new, 'o': old}
+        self.proved = {}
+        self.functions = {}
+
+    def define(self, tag, net, lines, names, leaves):
+        key = (tag, net)
+        if key in names:
+            return names[key]
+        design = self.designs[tag]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (tag, current) in names:
+                stack.pop()
+                continue
+            driver = design.driver.get(current)
+            if design.ports.get(current) == 'input' or driver is None:
+                leaf = ('port', current) if design.ports.get(current) == 'input' else ('undriven', current)
+                names[(tag, current)] = self.leaf(leaf, leaves)
+                stack.pop()
+                continue
+            name, pin = driver
+            cell, pins = design.instances[name]
+            kind = design.kind(name)
+            library = design.cells.get(cell)
+            if kind == 'register':
+                state = Term(self.leaf(('register', name), leaves))
+                iq, iqn = library['state']
+                value = term_function(library['outputs'][pin], [iq, iqn])(**{iq: state, iqn: ~state})
+            elif kind == 'logic':
+                inputs = [pins[input_pin] for input_pin in library['inputs'] if input_pin in pins]
+                waiting = [input_net for input_net in inputs if (tag, input_net) not in names]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                function = self.functions.get((cell, pin))
+                if function is None:
+                    function = term_function(library['outputs'][pin], library['inputs'])
+                    self.functions[(cell, pin)] = function
+                arguments = {input_pin: Term(names[(tag, pins[input_pin])]) if input_pin in pins
+                             else Term('false') for input_pin in library['inputs']}
+                value = Term.of(function(**arguments))
+            else:
+                names[(tag, current)] = self.leaf(('pin', name, pin), leaves)
+                stack.pop()
+                continue
+            symbol = '%s%d' % (tag, len(names))
+            lines.append('(define-fun %s () Bool %s)' % (symbol, value.text))
+            names[(tag, current)] = symbol
+            stack.pop()
+        return names[key]
+
+    @staticmethod
+    def leaf(key, leaves):
+        if key not in leaves:
+            leaves[key] = 'l%d' % len(leaves)
+        return leaves[key]
+
+    def prove(self, matches, log):
+        pending = [item for item in sorted(matches.items()) if item not in self.proved]
+        if not pending:
+            return set()
+        lines = []
+        names = {}
+        leaves = {}
+        queries = []
+        for net, (layout_net, inverted) in pending:
+            new_symbol = self.define('n', net, lines, names, leaves)
+            old_symbol = self.define('o', layout_net, lines, names, leaves)
+            old_term = '(not %s)' % old_symbol if inverted else old_symbol
+            queries.append('(push 1)\n(assert (distinct %s %s))\n(check-sat)\n(pop 1)' % (new_symbol, old_term))
+        script = ['(set-option :timeout %d)' % (PROOF_SECONDS * 1000)]
+        script += ['(declare-const %s Bool)' % symbol for symbol in leaves.values()]
+        script += lines + queries
+        result = subprocess.run(['z3', '-in', '-smt2'], input='\n'.join(script) + '\n', text=True,
+                                capture_output=True, timeout=PROOF_SECONDS * len(queries) + 600)
+        answers = result.stdout.split()
+        if len(answers) != len(queries) or any(answer not in ('sat', 'unsat', 'unknown') for answer in answers):
+            raise SystemExit('z3 gave %d answers to %d queries (exit %d): %s'
+                             % (len(answers), len(queries), result.returncode, (result.stdout + result.stderr)[-400:]))
+        failed = set()
+        counts = {'sat': 0, 'unsat': 0, 'unknown': 0}
+        for (net, match), answer in zip(pending, answers):
+            counts[answer] += 1
+            self.proved[(net, match)] = answer
+            if answer != 'unsat':
+                failed.add(net)
+                log.append('  %s: %s%s %s' % ('refuted' if answer == 'sat' else 'undecided', '~' if match[1] else '', match[0], net))
+        print('  proof: %d matches proved, %d refuted, %d undecided' % (counts['unsat'], counts['sat'], counts['unknown']))
+        return failed
+
+
 # PATCH PLAN
 class Patch:
     def __init__(self, new, old, prefix):
@@ -498,14 +637,17 @@ def main():
             changed.append(key)
     changed.sort()
 
-    # Two more draws of patterns check every net taken from the layout by its values. A
-    # net that parts from its match is copied instead, and the cones are drawn again.
+    # Two more draws of patterns check every net taken from the layout by its values, and
+    # the solver proves those that pass. A net that parts from its match or fails its
+    # proof is copied instead, and the cones are drawn again.
     draws = []
     for seed in (1, 2):
         leaves_again = {}
         draws.append((new.resimulate(leaves_again, seed), old.resimulate(leaves_again, seed)))
     banned = set()
-    for attempt in range(8):
+    prover = Prover(new, old)
+    proof_log = []
+    for attempt in range(16):
         patch = Patch(new, old, arguments.prefix)
         patch.tainted = tainted
         patch.banned = banned
@@ -529,10 +671,12 @@ def main():
         print('draw %d: %d nets taken from the layout, %d part on later patterns'
               % (attempt + 1, len(patch.matched), len(parted)))
         if not parted:
-            break
+            parted = prover.prove(patch.matched, proof_log)
+            if not parted:
+                break
         banned |= parted
     else:
-        raise SystemExit('nets still part from their matches after eight draws')
+        raise SystemExit('nets still part from their matches or fail their proof after sixteen draws')
     registers = []
     for name in added_registers:
         cell, pins = new.instances[name]
@@ -617,7 +761,14 @@ def main():
         for cell in sorted(usage):
             report.write('  %s %d\n' % (cell, usage[cell]))
         report.write('nets reused from the layout %d by function, %d by structure\n' % (patch.reused, patch.shared))
-        report.write('nets copied after parting on later patterns %d\n' % len(banned))
+        report.write('nets copied after parting on later patterns or failing their proof %d\n' % len(banned))
+        answers = {}
+        for answer in prover.proved.values():
+            answers[answer] = answers.get(answer, 0) + 1
+        report.write('matches put to the solver %d: %d proved, %d refuted, %d undecided\n'
+                     % (len(prover.proved), answers.get('unsat', 0), answers.get('sat', 0), answers.get('unknown', 0)))
+        for line in proof_log:
+            report.write(line + '\n')
     print(open(arguments.report).read())
 
 
