@@ -112,10 +112,13 @@ foreach inst [$block getInsts] {
 }
 # The repair sizes and rebuilds logic but adds no buffers for setup: with buffering it
 # added 632 buffers, most of them on 1.0 nets that the global routes read slower than
-# their wires. Hold is repaired where it fails, without the padding of ends that meet it.
+# their wires. It changes cells of failing paths alone (-few_cells): sizing every cell of
+# the cone together added 521 cells and moved 639 start cells, against 331 and 417 so, and
+# the ECO stage on extracted wires ended 13 ps lower. Hold is repaired where it fails,
+# without the padding of ends that meet it.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -skip_buffering
+repair_timing -setup -setup_margin 5 -skip_buffering -few_cells
 repair_timing -hold -hold_margin -0.001
 
 # The legalizer moves only the cells that the repair added or sized.
