@@ -135,13 +135,13 @@ reason = "the scan flops replace plain flops after the floorplan and the chains 
 
 
 # ECO TARGETS
-# The patch's cones need 312 cells (308 gates and four registers), so the ECO may add at
+# The patch's cones need 316 cells (312 gates and four registers), so the ECO may add at
 # most twice that. Cells of the 1.0 layout move only where the route step's repair sized
-# them beyond their free sites, and R25's repair needed 330 such moves.
+# them beyond their free sites, and R26's repair needed 417 such moves.
 [[goal]]
 figure = "cells_added"
-max = 624
+max = 632
 
 [[goal]]
 figure = "cells_moved"
-max = 330
+max = 417
