@@ -144,7 +144,7 @@ SIGNOFF_PIN = taskset -c $(SIGNOFF_CPUS)
 # Only PASS, OPEN and PARTIAL let a run through. A run that ends without its verdict fails.
 signoff_verdict = grep -E "^SIGNOFF (PASS|OPEN|PARTIAL)" $(1) || { tail -40 $(1); exit 1; }
 
-.PHONY: ci ci-function ci-route ci-early ci-gate ci-eco signoff signoff-run signoff-scripts signoff-ship-scripts
+.PHONY: ci ci-function ci-route ci-early ci-gate ci-eco signoff signoff-built signoff-run signoff-scripts signoff-ship-scripts
 ci:
 	mkdir -p $(CI_OUT)
 	$(MAKE) -k -j3 ci-function ci-early ci-route
@@ -211,6 +211,10 @@ signoff:
 	rm -rf $(BUILD) $(ECO)
 	$(MAKE) finish
 	$(if $(filter 1.0,$(SHIP)),,$(MAKE) eco-finish)
+	$(MAKE) signoff-built
+
+# The steps of make signoff after the build, for a build made from a clean checkout.
+signoff-built:
 	$(SHIP_MAKE) handoff
 	$(MAKE) -k -j2 signoff-run signoff-ship-scripts
 

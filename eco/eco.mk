@@ -94,6 +94,20 @@ eco-frozen-table: $(ECO)/final.odb
 	python3 eco/frozen_table.py --start $(ECO_FROM)/final.def --final $(ECO)/final.def \
 		--registers $(ECO)/cones.txt --output signoff/$(DESIGN)_eco1_frozen.toml
 
+# CRC REGISTERS
+# Sign-off's equivalence check leaves the next state of some CRC registers undecided: the
+# ECO keeps their 1.0 logic, and the patched synthesis builds the same XOR trees in another
+# order. This proves every data and header CRC register of the engines equal in the patched
+# synthesis and the ECO's final netlist by decision diagrams. ECO_PAIRS swaps in a pairing
+# file (tests/cases/crc_pairs_shifted.txt pairs each bit with the next, which must fail).
+ECO_CRC_REGISTERS := u_engine\.(data|header)_crc\\\[
+ECO_PAIRS ?=
+.PHONY: eco-crc-proof
+eco-crc-proof: $(ECO)/final.v
+	$(PIN) python3 eco/prove_registers.py --golden $(ECO)/1_synth.v --netlist $(ECO)/final.v \
+		--liberty $(ECO_LIBERTY) --registers '$(ECO_CRC_REGISTERS)' --work $(ECO)/crc_proof \
+		$(if $(ECO_PAIRS),--pairs $(ECO_PAIRS))
+
 # EQUIVALENCE
 # The patched RTL against its synthesized netlist, with synthesis's hints, and that netlist
 # against the ECO's final one, whose registers keep their names.
