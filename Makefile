@@ -114,7 +114,7 @@ $(HANDOFF)/$(DESIGN)_%.sdf: $(BUILD)/final_%.sdf
 
 handoff: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(lastword $(subst :, ,$(view)))) check-handoff-sdc
 	python3 scripts/handoff_manifest.py $(HANDOFF) --build $(BUILD) --run "$(RUN)" \
-		$(if $(HANDOFF_ECO),--eco $(HANDOFF_ECO) --start $(HANDOFF_START)) \
+		$(if $(HANDOFF_ECO),--eco "$(HANDOFF_ECO)" --start $(HANDOFF_START)) \
 		--rules $(EXTRACTION_RULES) $(addprefix --check ,$(SDC_CHECK_LOGS)) $(HANDOFF_VIEWS)
 
 # CHECKS
