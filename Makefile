@@ -227,8 +227,12 @@ signoff-run:
 	signoff run $(SHIP_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CI_OUT)/$(notdir $(SHIP_BUILD)).log 2>&1; \
 		status=$$?; tail -30 $(CI_OUT)/$(notdir $(SHIP_BUILD)).log; exit $$status
 
+# A second make does not inherit -o, so the ECO's make names its kept route in KEEP_OLD and
+# the checks' make keeps it too: without it, the checks of R26's first attempt rebuilt the
+# 1.0 flow in the ECO's folder from the patched synthesis, over the ECO's layout.
+KEEP_OLD ?=
 signoff-scripts:
-	$(MAKE) -k check-occ check-xprop check-scan check-clocks check-occ-timed check-floorplan check-slvt check-premises \
+	$(MAKE) $(KEEP_OLD:%=-o %) -k check-occ check-xprop check-scan check-clocks check-occ-timed check-floorplan check-slvt check-premises \
 		check-crossing-assertions \
 		check-repair-config REPAIR_CONFIG_DBS="$(BUILD)/7_route.odb $(BUILD)/8_eco.odb $(BUILD)/final.odb" \
 		SCAN_NETLIST=$(BUILD)/final.v OCC_NETLIST=$(BUILD)/final.v XPROP_NETLIST=$(BUILD)/final.v \

@@ -75,7 +75,7 @@ $(ECO)/7_route.odb: $(ECO)/route.stamp
 # LATER STAGES
 # The 1.0 ECO stage, finish, views and delays, run by a second make in the ECO's folder.
 # Its route is taken as made here.
-ECO_MAKE = $(MAKE) BUILD=$(ECO) RTL="$(ECO_RTL)" -o $(ECO)/7_route.odb \
+ECO_MAKE = $(MAKE) BUILD=$(ECO) RTL="$(ECO_RTL)" -o $(ECO)/7_route.odb KEEP_OLD=$(ECO)/7_route.odb \
 	CROSSING_SOURCE=$(ECO_SOURCE) CROSSING_DESIGN=eco/$(DESIGN)_eco1.json \
 	PREMISES_SOURCE=$(ECO_SOURCE) PREMISES_DESIGN=eco/$(DESIGN)_eco1.json \
 	HANDOFF_ECO="ECO 1 of release 1.1" HANDOFF_START=$(ECO_FROM)/final.odb LAYOUT_HOOKS=tools/hooks/eco1
