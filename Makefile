@@ -220,6 +220,7 @@ signoff-built:
 
 signoff-ship-scripts:
 	$(SHIP_MAKE) -k signoff-scripts
+	$(if $(filter 1.0,$(SHIP)),,$(MAKE) eco-crc-proof)
 
 signoff-run:
 	mkdir -p $(CI_OUT)

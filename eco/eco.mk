@@ -97,16 +97,19 @@ eco-frozen-table: $(ECO)/final.odb
 # CRC REGISTERS
 # Sign-off's equivalence check leaves the next state of some CRC registers undecided: the
 # ECO keeps their 1.0 logic, and the patched synthesis builds the same XOR trees in another
-# order. This proves every data and header CRC register of the engines equal in the patched
-# synthesis and the ECO's final netlist by decision diagrams. ECO_PAIRS swaps in a pairing
-# file (tests/cases/crc_pairs_shifted.txt pairs each bit with the next, which must fail).
+# order. This proves the next state of every data and header CRC register of the engines
+# equal in the patched synthesis and in the ECO's final netlist, one register at a time,
+# by decision diagrams. ECO_PAIRS names a pairing file instead, and the registers that it
+# lists are proved: tests/cases/crc_pairs_shifted.txt pairs four bits each with the next
+# one, and must fail.
 ECO_CRC_REGISTERS := u_engine\.(data|header)_crc\\\[
 ECO_PAIRS ?=
+ECO_PROOF_JOBS ?= 4
 .PHONY: eco-crc-proof
 eco-crc-proof: $(ECO)/final.v
 	$(PIN) python3 eco/prove_registers.py --golden $(ECO)/1_synth.v --netlist $(ECO)/final.v \
-		--liberty $(ECO_LIBERTY) --registers '$(ECO_CRC_REGISTERS)' --work $(ECO)/crc_proof \
-		$(if $(ECO_PAIRS),--pairs $(ECO_PAIRS))
+		--liberty $(ECO_LIBERTY) --registers '$(ECO_CRC_REGISTERS)' --jobs $(ECO_PROOF_JOBS) --seconds 1200 \
+		--work $(ECO)/crc_proof$(if $(ECO_PAIRS),_pairs --pairs $(ECO_PAIRS))
 
 # EQUIVALENCE
 # The patched RTL against its synthesized netlist, with synthesis's hints, and that netlist
