@@ -7,8 +7,9 @@ worked concrete cases through it. R1 to R14 are that review's findings. S1 to S5
 the plan that held. M1 to M3 are the counterexamples of the message model, each kept as a case in ``tests/cases``. V1 to V7 are the control
 mutants that survived the R14 and R18 draws, each with the run or proof that answers it (``make formal`` runs the proofs).
 C1 to C4 are the findings of the closure runs R17 and R18, C5 and C6 those of R21 and R22, and C7 that of CI
-before R23. E1 to E6 are the cases of the release 1.1 change (REG_CONTROL bit 2), taken from the patched RTL, and X1 and X2
-the crossing hazards that the project's crossing assertions cover.
+before R23. E1 to E6 are the cases of the release 1.1 change (REG_CONTROL bit 2), taken from the patched RTL, E7
+to E9 the findings of its ECO flow (R25, R26), and X1 and X2 the crossing hazards that the project's crossing
+assertions cover.
 Each fix below is in the Eupheme-RXDE specification and, where it shows at a port, in the Eupheme-RXDE interface.
 The last column names the testbench runs (the ``+test`` names), and the message and pipeline models are the two
 Murphi models run by ``make model``. A run marked planned is not yet in the testbench, and a weakness of a run is named beside it.
@@ -317,6 +318,31 @@ Murphi models run by ``make model``. A run marked planned is not yet in the test
      - None in the RTL, since the reset value of 1 is part of the change. The interface, the integration notes and
        the release notes give the new reset value of 0x0007 and the write of 0x0003 that keeps the 1.0 framing.
      - the 1.1 bench's directed cases (digests run, and the contexts run for a new binding)
+   * - E7
+     - The ECO's cone script took a net from the 1.0 layout when random patterns gave both the same values. A net
+       that differs only where the new rule's flags hold passed for its 1.0 original, and sign-off's equivalence
+       check failed engine 0's ``malformed`` and ``lost_after`` on R25.
+     - Serious
+     - z3 proves each match over the leaves that both cones read, and a refuted or undecided match is copied
+       (``eco/cones.py``).
+     - R26: 353 matches put to the solver, 3 refuted (each had passed three draws of patterns), 316 cone cells
+   * - E8
+     - Sign-off's equivalence check leaves the next state of 48 of the engines' CRC registers undecided on R25 and
+       R26. The ECO keeps their 1.0 logic; the patched synthesis builds the same XOR trees in another order, and
+       the check's SAT proof stops at its conflict limit.
+     - Moderate
+     - None in the design. ``signoff/pending`` lists the item as a tool row, and the project's own proof of every
+       CRC register by decision diagrams (``make eco-crc-proof``) stands in.
+     - R26: sign-off's equiv 53 CRC registers undecided, none different; make eco-crc-proof 192 of 192 equal
+       (a shifted pairing fails 4 of 4, by its time limit)
+   * - E9
+     - The project's checks of the ECO, run by a second make in the ECO's folder, lost the first make's ``-o`` for
+       the ECO's route and rebuilt the 1.0 flow there from the patched synthesis, over the ECO's layout, while a
+       sign-off run read it.
+     - Serious
+     - The ECO's make passes its kept route to the checks' make (``KEEP_OLD``), and the run was repeated on a layout
+       built again from an emptied folder.
+     - R26: the checks of ``make signoff`` ran beside the sign-off run and rebuilt nothing
    * - X1
      - A write or read pointer of the segment FIFO that moves more than one bit in one edge of its own clock can be
        taken by the other clock as a value that it never held. Sign-off's crossing check does not judge Gray coding.

@@ -13,10 +13,12 @@ and scripts are unchanged, so the 1.0 database still rebuilds from them.
 Status
 ------
 
-Release 1.1 is not signed off. Its ECO (run R25, commit f5d9c7f) passes sign-off's frozen and slack checks (setup
-+4.4 ps at SS, hold +9.9 ps at FF) and the project's own checks, but sign-off's equivalence check finds two
-registers of engine 0 whose next state differs from the patched synthesis, and the whole sign-off run of the ECO
-configuration has not been made. ``runs/r25_eco1.rst`` has the figures and what remains.
+Release 1.1 is not signed off. Its ECO (run R26, built from a clean clone of commit e2f3899) misses setup by
+3.6 ps at SS at one endpoint in sign-off, and sign-off's equivalence check leaves 53 of the engines' CRC registers
+undecided, while it finds none that differs: the CRC registers keep their 1.0 logic, and the project's own proof
+of them stands in (a tool row in ``signoff/pending``). The other checks that were run on it pass, frozen and the
+ECO's cell targets among them. The function checks on the patched sources pass (CI); the three timing audits and
+a ``--release`` run of the ECO have not been made. ``runs/r26_eco1.rst`` has the figures and what remains.
 
 Changes seen by software
 ------------------------

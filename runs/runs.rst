@@ -271,5 +271,15 @@ synthesized netlist unless noted.
      - 0 after the incremental global route
      - 0, no unrouted net
      - 153,232 final cells; 553 added, 162 removed, 330 moved
+   * - R26
+     - e2f3899, ECO 1 of release 1.1 on R24's layout
+     - clean clone, ``make finish`` and ``make eco-finish``; matches proved by z3; ``signoff run --record --only``
+       of every check but function and timing audits (runs/r26_eco1.rst)
+     - -2.2 after the ECO stage; -3.6 in sign-off (fails)
+     - -0.002
+     - +10.9 (FF); +9.9 in sign-off
+     - 0 after the incremental global route
+     - 0, no unrouted net
+     - 153,135 final cells; 540 added, 169 removed, 417 moved
 
 Records of the runs that changed the design are in this folder.
