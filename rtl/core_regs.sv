@@ -18,6 +18,7 @@ module core_regs
   // CONTROL
   output logic                        digest_enable,
   output logic                        lookup_enable,
+  output logic                        success_check_enable,
 
   // COUNTER EVENTS
   input  logic [NUM_DROP_REASONS-1:0] ev_drop,
@@ -85,18 +86,19 @@ module core_regs
   assign ring_ack = ack_q;
 
   // CONTROL REGISTER
-  logic [1:0] control_q;
+  logic [2:0] control_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      control_q <= CONTROL_RESET[1:0];
+      control_q <= CONTROL_RESET[2:0];
     end else if (write_strobe && ring_addr == REG_CONTROL) begin
-      control_q <= ring_wdata[1:0];
+      control_q <= ring_wdata[2:0];
     end
   end
 
   assign digest_enable = control_q[0];
   assign lookup_enable = control_q[1];
+  assign success_check_enable = control_q[2];
 
   // EVENT COUNTERS
   logic [REG_DW-1:0]      counter_q [NUM_COUNTERS];

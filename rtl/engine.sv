@@ -6,6 +6,7 @@ module engine
   input  logic                  rst_n,
   input  logic                  digest_enable,
   input  logic                  lookup_enable,
+  input  logic                  success_check_enable,
 
   // SCHEDULER
   input  logic                  gnt_valid,
@@ -305,6 +306,8 @@ module engine
   logic              nvme_has_data;
   logic [31:0]       nvme_body_length;    // NVMe data bytes from the registered fields
   logic              nvme_malformed;
+  logic              nvme_success_early;  // SUCCESS without LAST_PDU
+  logic              success_check_on;
   logic              nvme_over_cap;
   logic              nvme_header_only;
   logic [8:0]        nvme_section_length;
@@ -639,7 +642,9 @@ module engine
   assign nvme_header_length = (nvme_hlen < 8'(NVME_ZONE)) ? 8'(NVME_ZONE) : nvme_hlen;
   assign nvme_crc_length = {1'b0, nvme_header_length} + {6'd0, hdgst_enable && nvme_digests, 2'd0};
   assign nvme_has_data = nvme_plen > {23'd0, nvme_crc_length};
-  assign nvme_malformed = nvme_hlen < 8'(NVME_ZONE)
+  assign nvme_success_early = success_check_on && nvme_type == NVME_C2H_DATA && nvme_flags == 2'b10;
+  assign nvme_malformed = nvme_success_early
+                       || nvme_hlen < 8'(NVME_ZONE)
                        || nvme_plen < {23'd0, nvme_crc_length}
                        || (nvme_has_data && ({1'b0, nvme_pdo} < nvme_crc_length
                            || nvme_plen <= {24'd0, nvme_pdo} + {29'd0, ddgst_enable && nvme_digests, 2'd0}));
@@ -990,9 +995,11 @@ module engine
     if (!rst_n) begin
       digest_on <= 1'b0;
       lookup_on <= 1'b0;
+      success_check_on <= 1'b0;
     end else begin
       digest_on <= digest_enable;
       lookup_on <= lookup_enable;
+      success_check_on <= success_check_enable;
     end
   end
 

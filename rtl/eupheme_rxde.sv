@@ -416,6 +416,7 @@ module eupheme_rxde
   // ENGINES
   logic                           digest_enable;
   logic                           lookup_enable;
+  logic                           success_check_enable;
   logic [NUM_ENGINES-1:0]         sv_req;
   logic [NUM_ENGINES*CTX_W-1:0]   sv_ctx;
   logic [NUM_ENGINES*STATE_W-1:0] sv_data;
@@ -447,6 +448,7 @@ module eupheme_rxde
       .rst_n          (core_reset_n),
       .digest_enable  (digest_enable),
       .lookup_enable  (lookup_enable),
+      .success_check_enable (success_check_enable),
       .rd_req         (rd_req[e]),
       .rd_bank        (rd_bank[e*4 +: 4]),
       .rd_addr        (rd_addr[e*BANK_AW +: BANK_AW]),
@@ -603,6 +605,7 @@ module eupheme_rxde
     .ring_rdata     (core_reg_rdata),
     .digest_enable  (digest_enable),
     .lookup_enable  (lookup_enable),
+    .success_check_enable (success_check_enable),
     .ev_drop        (ev_drop),
     .ev_pdu_done    (ev_pdu_done),
     .ev_hdgst_error (ev_hdgst_error),

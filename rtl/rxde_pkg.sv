@@ -97,7 +97,7 @@ package rxde_pkg;
   localparam logic [REG_AW-1:0] REG_DDGST_ERRORS = 8'h1A;
   localparam logic [REG_AW-1:0] REG_TAG_MISSES = 8'h1B;
   localparam logic [REG_DW-1:0] ID_VALUE = 16'h5244;
-  localparam logic [REG_DW-1:0] CONTROL_RESET = 16'h0003;
+  localparam logic [REG_DW-1:0] CONTROL_RESET = 16'h0007;
   localparam int NUM_DROP_REASONS = 8;
 
   // RX REGISTERS
