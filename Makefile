@@ -52,7 +52,6 @@ include tools/checks.mk
 -include tools/equiv.mk
 -include model/model.mk
 -include formal/formal.mk
-include eco/eco.mk
 
 # STAGES
 $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
@@ -94,8 +93,6 @@ picture: $(BUILD)/5_place.odb
 # checksums, commit and run. RUN names the run in the manifest. The SDF files come from
 # the rule that writes final_ss.sdf and final_ff.sdf.
 RUN ?=
-HANDOFF_ECO ?=
-HANDOFF_START ?=
 HANDOFF_VIEWS := database:all:$(DESIGN).odb def:all:$(DESIGN).def gds:all:$(DESIGN).gds lef:all:$(DESIGN).lef \
 	netlist:all:$(DESIGN).v spef:SS,FF:$(DESIGN).spef liberty:SS:$(DESIGN)_slow.lib liberty:FF:$(DESIGN)_fast.lib \
 	sdf:SS:$(DESIGN)_ss.sdf sdf:FF:$(DESIGN)_ff.sdf $(foreach mode,$(HANDOFF_MODES),sdc:$(mode):$(DESIGN)_$(mode).sdc)
@@ -114,7 +111,6 @@ $(HANDOFF)/$(DESIGN)_%.sdf: $(BUILD)/final_%.sdf
 
 handoff: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(lastword $(subst :, ,$(view)))) check-handoff-sdc
 	python3 scripts/handoff_manifest.py $(HANDOFF) --build $(BUILD) --run "$(RUN)" \
-		$(if $(HANDOFF_ECO),--eco "$(HANDOFF_ECO)" --start $(HANDOFF_START)) \
 		--rules $(EXTRACTION_RULES) $(addprefix --check ,$(SDC_CHECK_LOGS)) $(HANDOFF_VIEWS)
 
 # CHECKS
@@ -133,10 +129,7 @@ check-slvt: $(SLVT_NETLIST)
 
 # CI
 # The function runs and the early sign-off run on their own cores while the flow runs
-# through detailed routing. Mutants and coverage run on the shipped design, the ECO of
-# release 1.1; release 1.0's bench runs alone, since its mutants and coverage are on
-# record from its release run and the two would double the function job's time.
-CI_BENCH_CHECKS ?= ,mutants,coverage
+# through detailed routing.
 SIGNOFF_CPUS ?= 8-14
 CI_OUT := build/signoff
 SIGNOFF_PIN = taskset -c $(SIGNOFF_CPUS)
@@ -144,7 +137,7 @@ SIGNOFF_PIN = taskset -c $(SIGNOFF_CPUS)
 # Only PASS, OPEN and PARTIAL let a run through. A run that ends without its verdict fails.
 signoff_verdict = grep -E "^SIGNOFF (PASS|OPEN|PARTIAL)" $(1) || { tail -40 $(1); exit 1; }
 
-.PHONY: ci ci-function ci-route ci-early ci-gate ci-eco signoff signoff-built signoff-run signoff-scripts signoff-ship-scripts
+.PHONY: ci ci-function ci-route ci-early ci-gate signoff signoff-built signoff-run signoff-scripts
 ci:
 	mkdir -p $(CI_OUT)
 	$(MAKE) -k -j3 ci-function ci-early ci-route
@@ -154,16 +147,12 @@ ci:
 	$(MAKE) ci-gate
 	$(MAKE) check-repair-config
 	$(MAKE) equiv
-	$(MAKE) ci-eco
 
-ci-function: eco-source
+ci-function:
 	mkdir -p $(CI_OUT)
-	$(SIGNOFF_PIN) signoff run $(SIGNOFF) --only lock,design,bench --out $(CI_OUT)/ci_function \
+	$(SIGNOFF_PIN) signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ci_function \
 		> $(CI_OUT)/ci_function.log 2>&1; status=$$?; \
-		$(call signoff_verdict,$(CI_OUT)/ci_function.log); test $$status -eq 0 || exit $$status; \
-	$(SIGNOFF_PIN) signoff run $(ECO_SIGNOFF) --only lock,design,bench$(CI_BENCH_CHECKS) --out $(CI_OUT)/ci_eco_function \
-		> $(CI_OUT)/ci_eco_function.log 2>&1; status=$$?; \
-		$(call signoff_verdict,$(CI_OUT)/ci_eco_function.log); exit $$status
+		$(call signoff_verdict,$(CI_OUT)/ci_function.log); exit $$status
 
 ci-early: $(BUILD)/5_place.odb
 	mkdir -p $(CI_OUT)
@@ -174,66 +163,36 @@ ci-early: $(BUILD)/5_place.odb
 ci-route: $(BUILD)/8_eco.odb
 
 ci-gate: $(BUILD)/8_eco.odb
-	python3 scripts/flow_gate.py $(BUILD)/8_eco.figures signoff/pending
-
-# The ECO of release 1.1 on the 1.0 layout, through its ECO stage, with the flow gate and
-# the project's checks that need no finished layout.
-ci-eco:
-	$(MAKE) eco-route
-	$(ECO_MAKE) $(ECO)/8_eco.odb
-	python3 scripts/flow_gate.py $(ECO)/8_eco.figures signoff/pending
-	$(MAKE) check-crossing-assertions CROSSING_SOURCE=$(ECO_SOURCE) CROSSING_DESIGN=eco/$(DESIGN)_eco1.json
-	$(MAKE) check-repair-config REPAIR_CONFIG_DBS="$(ECO)/7_route.odb $(ECO)/8_eco.odb"
+	python3 scripts/flow_gate.py --flow $(DESIGN) $(BUILD)/8_eco.figures signoff/pending
 
 # SIGN-OFF
 # A clean build to GDS and the hand-off folder, then the whole sign-off run and, beside
 # it on the cores of CPUS, the project's own scripts. Four jobs let the timing audits of
-# two modes run side by side, about an hour each at 160,000 cells. The machine peaked at 36 GB during R18's run,
-# a layout run beside it included.
+# two modes run side by side, about an hour each at 160,000 cells. The machine peaked at
+# 38.7 GB during R24's run, a CI run beside it included.
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--release applies the release bars (nothing may be open); --record
 # renews runs/signoff.csv. A release is made by 'make signoff SIGNOFF_FLAGS=--release RUN=name'
-# from a clean checkout. It signs off the shipped design, the ECO of release 1.1, after
-# rebuilding 1.0 under it; SHIP=1.0 signs off release 1.0 alone.
+# from a clean checkout.
 SIGNOFF_FLAGS ?=
-SHIP ?= 1.1
-ifeq ($(SHIP),1.0)
-SHIP_BUILD := $(BUILD)
-SHIP_SIGNOFF := $(SIGNOFF)
-SHIP_MAKE := $(MAKE)
-else
-SHIP_BUILD := $(ECO)
-SHIP_SIGNOFF := $(ECO_SIGNOFF)
-SHIP_MAKE = $(ECO_MAKE)
-endif
 
 signoff:
-	rm -rf $(BUILD) $(ECO)
+	rm -rf $(BUILD)
 	$(MAKE) finish
-	$(if $(filter 1.0,$(SHIP)),,$(MAKE) eco-finish)
 	$(MAKE) signoff-built
 
 # The steps of make signoff after the build, for a build made from a clean checkout.
 signoff-built:
-	$(SHIP_MAKE) handoff
-	$(MAKE) -k -j2 signoff-run signoff-ship-scripts
-
-signoff-ship-scripts:
-	$(SHIP_MAKE) -k signoff-scripts
-	$(if $(filter 1.0,$(SHIP)),,$(MAKE) eco-crc-proof)
+	$(MAKE) handoff
+	$(MAKE) -k -j2 signoff-run signoff-scripts
 
 signoff-run:
 	mkdir -p $(CI_OUT)
-	$(if $(filter 1.0,$(SHIP)),,$(MAKE) eco-source)
-	signoff run $(SHIP_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CI_OUT)/$(notdir $(SHIP_BUILD)).log 2>&1; \
-		status=$$?; tail -30 $(CI_OUT)/$(notdir $(SHIP_BUILD)).log; exit $$status
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CI_OUT)/$(DESIGN).log 2>&1; \
+		status=$$?; tail -30 $(CI_OUT)/$(DESIGN).log; exit $$status
 
-# A second make does not inherit -o, so the ECO's make names its kept route in KEEP_OLD and
-# the checks' make keeps it too: without it, the checks of R26's first attempt rebuilt the
-# 1.0 flow in the ECO's folder from the patched synthesis, over the ECO's layout.
-KEEP_OLD ?=
 signoff-scripts:
-	$(MAKE) $(KEEP_OLD:%=-o %) -k check-occ check-xprop check-scan check-clocks check-occ-timed check-floorplan check-slvt check-premises \
+	$(MAKE) -k check-occ check-xprop check-scan check-clocks check-occ-timed check-floorplan check-slvt check-premises \
 		check-crossing-assertions \
 		check-repair-config REPAIR_CONFIG_DBS="$(BUILD)/7_route.odb $(BUILD)/8_eco.odb $(BUILD)/final.odb" \
 		SCAN_NETLIST=$(BUILD)/final.v OCC_NETLIST=$(BUILD)/final.v XPROP_NETLIST=$(BUILD)/final.v \
