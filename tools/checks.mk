@@ -119,7 +119,7 @@ $(OCC_TIMED)/final_latch_bypassed.v: $(BUILD)/final.v
 # checker added. A run fails on a nonzero exit, an ERROR line (a failed assertion), a
 # BENCH FAIL line or a missing BENCH PASS line. PREMISES_CHECKER names the checker, so
 # that a broken copy can be given to see the check fail.
-# PREMISES_SOURCE and PREMISES_DESIGN point it at the patched copy of release 1.1.
+# PREMISES_SOURCE and PREMISES_DESIGN point it at another copy of the sources.
 PREMISES_SOURCE ?= .
 PREMISES_DESIGN ?= design.json
 PREMISES := build/checks/premises$(if $(filter .,$(PREMISES_SOURCE)),,_$(notdir $(patsubst %/src,%,$(PREMISES_SOURCE))))
@@ -152,9 +152,7 @@ check-premises:
 # The Gray pointer and held word checkers bind into the crossings, which sign-off's bench
 # may not do, so they run here like the premise checker: each of the bench's runs, with
 # the checkers added. The RTL and bench come from CROSSING_SOURCE and the file list from
-# its tb/tb.f, so release 1.1 is checked with CROSSING_SOURCE=build/eupheme_rxde_eco1/src
-# and CROSSING_DESIGN=eco/eupheme_rxde_eco1.json after make eco-source. CROSSING_PATCH is
-# applied to a copy of the sources, to see the check fail. A run fails on a nonzero exit,
+# its tb/tb.f. CROSSING_PATCH is applied to a copy of the sources, to see the check fail. A run fails on a nonzero exit,
 # a time-out, an ERROR line, a BENCH FAIL line, a missing BENCH PASS line or a count of
 # bound checkers other than CROSSING_CHECKERS.
 CROSSING_SOURCE ?= .
