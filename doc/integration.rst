@@ -258,6 +258,10 @@ Offload engine
 - Bytes named by a drop report are left unacknowledged, or kept, and presented again with seg_open and seg_close
   set as the interface requires (Drop report). Window and second-island drops then succeed once the hole fills, and
   a refused seg_open succeeds once a context is free.
+- A FIN that comes without data is presented as a zero-length close at its own sequence, so bytes before it that
+  arrive later are still delivered. To give up a hole that will not fill, the offload engine presents a
+  zero-length close at the hole's first byte, the first sequence of the stream that it has not presented. The
+  context is released there once every range reported before it has been presented again and written.
 - A drop report for an unbound connection cannot succeed when presented again. The host sees the same drop as
   ``ST_DROP_UNBOUND`` at the east port, and closes or reopens the connection.
 - Reports for a connection that the offload engine has not opened since the last reset are ignored.

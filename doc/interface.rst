@@ -90,6 +90,13 @@ ceil(L / 64) and on no other, because the block counts the beats that it stores 
 both set and its data ignored. Segments of different connections may be interleaved at segment boundaries, and
 segments of one connection may arrive in any sequence order.
 
+A close with data ends the stream at the end of its segment. A zero-length close carries the sequence of the FIN.
+Past ``rcv_nxt`` it ends the stream there, like a close with data, and bytes before it may still arrive. At or
+behind ``rcv_nxt`` it releases the context at ``rcv_nxt`` once the bytes there have drained, and any island is
+dropped with ``ST_DROP_ISLAND_AT_CLOSE``. A hole that will not fill is given up with a zero-length close at its
+first byte, the first sequence that the offload engine has not presented. The end of a close must lie less
+than 64 KB past ``rcv_nxt`` (Eupheme-RXDE specification, Close and release).
+
 Drop report (west, rx_clk)
 --------------------------
 
@@ -433,7 +440,8 @@ named below are zero.
    * - 14
      - Header longer than 64 bytes
    * - 21:16
-     - NVMe/TCP PDU type or iSCSI opcode, bits 5:0. Zero if the header and its digest were not complete
+     - NVMe/TCP PDU type or iSCSI opcode, bits 5:0. Zero if the header and its digest were not complete. A close
+       in the NVMe/TCP pad finds them complete, so its ``ST_PDU_TRUNCATED`` carries them, and bits 9 and 10 as well
    * - 23:22
      - NVMe/TCP FLAGS bits 3:2 (SUCCESS and LAST_PDU of C2HData), or iSCSI byte 1 bits 7 and 0 (F and S of
        Data-In). Zero if the header and its digest were not complete
@@ -506,7 +514,8 @@ Status codes
      - A seg_open finds no available context
    * - 0x15
      - ST_DROP_ISLAND_AT_CLOSE
-     - A zero-length close, or the close that an rx reset forces, releases a context with island bytes
+     - A zero-length close at or behind ``rcv_nxt``, or the close that an rx reset forces, releases a context with
+       island bytes
    * - 0x16
      - ST_DROP_RX_RESET
      - An rx reset cuts a segment that the writer holds
@@ -574,7 +583,8 @@ Where the rule meets the other outcomes of a PDU:
      - ``ST_PDU_MALFORMED`` instead of ``ST_PDU_OVER_CAP``, since the PDU is framed as a header alone.
    * - Close inside the header or its digest
      - ``ST_PDU_TRUNCATED`` alone, with type and flags zero, as for any header that a close cuts. The rule applies
-       only to a complete header and digest.
+       only to a complete header and digest. The PDU is framed as a header alone, so a close in the pad before PDO
+       finds it decided.
    * - Context given back inside the header or its digest
      - Nothing of the PDU has left, and the context is saved at the PDU's first byte. The next engine reads the
        header again from there and reads REG_CONTROL bit 2 again, and that reading decides. If bit 2 is written

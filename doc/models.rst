@@ -6,13 +6,17 @@ The reassembly protocol is model-checked with two Murphi models, which ``make mo
 rumur and runs on 4 threads. The first model, ``model/reassembly.m``, follows the messages between
 the offload engine, the ingress, the writer, the drain engines and the egress. The second,
 ``model/pipeline.m``, follows the writer and the engines cycle by cycle on the context state. Both
-check the same four properties:
+check these four properties:
 
 - A context is held by at most one engine, and ``busy`` is set while it is held.
 - An engine reads only a line that the writer filled for the same lap, connection and reset epoch,
   so no byte is read twice and no stale lap is read.
 - Words of a context reach the egress in stream order.
 - The block never stops short of draining what is in order and releasing what is closed.
+
+The reassembly model also checks that a close releases its context only once every byte before the
+end of the stream has been delivered, and that no word of a new binding of a context leaves the
+egress before the release word (``ST_CTX_CLOSED`` or ``ST_CTX_FREED``) of the previous binding.
 
 Reassembly model
 ----------------
@@ -24,20 +28,37 @@ at which a second island can form behind a hole.
 
 The offload engine presents three segments in all, of one or two units, in any order and to either
 connection, with duplicates and overlaps. A segment that ends at the stream end may carry
-``seg_close``, and a zero-length close may be sent at any time after the opening segment. Every range
+``seg_close``. After the opening segment, one zero-length close may be sent at any sequence of the
+stream that is one of these:
+
+- the FIN, with no presented byte at or past it, which lands past or at ``rcv_nxt``,
+- a sequence that has already been delivered, which gives up the bytes past it and lands at or
+  behind ``rcv_nxt``,
+- the first byte that the offload engine has not presented, which gives up the bytes past it and
+  lands past ``rcv_nxt`` when an earlier byte is still missing.
+
+No byte at or past a FIN or a given-up first byte is presented afterwards. An island that lies
+past a stored end is dropped at the release with a drop report, as every island is. Every range
 that comes back in a west drop report may be presented again at no cost. One reset of either the rx
 or the core side may happen at any point, after which the offload engine starts every connection
 again.
 
+The writer puts each release word into a status queue of two words, and a release waits for room
+there. The egress takes a queued word at any time, so a release word may leave before or after the
+engine words of other bindings, and a low eg_ready is a delay of that choice. The release crosses to
+the rx side only after the egress has taken its word.
+
 A message that its receiver does not expect stops the check with an error. These are a release of a
 context that rx already holds as available, an open descriptor for a bound context, a descriptor of
-another connection, and a drop report of a connection from before the last reset.
+another connection, and a drop report of a connection from before the last reset. A release before
+the delivered bytes reach the end of the stream, unless a zero-length close gave them up, and an
+engine word of a context whose release word is still queued are errors as well.
 
 Progress is a liveness property. From every reachable state, a quiet state must be reachable in
-which the FIFO and both crossings are empty, every engine is idle, every closed context is released
-and available again, and every bound context waits only for bytes that have not been presented.
-The same state must account for every presented byte that was not reported, as delivered or held in
-the context.
+which the FIFO, both crossings and the status queue are empty, every engine is idle, every closed
+context is released and available again, and every bound context waits only for bytes that have not
+been presented. The same state must account for every presented byte that was not reported, as
+delivered or held in the context.
 
 Pipeline model
 --------------
@@ -67,23 +88,29 @@ Results
 
 Run on 4 threads, with rumur's C compiled at ``-O2 -mcx16``.
 
-======================  ==========  ========  ===================================
-Model                   States      Time      Result
-======================  ==========  ========  ===================================
-``reassembly.m``        1,240,916   102 s     no error, every cover point reached
-``pipeline.m``          406,977     30 s      no error, every cover point reached
-======================  ==========  ========  ===================================
+======================  ==========  ===========  ========  ===================================
+Model                   States      Rules fired  Time      Result
+======================  ==========  ===========  ========  ===================================
+``reassembly.m``        1,539,084   8,832,612    95 s      no error, every cover point reached
+``pipeline.m``          406,977     4,452,411    23 s      no error, every cover point reached
+======================  ==========  ===========  ========  ===================================
 
 Most of the reassembly time is the liveness proof. The cover points confirm that the runs reach a
 second island, a segment cut at the window end, a close that drops the island, a header cut short
-by a close, the writer waiting on the window, a save and a restore on the port in the same cycle, and
-a grant made while the last line drains.
+by a close, a zero-length close past, at and behind ``rcv_nxt``, a zero-length close past a hole
+released at its end, a zero-length close that overrides a stored end, a ``seg_open`` refused while a
+release word waits, the writer waiting on the window, a save and a restore on the port in the same
+cycle, and a grant made while the last line drains.
 
 Each check was seen to fail on a broken copy of a model. In the pipeline model these were a give-back
 without the empty queue (word out of stream order), a give-back before the save (restored state does
 not match), a window one line too large (write over an undrained line) and a window one line too small
 (deadlock). In the reassembly model they were a writer that does not wait on the window, a release
-while an engine holds the context, and engines that ignore the final flag (liveness).
+while an engine holds the context, engines that ignore the final flag (liveness), a zero-length close
+that releases at ``rcv_nxt`` whatever its sequence (released ahead of the end of the stream), a
+release that crosses to the rx side as soon as the writer applies it (a word of the new binding
+ahead of the release word), an egress that never takes a release word (liveness), and a zero-length
+close at any sequence, also one inside bytes already presented (frontier past a stored end).
 
 Findings
 --------
@@ -119,10 +146,10 @@ with the stalls and bypasses above. Each finding has a testbench case.
 Decisions
 ---------
 
-The models had to fix the open descriptor, the order of closes and the release, the drop-report
-exceptions, the rules for presenting reported bytes again, the writer's queue room and its order
-of classification and writes, the busy flag and the single grant, and the order of the save and
-the give-back. These are now rules of the Eupheme-RXDE specification (Reassembly, Drain
+The models had to fix the open descriptor, the order of closes and the release, the sequence of a
+zero-length close, the crossing of a release after its word, the drop-report exceptions, the rules
+for presenting reported bytes again, the writer's queue room and its order of classification and
+writes, the busy flag and the single grant, and the order of the save and the give-back. These are now rules of the Eupheme-RXDE specification (Reassembly, Drain
 scheduling) and of the Eupheme-RXDE interface (Drop report).
 
 The RTL keeps two of them in a different form that the models bound:
@@ -144,14 +171,21 @@ The reassembly model leaves out:
 - sequence wrap, since a stream is six units long,
 - segments longer than two lines, the 32-context table and the no-free-context case beyond two
   contexts,
-- the status words other than the release check, the engine egress queues and eg_ready, which the
-  pipeline model covers,
+- the status words other than the release words, and the order of the status queue, since any
+  queued release word may leave first,
+- the engine egress queues and eg_ready on engine words, which the pipeline model covers,
+- the writer's hold on new descriptors while a release is due, so descriptors and releases
+  interleave freely,
+- a byte presented at or past a FIN or a given-up first byte after the close, and a zero-length
+  close at any other sequence, since either can move ``rcv_nxt`` past a stored end, which the
+  specification leaves open,
 - descriptors of unbound connections on the core side (the ingress reports them directly),
 - resets of both sides at once, more than one reset, and the ring.
 
 The pipeline model leaves out:
 
-- binding, close, resets and drop reports, which the reassembly model covers,
+- binding, close, the release words and the release crossing, resets and drop reports, which the
+  reassembly model covers,
 - segments of more than one beat, the rotator and read-modify-write,
 - PDU parsing beyond one header at the stream start, the digest and the tag lookup,
 - round-robin order, which it replaces by a free choice of the winner each cycle.

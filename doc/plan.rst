@@ -298,17 +298,27 @@ Close and release
 
 - A close with data (``seg_close``, ``seg_len`` above 0) stores its end sequence. The context is released when the
   drain pointer reaches that end.
-- A close with ``seg_len`` 0 releases the context when the drain pointer reaches ``rcv_nxt``. Undrained island bytes
-  are then dropped with ``ST_DROP_ISLAND_AT_CLOSE``.
-- A later close with data replaces the stored end. A zero-length close overrides a close with data, and a close
-  with data that comes after a zero-length close does not override it.
+- A close with ``seg_len`` 0 whose sequence lies past ``rcv_nxt`` is the FIN of the stream. It stores its sequence
+  as the end, as a close with data does, so bytes before it that arrive later are still written and drained.
+- A close with ``seg_len`` 0 at or behind ``rcv_nxt`` releases the context when the drain pointer reaches
+  ``rcv_nxt``. It drops no byte and gives no drop word itself, and undrained island bytes are dropped with
+  ``ST_DROP_ISLAND_AT_CLOSE`` at the release. The offload engine gives up a hole that will not fill with such a close.
+- A later close that stores an end replaces the stored end. A zero-length close at or behind ``rcv_nxt`` overrides
+  a stored end, and no later close overrides it.
+- Sequences are compared by the sign of their 32-bit difference. The writer keeps the low 16 bits of a stored end,
+  so a close end must lie less than 64 KB past ``rcv_nxt`` when the close reaches the writer.
 - A close is honoured even when its segment's bytes are dropped.
-- A context is final when its close is pending and either the close has zero length or ``rcv_nxt`` has reached the
-  stored end.
+- A context is final when its close is pending and either a zero-length close at or behind ``rcv_nxt`` was taken or
+  ``rcv_nxt`` has reached the stored end.
 - The release waits until no engine holds the context and no segment of the context is in the writer. It sends
-  ``ST_CTX_CLOSED``, clears the binding and crosses to the rx side by a handshake, which makes the context available
-  again. While a release is due, the writer takes no new descriptor. After a reset the writer sends a release for
-  each unbound context, so availability is only granted by the core side.
+  ``ST_CTX_CLOSED`` and clears the binding. The release crosses to the rx side by a handshake, which makes the
+  context available again, only once its ``ST_CTX_CLOSED`` or ``ST_CTX_FREED`` has been taken into the east port
+  register, so no word of the next binding can pass it. While the egress is stalled a released context therefore
+  stays unavailable, and a ``seg_open`` takes another context or is refused. While a release is due, the writer
+  takes no new descriptor. After a reset the writer sends a release for each unbound context, so availability is
+  only granted by the core side.
+- A segment that the ingress discards (``ST_DROP_UNBOUND``, ``ST_DROP_NO_CTX``) carries no context, so it never
+  delays a release.
 
 The behaviour of bytes that arrive past a stored close end is not specified, since TCP sends none.
 
@@ -369,7 +379,9 @@ drops the beats that it has read but not consumed, and the next engine reads the
 
 Before an engine starts a header or a digest, it checks that all of it is in order. If it is not, the engine gives the
 context back without consuming anything and stores, in the need flops beside the drain pointer, the sequence just
-past what it waits for. The context is then not ready again until ``rcv_nxt`` reaches that sequence or the context is
+past what it waits for. An NVMe/TCP header is decided only once the pad up to PDO is in order as well. An engine
+that has passed the header and its digest while the pad is still missing sends nothing of the PDU, gives the
+context back at the PDU's first byte with the need at PDO, and the next engine reads the header again. The context is then not ready again until ``rcv_nxt`` reaches that sequence or the context is
 final, to avoid an engine being granted a context that it can only give back.
 
 A context goes back to the scheduler only once its saved state is written and the engine has no word of it left to
@@ -475,11 +487,17 @@ Ends of a stream
 
 - When an engine reaches ``rcv_nxt`` of a final context inside a PDU, it sends ``ST_PDU_TRUNCATED``. Data bytes
   before that point are placed or sent as usual, and the bytes of an incomplete header, pad or digest are discarded.
-  The drain pointer moves to ``rcv_nxt``, and the context is then released.
+  The drain pointer moves to ``rcv_nxt``, and the context is then released. The engine pairs the final flag with the
+  ``rcv_nxt`` of the same cycle, so an ``rcv_nxt`` that moves as the context becomes final is drained first.
+- A header descriptor leaves only once the header, its digest and the NVMe/TCP pad are in order. A close before PDO
+  therefore sends ``ST_PDU_TRUNCATED`` alone. Once the header and its digest are complete, that word carries the
+  type, the flags and the header digest result, and a failed header digest counts in REG_HDGST_ERRORS.
 - An NVMe/TCP PDU is malformed when HLEN is below 24, when PLEN is shorter than HLEN plus the header digest, or, for a
   PDU with data (PLEN longer than HLEN plus the header digest), when PDO lies inside the header or its digest or
   leaves no data byte before the data digest. The header and data digests count here only where they are in force
-  for the PDU type. The engine frames a malformed PDU as a header alone and sends its header descriptor and
+  for the PDU type. A C2HTermReq (type 0x03) has PDO reserved (controllers send 0), and its data, the header of the
+  PDU in error, follows HLEN. The engine takes HLEN as its data offset, so its data length is PLEN less HLEN and it
+  never carries digests. The other types with a reserved PDO have PLEN equal to HLEN and no data. The engine frames a malformed PDU as a header alone and sends its header descriptor and
   ``ST_PDU_MALFORMED``. iSCSI lengths cannot contradict each other.
 - In release 1.1 a C2HData (type 0x07) with FLAGS bit 3 (SUCCESS) set and bit 2 (LAST_PDU) clear is malformed as well,
   whatever its lengths, while REG_CONTROL bit 2 is set (Eupheme-RXDE interface, Registers). That bit resets to 1. The
@@ -492,10 +510,12 @@ Ends of a stream
 - Each engine registers REG_CONTROL bit 2 as it registers bits 0 and 1, and reads its copy in the cycle in which it
   takes the length fields (header bytes 0 to 7). A context given back before its header and header digest are complete is saved at the PDU
   boundary (Saved engine state), so the next engine reads the header and bit 2 again from the PDU's first byte, and
-  that later reading decides. The engine does not stop between the end of the header digest and the decision, so
-  a change of bit 2 after that point does not affect the PDU. A header framed alone waits only for HLEN bytes and
+  that later reading decides. The decision waits until the header, its digest and the pad up to PDO are in
+  order, and an engine that gives the context back before then sends nothing of the PDU, so the last reading
+  decides. A header framed alone waits only for HLEN bytes and
   the header digest to be in order, not for the pad up to PDO. A close that cuts the header or its digest gives
-  ``ST_PDU_TRUNCATED`` as above, because the rule applies only to a complete header and digest.
+  ``ST_PDU_TRUNCATED`` as above, because the rule applies only to a complete header and digest. A close that cuts
+  the pad gives ``ST_PDU_TRUNCATED`` alone as well, with the type, the flags and the header digest result.
 - An NVMe/TCP PDU with more data bytes than the data-left field can hold (Saved engine state) gets its header
   descriptor and ``ST_PDU_OVER_CAP``.
 - After a failed header digest, a malformed PDU or one over the cap, the engine cannot trust the next PDU boundary. It

@@ -7,6 +7,7 @@ const
   HEADER: 2;                       -- header units at the start of a PDU
   MAX_SEG: 2;
   FIFO_DEPTH: 2;
+  STATUS_DEPTH: 2;                 -- release words waiting for the egress
   MAX_SEGMENTS: 3;                 -- first presentations, re-presentations are extra
   MAX_RESETS: 1;
 
@@ -42,8 +43,11 @@ type
     owed: array[unit_t] of boolean;       -- presented and not reported dropped
     reported: array[unit_t] of boolean;   -- reported dropped and not yet presented again
     zero_close_sent: boolean;
+    zero_close_seq: seq_t;
     zero_close_reported: boolean;
     close_sent: boolean;
+    fin: seq_t;                           -- no byte at or past it is presented
+    gave_up: boolean;                     -- bytes past a zero-length close given up
   end;
 
   binding_t: record
@@ -89,6 +93,7 @@ var
 
   release_valid: boolean;
   release_ctx: ctx_t;
+  status_words: array[ctx_t] of 0..STATUS_DEPTH;     -- ST_CTX_CLOSED or ST_CTX_FREED queued
   report_valid: boolean;
   report_conn: conn_t;
   report_epoch: epoch_t;
@@ -139,6 +144,43 @@ begin
        & !context[c].busy
        & context[c].drain != context[c].rcv_nxt
        & (isundefined(context[c].need) | context[c].rcv_nxt >= context[c].need | final(c));
+end;
+
+function status_count(): 0..STATUS_DEPTH*NUM_CTX;
+var
+  n: 0..STATUS_DEPTH*NUM_CTX;
+begin
+  n := 0;
+  for c: ctx_t do
+    n := n + status_words[c];
+  endfor;
+  return n;
+end;
+
+function owed_from(k: conn_t; s: seq_t): boolean;
+begin
+  for u: unit_t do
+    if u >= s & source[k].owed[u] then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function hole_start(k: conn_t; x: seq_t): boolean;
+begin
+  if x >= STREAM then
+    return false;
+  endif;
+  if source[k].owed[x] then
+    return false;
+  endif;
+  for u: unit_t do
+    if u < x & !source[k].owed[u] then
+      return false;
+    endif;
+  endfor;
+  return true;
 end;
 
 function all_reported(k: conn_t; s: unit_t; n: len_t): boolean;
@@ -197,8 +239,11 @@ begin
     source[k].reported[u] := false;
   endfor;
   source[k].zero_close_sent := false;
+  undefine source[k].zero_close_seq;
   source[k].zero_close_reported := false;
   source[k].close_sent := false;
+  source[k].fin := STREAM;
+  source[k].gave_up := false;
 end;
 
 procedure clear_fifo();
@@ -296,6 +341,9 @@ begin
     endfor;
     if !found then
       cover "no free context" true;
+      if exists i: ctx_t do status_words[i] > 0 endexists then
+        cover "seg_open refused while a release word waits" true;
+      endif;
       source_takes_report(k, epoch, s, n);
       return;
     endif;
@@ -375,13 +423,29 @@ begin
 
   -- close
   if d.close then
-    if d.len = 0 then
+    if d.len = 0 & d.seq <= context[c].rcv_nxt then
+      if d.seq < context[c].rcv_nxt then
+        cover "zero-length close behind rcv_nxt" true;
+      else
+        cover "zero-length close at rcv_nxt" true;
+      endif;
+      if context[c].close_pending & !context[c].close_zero then
+        cover "zero-length close overrides a stored end" true;
+      endif;
       context[c].close_pending := true;
       context[c].close_zero := true;
       undefine context[c].close_end;
     elsif !context[c].close_zero then
+      if d.len = 0 then
+        cover "zero-length close past rcv_nxt" true;
+      endif;
+      if context[c].close_pending then
+        cover "close replaces a stored end" true;
+      endif;
       context[c].close_pending := true;
       context[c].close_end := d.seq + d.len;
+    else
+      cover "close after a zero-length close ignored" true;
     endif;
   endif;
 
@@ -442,7 +506,10 @@ end;
 procedure release(c: ctx_t);
 begin
   if !context[c].close_zero then
-    cover "close with data released" true;
+    cover "close at a stored end released" true;
+    if context[c].close_end < STREAM then
+      cover "zero-length close past a hole released at its end" true;
+    endif;
   endif;
   if context[c].island_valid then
     cover "close drops the island" true;
@@ -462,8 +529,13 @@ begin
   if delivered[context[c].epoch][context[c].conn] != context[c].drain then
     error "context released ahead of its data";
   endif;
+  if !context[c].reset_close & !source[context[c].conn].gave_up
+   & delivered[context[c].epoch][context[c].conn] < source[context[c].conn].fin then
+    error "context released ahead of its stream end";
+  endif;
 
   clear_context(c);
+  status_words[c] := status_words[c] + 1;
   context[c].release_pending := true;
 end;
 
@@ -509,6 +581,7 @@ begin
   for c: ctx_t do
     clear_context(c);
     context[c].release_pending := true;
+    status_words[c] := 0;
     for l: line_t do
       undefine window[c][l];
     endfor;
@@ -541,7 +614,7 @@ end;
 ruleset k: conn_t; s: unit_t; n: 1..MAX_SEG; close: boolean do
   rule "present segment"
     segments_left > 0
-    & s + n <= STREAM
+    & s + n <= source[k].fin
     & (close -> s + n = STREAM)
     & (close -> source[k].owed[0] | s = 0)
     & (s = 0 -> !source[k].close_sent)
@@ -556,7 +629,7 @@ ruleset k: conn_t; s: unit_t; n: 1..MAX_SEG; close: boolean do
   end;
 
   rule "present reported bytes again"
-    s + n <= STREAM
+    s + n <= source[k].fin
     & all_reported(k, s, n)
     & fifo_count < FIFO_DEPTH
   ==>
@@ -565,24 +638,41 @@ ruleset k: conn_t; s: unit_t; n: 1..MAX_SEG; close: boolean do
   end;
 end;
 
-ruleset k: conn_t do
+-- A zero-length close is the FIN of the stream when no presented byte lies at or past its
+-- sequence. Otherwise it gives up the bytes past it, and its sequence is either delivered
+-- already or the first byte that the offload engine has not presented. No byte at or past a
+-- close that may land past rcv_nxt is presented afterwards.
+
+ruleset k: conn_t; x: seq_t do
   rule "present zero-length close"
     segments_left > 0
     & source[k].owed[0] & !source[k].zero_close_sent & fifo_count < FIFO_DEPTH
+    & (!owed_from(k, x) | x <= delivered[epoch][k] | hole_start(k, x))
   ==>
   begin
     segments_left := segments_left - 1;
     source[k].zero_close_sent := true;
+    source[k].zero_close_seq := x;
     source[k].close_sent := true;
-    ingress(k, STREAM, 0, false, true);
+    if owed_from(k, x) then
+      source[k].gave_up := true;
+      if x > delivered[epoch][k] then
+        source[k].fin := x;
+      endif;
+    else
+      source[k].fin := x;
+    endif;
+    ingress(k, x, 0, false, true);
   end;
+end;
 
+ruleset k: conn_t do
   rule "present zero-length close again"
     source[k].zero_close_reported & fifo_count < FIFO_DEPTH
   ==>
   begin
     source[k].zero_close_reported := false;
-    ingress(k, STREAM, 0, false, true);
+    ingress(k, source[k].zero_close_seq, 0, false, true);
   end;
 end;
 
@@ -662,13 +752,16 @@ ruleset c: ctx_t do
     & (!context[c].close_zero -> context[c].drain = context[c].close_end)
     & !(segment_valid & segment_ctx = c)
     & !report_valid
+    & status_count() < STATUS_DEPTH
   ==>
   begin
     release(c);
   end;
 
+  -- The release crosses only after the egress has taken its word, so no word of the next
+  -- binding of the context can pass the word.
   rule "writer sends release"
-    context[c].release_pending & !release_valid
+    context[c].release_pending & !release_valid & status_words[c] = 0
   ==>
   begin
     context[c].release_pending := false;
@@ -677,10 +770,31 @@ ruleset c: ctx_t do
   end;
 end;
 
+-- EGRESS
+-- Engine words leave as the engine makes them, and release words whenever the egress takes one,
+-- so either may go first.
+
+ruleset c: ctx_t do
+  rule "egress takes release word"
+    status_words[c] > 0
+  ==>
+  begin
+    status_words[c] := status_words[c] - 1;
+  end;
+end;
+
+procedure egress_word(c: ctx_t);
+begin
+  if status_words[c] > 0 then
+    error "word of a new binding ahead of the release word";
+  endif;
+end;
+
 -- DRAIN SCHEDULER AND ENGINES
 
 procedure egress_data(c: ctx_t; s: seq_t);
 begin
+  egress_word(c);
   if s != delivered[context[c].epoch][context[c].conn] then
     error "data word out of stream order";
   endif;
@@ -727,6 +841,7 @@ ruleset e: engine_t do
     if header_start(p) & p + HEADER > context[c].rcv_nxt then
       if final(c) then
         cover "header cut short by a close" true;
+        egress_word(c);
         for s: unit_t do
           if s >= p & s < context[c].rcv_nxt then
             undefine window[c][line_of(s)];
@@ -788,6 +903,7 @@ begin
   for c: ctx_t do
     clear_context(c);
     context[c].release_pending := true;
+    status_words[c] := 0;
     for l: line_t do
       undefine window[c][l];
     endfor;
@@ -820,8 +936,14 @@ invariant "frontier inside the window"
     -> (context[c].drain <= context[c].rcv_nxt & context[c].rcv_nxt <= context[c].drain + WINDOW)
   endforall;
 
+invariant "frontier within a stored end"
+  forall c: ctx_t do
+    (context[c].bound & context[c].close_pending & !context[c].close_zero)
+    -> context[c].rcv_nxt <= context[c].close_end
+  endforall;
+
 liveness "every context drains and every close releases"
-  fifo_count = 0 & !segment_valid & !release_valid & !report_valid
+  fifo_count = 0 & !segment_valid & !release_valid & !report_valid & status_count() = 0
   & forall e: engine_t do !engine[e].active endforall
   & forall c: ctx_t do
       !context[c].release_pending

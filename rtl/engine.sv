@@ -131,6 +131,7 @@ module engine
   logic [SEQ_W-1:0]  rcv;
   logic [SEQ_W-1:0]  rcv_last;
   logic              final_seen;
+  logic              final_last;     // final flag of the cycle of rcv_last
   logic              rcv_stable;
 
   // CONFIGURATION
@@ -164,6 +165,7 @@ module engine
   logic              section_fresh;
   logic              zone_ok;
   logic              section_ok;
+  logic              section_in;     // section_ok once the section ends are known and settled
   logic              trailer_ok;
   logic [31:0]       header_crc;
   logic [31:0]       data_crc;
@@ -301,6 +303,7 @@ module engine
 
   // LENGTHS FROM THE FIELDS
   logic              nvme_digests;
+  logic              nvme_term;           // C2HTermReq, whose PDO is reserved
   logic [7:0]        nvme_header_length;
   logic [8:0]        nvme_crc_length;
   logic              nvme_has_data;
@@ -355,6 +358,9 @@ module engine
   logic status_go;
   logic reader_idle;
   logic reader_drained;
+  logic section_ready;   // header, digest and pad in order
+  logic header_open;     // header passed and not yet decided
+  logic decide_first;
 
   // STATUS WORD
   logic [511:0]      status_data;
@@ -638,7 +644,8 @@ module engine
   // The fields are read from the header as it stands with the current piece.
   // The iSCSI header end is set in that cycle, because the next beat of the
   // same header may already need it, and the other section ends a cycle later.
-  assign nvme_digests = nvme_type != NVME_IC_RESP && nvme_type != NVME_C2H_TERM;
+  assign nvme_term = nvme_type == NVME_C2H_TERM;
+  assign nvme_digests = nvme_type != NVME_IC_RESP && !nvme_term;
   assign nvme_header_length = (nvme_hlen < 8'(NVME_ZONE)) ? 8'(NVME_ZONE) : nvme_hlen;
   assign nvme_crc_length = {1'b0, nvme_header_length} + {6'd0, hdgst_enable && nvme_digests, 2'd0};
   assign nvme_has_data = nvme_plen > {23'd0, nvme_crc_length};
@@ -646,10 +653,10 @@ module engine
   assign nvme_malformed = nvme_success_early
                        || nvme_hlen < 8'(NVME_ZONE)
                        || nvme_plen < {23'd0, nvme_crc_length}
-                       || (nvme_has_data && ({1'b0, nvme_pdo} < nvme_crc_length
+                       || (nvme_has_data && !nvme_term && ({1'b0, nvme_pdo} < nvme_crc_length
                            || nvme_plen <= {24'd0, nvme_pdo} + {29'd0, ddgst_enable && nvme_digests, 2'd0}));
   assign nvme_header_only = nvme_malformed || !nvme_has_data;
-  assign nvme_section_length = nvme_header_only ? nvme_crc_length : {1'b0, nvme_pdo};
+  assign nvme_section_length = (nvme_header_only || nvme_term) ? nvme_crc_length : {1'b0, nvme_pdo};
   assign nvme_body_length = span_length - {24'd0, data_offset_length} - {29'd0, has_ddgst, 2'd0};
   assign nvme_over_cap = nvme_body && nvme_body_length[31:DATA_LEFT_W] != '0;
 
@@ -718,8 +725,11 @@ module engine
   end
 
   // EXECUTE
+  // A final context is cut where rcv_nxt stands, so its engine takes the header,
+  // its digest and the pad as far as they came before it truncates.
   assign head_gate = passed_section || (item.in_zone ? (zone_ok && !zone_fresh)
-                                                     : (section_ok && !section_fresh));
+                                                     : ((section_ok || (final_seen && !item.reach_data))
+                                                        && !section_fresh));
   assign hold_wait = !decided_copy && item.place_count != 5'd0 && out_valid;
   // Any data piece may complete the word once the fill reaches 48, so the
   // block is taken from the fill alone and the sum stays off exec.
@@ -743,19 +753,26 @@ module engine
   end
 
   assign reader_idle = !head_valid && reader_drained;
+
+  // The header leaves only once the pad up to PDO is in order too. Until then
+  // nothing of the PDU has left, so the engine may stop and start it again.
+  assign section_ready = passed_section || (state == RUN && section_in);
+  assign header_open = passed_header && !decided_copy;
+  assign decide_first = header_open && section_ready;
   assign hold_pass = address_ready && place_now;
 
   // A placement decision waits for the first data piece, so that it leaves
   // at once with the header digest check.
-  assign decision_go = state inside {RUN, STOP} && header_settled && !decided_copy && (!out_valid || out_hold)
+  assign decision_go = state inside {RUN, STOP} && header_settled && !decided_copy && section_ready
+                    && (!out_valid || out_hold)
                     && (!lookup_done || entry_checked) && (!place_after || address_ready)
                     && (!candidate || status_bit || bad_length || !hit || !hdgst_ok
                         || out_hold || passed_data || reader_idle);
   assign decision_place = decision_go && place_now;
   assign decision_header = decision_go && !place_now;
 
-  assign flush_go = flush_pending && !decision_go && !(passed_header && !decided_copy) && !out_valid && !out_hold;
-  assign status_go = status_pending && !flush_pending && !(passed_header && !decided_copy) && !out_valid && !out_hold;
+  assign flush_go = flush_pending && !decision_go && !decide_first && !out_valid && !out_hold;
+  assign status_go = status_pending && !flush_pending && !decide_first && !out_valid && !out_hold;
 
   assign pack_reload = decision_header && out_hold && !bad_length && hdgst_ok;
   assign pack_flush = (flush_go && fill != 7'd0) || (decision_go && !pack_reload) || pdu_reset || restore_load;
@@ -773,15 +790,16 @@ module engine
     return value;
   endfunction
 
-  assign ddgst_checked = has_ddgst && digest_on && passed_data;
+  // A failed header digest leaves the data digest unframed.
+  assign ddgst_checked = has_ddgst && digest_on && passed_data && !hdgst_error;
   assign ddgst_error = ddgst_checked && data_crc != CRC_GOOD;
 
   always_comb begin
     status_data = '0;
     status_data[7:0] = status_code;
     status_data[ST_PROTO_BIT] = proto;
-    status_data[ST_HDGST_CHECKED_BIT] = hdgst_checked;
-    status_data[ST_HDGST_ERROR_BIT] = hdgst_error;
+    status_data[ST_HDGST_CHECKED_BIT] = hdgst_checked || (header_open && has_hdgst && digest_on);
+    status_data[ST_HDGST_ERROR_BIT] = hdgst_error || (header_open && !hdgst_ok);
     status_data[ST_DDGST_CHECKED_BIT] = ddgst_checked && status_code == ST_PDU_DONE;
     status_data[ST_DDGST_ERROR_BIT] = ddgst_error && status_code == ST_PDU_DONE;
     status_data[ST_PLACED_BIT] = placing;
@@ -960,19 +978,25 @@ module engine
     rcv_last <= rcv;
     rcv_stable <= rcv == rcv_last;
     final_seen <= (state == IDLE && gnt_valid) ? gnt_final : cur_final;
+    final_last <= final_seen;
     zone_ok <= seq_past(rcv, zone_last);
     section_ok <= seq_past(rcv, section_last);
+    // A PDU given back undecided keeps its flags until the next grant resets
+    // them, so section_in stays clear outside RUN.
+    section_in <= seq_past(rcv, section_last) && known && state == RUN && !pdu_reset && !restore_load;
     trailer_ok <= seq_past(rcv, end_last);
   end
 
   // STOP CONDITIONS
-  assign quiet = !exec && !status_pending && !flush_pending && !out_hold
-              && !(passed_header && !decided_copy);
+  assign quiet = !exec && !status_pending && !flush_pending && !out_hold && !decide_first;
   assign blocked = head_valid && rcv_stable && !zone_fresh && !bounds_fresh && !section_fresh
                 && ((!passed_section && (item.in_zone ? !zone_ok : !section_ok))
                     || (passed_data && !trailer_ok));
   assign caught = reader_idle;
-  assign truncate = final_seen && !lost && (passed_section || pdu_start != rcv);
+  // The stop sees rcv_nxt a cycle late, through reader_drained or the section
+  // flags. It pairs that rcv_nxt with the final flag of the same cycle, so an
+  // rcv_nxt that moves as the context becomes final is drained, not cut.
+  assign truncate = final_last && !lost && (passed_section || pdu_start != rcv_last);
   assign stop_now = state == RUN && (lost || (quiet && (blocked || caught)));
 
   always_comb begin
@@ -1067,7 +1091,7 @@ module engine
         end
         STOP: begin
           if (!status_pending && !flush_pending && !out_hold
-              && !(passed_header && !decided_copy) && !lookup_pending && !lookup_flight1 && !lookup_flight2) begin
+              && !decide_first && !lookup_pending && !lookup_flight1 && !lookup_flight2) begin
             state <= SAVE;
             sv_req <= 1'b1;
           end
@@ -1107,10 +1131,14 @@ module engine
       ddgst_enable <= gnt_ddgst;
     end
     if (stop_now) begin
-      if (lost || truncate) begin
+      if (lost) begin
         need_value <= rcv;
+      end else if (truncate) begin
+        need_value <= rcv_last;
       end else if (blocked) begin
         need_value <= block_need;
+      end else if (known && !passed_section) begin
+        need_value <= section_last + 32'd1;
       end else begin
         need_value <= commit;
       end
@@ -1228,7 +1256,7 @@ module engine
       lengths_pending <= 1'b1;
       crc_length <= (proto == PROTO_ISCSI) ? iscsi_crc_length : {2'd0, nvme_crc_length};
       crc_trailer_length <= iscsi_crc_length + {8'd0, iscsi_ddgst, iscsi_pad};
-      data_offset_length <= nvme_pdo;
+      data_offset_length <= nvme_term ? nvme_header_length : nvme_pdo;
       span_length <= (proto == PROTO_ISCSI) ? {8'd0, iscsi_dsl} : nvme_plen;
       data_at_section <= proto == PROTO_ISCSI && iscsi_dsl == '0;
       nvme_body <= !nvme_header_only;
@@ -1344,12 +1372,13 @@ module engine
     end
 
     // Truncation and loss
-    if (stop_now && (lost || truncate)) begin
+    if (stop_now && lost) begin
       consumed <= rcv;
     end
     if (stop_now && truncate) begin
+      consumed <= rcv_last;
       status_code <= ST_PDU_TRUNCATED;
-      next_start <= rcv;
+      next_start <= rcv_last;
     end
 
     if (exec && item.data_count != 5'd0) begin
@@ -1439,7 +1468,7 @@ module engine
       ev_tag_miss <= 1'b0;
     end else begin
       ev_pdu_done <= status_go && status_code == ST_PDU_DONE;
-      ev_hdgst_error <= decision_go && !hdgst_ok;
+      ev_hdgst_error <= (decision_go && !hdgst_ok) || (status_go && header_open && !hdgst_ok);
       ev_ddgst_error <= status_go && status_code == ST_PDU_DONE && ddgst_error;
       ev_tag_miss <= decision_go && candidate && !hit;
     end

@@ -187,6 +187,7 @@ module writer
   logic [WINDOW_LINES-1:0] hole [NUM_CTX];
   logic [LINE_IDX_W-1:0]   drain_line_q [NUM_CTX];
   logic [NUM_CTX-1:0]      release_pending;
+  logic [NUM_CTX-1:0]      release_word_held;  // release word not yet taken by the egress
   logic [NUM_CTX-1:0]      bind_pulse;
   logic [NUM_CTX-1:0]      bind_settle;
 
@@ -194,6 +195,7 @@ module writer
   logic             s0_valid;
   logic             s3_valid;
   logic [CTX_W-1:0] s3_ctx;
+  logic             s3_data;
   logic             s3_load;
   logic             s3_done;
   logic             bind_load;
@@ -210,6 +212,7 @@ module writer
 
   // DESCRIPTOR STAGE
   logic [1:0]         s0_kind;
+  logic               s0_data;     // DESC_DATA, the only kind that names a real context
   logic               s0_open;
   logic               s0_close;
   logic               s0_proto;
@@ -250,6 +253,7 @@ module writer
   always_ff @(posedge clk) begin
     if (desc_pop) begin
       s0_kind <= head.kind;
+      s0_data <= head.kind == DESC_DATA;
       s0_open <= head.open;
       s0_close <= head.close;
       s0_proto <= head.proto;
@@ -267,7 +271,7 @@ module writer
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || desc_pop || (s3_valid && s3_ctx == s0_ctx)) begin
+    if (!rst_n || desc_pop || (s3_valid && s3_data && s3_ctx == s0_ctx)) begin
       s0_age <= 2'd0;
     end else if (s0_age != 2'd2) begin
       s0_age <= s0_age + 2'd1;
@@ -530,6 +534,8 @@ module writer
   logic [ISLAND_W-1:0] decide_island_start;
   logic [ISLAND_W-1:0] decide_island_end;
   logic               decide_close;
+  logic               decide_close_end;   // the close stores its end
+  logic               decide_close_zero;  // the close releases at rcv_nxt
   logic               decide_reached_update;
   logic               decide_reached;
   logic               status_need;
@@ -566,9 +572,13 @@ module writer
                       : ((s2_island_valid && !s2_island_end_le_end) ? s2_island_end[ISLAND_W-1:0]
                                                                     : s2_end[ISLAND_W-1:0]);
 
+    // A zero-length close past rcv_nxt is the end of a stream with bytes still to come, so it
+    // stores its sequence as a close with data does. At or behind rcv_nxt it releases there.
     decide_close = s2_owned && s0_close;
-    decide_reached_update = (decide_close && has_data) || decide_in_order;
-    if (decide_close && has_data) begin
+    decide_close_end = decide_close && (has_data || !s2_duplicate);
+    decide_close_zero = decide_close && !has_data && s2_duplicate;
+    decide_reached_update = decide_close_end || decide_in_order;
+    if (decide_close_end) begin
       decide_reached = decide_in_order || s2_duplicate;
     end else if (decide_merge && !s2_island_end_le_end) begin
       decide_reached = s2_close_end_le_island_end;
@@ -666,7 +676,8 @@ module writer
     if (s3_load) begin
       s3_ctx <= s0_ctx;
       s3_conn <= s0_conn;
-      s3_no_lines <= s0_kind != DESC_DATA || !has_data;
+      s3_data <= s0_data;
+      s3_no_lines <= !s0_data || !has_data;
       s3_in_order <= decide_in_order;
       s3_write <= decide_write;
       s3_fits <= !s2_tail_out;
@@ -687,7 +698,7 @@ module writer
       s3_island_start <= decide_island_start;
       s3_island_end <= decide_island_end;
       s3_close <= decide_close;
-      s3_close_zero <= decide_close && !has_data;
+      s3_close_zero <= decide_close_zero;
       s3_close_end <= s2_end[CLOSE_W-1:0];
       s3_reached_update <= decide_reached_update;
       s3_reached <= decide_reached;
@@ -890,15 +901,17 @@ module writer
   logic [CTX_W-1:0]   finished_ctx;
 
   // The context of a segment that has just finished stays in flight for one more cycle,
-  // because its release condition was registered before the last frontier update.
-  assign inflight = (s0_valid ? (NUM_CTX'(1) << s0_ctx) : '0) | (s3_valid ? (NUM_CTX'(1) << s3_ctx) : '0) |
+  // because its release condition was registered before the last frontier update. Ingress
+  // discards carry context 0 as a placeholder and hold no context.
+  assign inflight = ((s0_valid && s0_data) ? (NUM_CTX'(1) << s0_ctx) : '0) |
+                    ((s3_valid && s3_data) ? (NUM_CTX'(1) << s3_ctx) : '0) |
                     (finished_valid ? (NUM_CTX'(1) << finished_ctx) : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       finished_valid <= 1'b0;
     end else begin
-      finished_valid <= s3_done;
+      finished_valid <= s3_done && s3_data;
     end
   end
 
@@ -986,6 +999,27 @@ module writer
     release_report.len = release_status.len;
   end
 
+  // RELEASE CROSSING
+  // A context crosses to the rx side only once its ST_CTX_CLOSED or ST_CTX_FREED has been
+  // taken into the east port register. Words of its next binding then leave after it.
+  logic               release_word_taken;
+  logic [CTX_W-1:0]   release_word_ctx;
+  logic [NUM_CTX-1:0] release_crossable;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CTX; c++) begin
+      if (!rst_n) begin
+        release_word_held[c] <= 1'b0;
+      end else if (release_close_push && release_ctx_q == CTX_W'(c)) begin
+        release_word_held[c] <= 1'b1;
+      end else if (release_word_taken && release_word_ctx == CTX_W'(c)) begin
+        release_word_held[c] <= 1'b0;
+      end
+    end
+  end
+
+  assign release_crossable = release_pending & ~release_word_held;
+
   always_ff @(posedge clk) begin
     if (!rst_n || rx_side_reset) begin
       rel_valid <= 1'b0;
@@ -993,14 +1027,14 @@ module writer
       if (rel_ready) begin
         rel_valid <= 1'b0;
       end
-    end else if (release_pending != '0) begin
+    end else if (release_crossable != '0) begin
       rel_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rel_valid) begin
-      rel_ctx <= lowest_index(release_pending);
+      rel_ctx <= lowest_index(release_crossable);
     end
   end
 
@@ -1188,6 +1222,20 @@ module writer
 
   assign ws_ctx = status_head.ctx;
   assign ws_conn = status_head.conn;
+
+  // release word taken by the egress
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_word_taken <= 1'b0;
+    end else begin
+      release_word_taken <= ws_valid && ws_ready &&
+                            (status_head.code == ST_CTX_CLOSED || status_head.code == ST_CTX_FREED);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_word_ctx <= status_head.ctx;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

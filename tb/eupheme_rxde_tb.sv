@@ -15,7 +15,9 @@ module eupheme_rxde_tb;
   localparam real SCAN_PERIOD_NS = 10.0;
   localparam int WEST_QUEUE_DEPTH = 3;
   localparam int DRAIN_FILL = 1984;      // never waits on window space
+  localparam int DRAIN_AT_ONCE = 3;      // connections drained together in the engine-rate run
   localparam real ENGINE_GBPS_MIN = 162.0;
+  localparam real RELEASE_BOUND_NS = 1000.0;  // close to ST_CTX_CLOSED with no other work due
 
   // CLOCKS
   real core_period_ns = 0.709;
@@ -141,6 +143,8 @@ module eupheme_rxde_tb;
   segment again_queue[$];
   byte_range again_ranges[$];
   connection again_owners[$];
+  longint again_times[$];
+  longint again_delay_ps = 0;
   connection reopen_queue[$];
   logic [7:0] tag_queue_index[$];
   logic [63:0] tag_queue_data[$];
@@ -277,6 +281,7 @@ module eupheme_rxde_tb;
       entry = new(position, int'(seg_drop_len));
       again_ranges.push_back(entry);
       again_owners.push_back(owner);
+      again_times.push_back(now_ps() + again_delay_ps);
     end else if (action == REPORT_OPEN_AGAIN) begin
       reopen_queue.push_back(owner);
     end
@@ -297,8 +302,9 @@ module eupheme_rxde_tb;
       if (owner.abort_state != ABORT_NONE || owner.released) begin
         again_ranges.delete(index);
         again_owners.delete(index);
+        again_times.delete(index);
         index--;
-      end else if (owner.rcv_nxt >= entry.position) begin
+      end else if (owner.rcv_nxt >= entry.position && now_ps() >= again_times[index]) begin
         for (longint first = entry.position; first < entry.position + entry.length; first += 1460) begin
           last = first + 1460 < entry.position + entry.length ? first + 1460 : entry.position + entry.length;
           item = owner.cut(first, int'(last - first), first == 0 && owner.close_state == CLOSE_NONE,
@@ -308,6 +314,7 @@ module eupheme_rxde_tb;
         end
         again_ranges.delete(index);
         again_owners.delete(index);
+        again_times.delete(index);
         index--;
       end
     end
@@ -315,6 +322,7 @@ module eupheme_rxde_tb;
 
   initial begin : west_driver
     bit accepted;
+    bit west_gap;
     forever begin
       @(rx_sample);
 
@@ -368,8 +376,20 @@ module eupheme_rxde_tb;
           west_current = west_queue.pop_front();
         west_beat = 0;
       end
-      if (!west_manual)
+      // Some simulators read a member behind a null handle in one condition, so the gap is read apart.
+      west_gap = 0;
+      if (west_current != null)
+        if (west_beat == 0 && west_current.idle_before > 0)
+          west_gap = 1;
+      if (west_manual) begin
+      end else if (west_gap) begin
+        west_current.idle_before--;
+        seg_valid = 1'b0;
+        seg_first = 1'b0;
+        seg_last = 1'b0;
+      end else begin
         drive_west();
+      end
     end
   end
 
@@ -385,6 +405,7 @@ module eupheme_rxde_tb;
 
   longint east_load_time = 0;
   bit east_held = 0;
+  connection hold_before_last;  // eg_ready falls when only this connection's status word is due
   bit core_reset_seen = 0;
 
   initial begin : east_monitor
@@ -406,6 +427,12 @@ module eupheme_rxde_tb;
         model.east_word(int'(eg_kind), eg_data, eg_addr, int'(eg_bytes), int'(eg_ctx), int'(eg_conn),
                         east_load_time);
         east_held = 0;
+        if (hold_before_last != null)
+          if (hold_before_last.items.size() == 1)
+            if (hold_before_last.items[0].kind == KIND_STATUS) begin
+              egress_pattern = 3;
+              hold_before_last = null;
+            end
       end else begin
         east_held = eg_valid === 1'b1;
       end
@@ -413,6 +440,8 @@ module eupheme_rxde_tb;
       core_cycle++;
       if (eg_valid === 1'b1 && eg_ready === 1'b1 && drain_probe)
         note_drain_word();
+      if (eg_valid === 1'b1 && eg_ready === 1'b1 && east_log_on)
+        note_east_word();
 
       if (tag_valid === 1'b1 && tag_ready === 1'b1) begin
         model.install_tag(int'(tag_index), tag_data);
@@ -454,6 +483,36 @@ module eupheme_rxde_tb;
       drain_bytes[key] += longint'(eg_bytes);
     end
     drain_last_cycle[key] = core_cycle;
+  endfunction
+
+  // East words in the order taken, for the directed cases' own checks.
+  bit east_log_on = 0;
+  int east_kind[$];
+  logic [127:0] east_data[$];
+  logic [63:0] east_address[$];
+  int east_count[$];
+  int east_ctx[$];
+  int east_conn[$];
+  longint east_time[$];
+
+  function automatic void note_east_word();
+    east_kind.push_back(int'(eg_kind));
+    east_data.push_back(eg_data[127:0]);
+    east_address.push_back(eg_addr);
+    east_count.push_back(int'(eg_bytes));
+    east_ctx.push_back(int'(eg_ctx));
+    east_conn.push_back(int'(eg_conn));
+    east_time.push_back(now_ps());
+  endfunction
+
+  function automatic void east_log_clear();
+    east_kind.delete();
+    east_data.delete();
+    east_address.delete();
+    east_count.delete();
+    east_ctx.delete();
+    east_conn.delete();
+    east_time.delete();
   endfunction
 
   int egress_stall_left = 0;
@@ -1126,6 +1185,577 @@ module eupheme_rxde_tb;
              framing(again.pdus[0]));
   endtask
 
+  // STREAM ENDS, PADS AND RELEASES
+
+  // First logged word of a connection at or after an index, of a kind (-1 for any) and, for
+  // a status word, of a code (-1 for any).
+  function automatic int east_find(int conn, int kind, int code = -1, int from = 0);
+    for (int index = from; index < east_kind.size(); index++)
+      if (east_conn[index] == conn && (kind < 0 || east_kind[index] == kind) &&
+          (code < 0 || east_kind[index] == KIND_STATUS && int'(east_data[index][7:0]) == code))
+        return index;
+    return -1;
+  endfunction
+
+  function automatic int east_total(int conn, int kind, int code = -1);
+    int total = 0;
+    for (int index = 0; index < east_kind.size(); index++)
+      if (east_conn[index] == conn && east_kind[index] == kind &&
+          (code < 0 || int'(east_data[index][7:0]) == code))
+        total++;
+    return total;
+  endfunction
+
+  // Placement and payload bytes of a connection
+  function automatic int east_data_bytes(int conn);
+    int total = 0;
+    for (int index = 0; index < east_kind.size(); index++)
+      if (east_conn[index] == conn && (east_kind[index] == KIND_PLACE || east_kind[index] == KIND_PAYLOAD))
+        total += east_count[index];
+    return total;
+  endfunction
+
+  function automatic longint east_position(connection owner, int index);
+    return sequence_to_position(owner.isn, east_data[index][STATUS_SEQ_LSB +: 32]);
+  endfunction
+
+  task automatic wait_fresh();
+    wait_all_settled();
+    #(model.release_settle_ps / 1000.0);
+    while (now_ps() < model.uncertain_until)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_idle_within(connection owner, real limit_ns, string what);
+    real start_ns = $realtime;
+    while (queued(owner) || !owner.settled()) begin
+      if ($realtime - start_ns > limit_ns)
+        fail($sformatf("%s: %s not done within %0.0f ns; %s", what, owner.name(), limit_ns, owner.progress()));
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_caught_up(connection owner);
+    while (queued(owner) || !owner.caught_up())
+      @(posedge core_clk);
+  endtask
+
+  task automatic read_counter(logic [7:0] address, output logic [15:0] value);
+    access_register(address, 0, 0, value);
+  endtask
+
+  // Unbound one-beat segments in every rx_clk cycle while flood_on is set
+  bit flood_on = 0;
+
+  task automatic discard_flood(connection source);
+    longint position = 0;
+    while (flood_on) begin
+      present(source.cut(position, 8, 0, 0));
+      position += 8;
+    end
+  endtask
+
+  // Ingress discards carry eg_ctx 0. Context 0 and then context 2 are closed while one is
+  // offered in every rx_clk cycle, and each release must come within the bound.
+  task automatic case_release_under_discards();
+    connection group[$];
+    connection source;
+    real start_ns[2];
+    wait_fresh();
+    for (int index = 0; index < 4; index++) begin
+      connection owner = new_connection(PROTO_NVME, 1, 1, 1);
+      wait_tags();
+      owner.append(owner.make_data(owner.command_tags[0], 0, 400));
+      present(owner.next_segment(60, 1, 0));
+      wait_bound(owner);
+      group.push_back(owner);
+    end
+    foreach (group[index]) begin
+      wait_idle(group[index]);
+      if (group[index].ctx != index)
+        fail($sformatf("%s took context %0d, where %0d was the lowest available", group[index].name(),
+                       group[index].ctx, index));
+    end
+
+    // flood, then the rest of the streams of contexts 0 and 2 with seg_close
+    source = new_connection(PROTO_NVME, 0, 0, 0);
+    flood_on = 1;
+    fork
+      discard_flood(source);
+    join_none
+    for (int turn = 0; turn < 2; turn++) begin
+      connection owner = group[2 * turn];
+      #200;
+      again_queue.push_back(owner.next_segment(int'(owner.stream.size() - owner.sent), 0, 1));
+      start_ns[turn] = $realtime;
+      while (!owner.released && $realtime - start_ns[turn] < 3.0 * RELEASE_BOUND_NS)
+        @(posedge core_clk);
+      if (!owner.released)
+        fail($sformatf("context %0d not released within %0.0f ns of its close while unbound segments flowed; %s",
+                       2 * turn, 3.0 * RELEASE_BOUND_NS, owner.progress()));
+      if (owner.release_time / 1000.0 - start_ns[turn] > RELEASE_BOUND_NS)
+        fail($sformatf("context %0d released %0.0f ns after its close while unbound segments flowed, bound %0.0f ns",
+                       2 * turn, owner.release_time / 1000.0 - start_ns[turn], RELEASE_BOUND_NS));
+    end
+    $display("case release under discards: contexts 0 and 2 released %0.0f and %0.0f ns after their closes",
+             group[0].release_time / 1000.0 - start_ns[0], group[2].release_time / 1000.0 - start_ns[1]);
+    #300;
+    flood_on = 0;
+    close_connection(group[1]);
+    close_connection(group[3]);
+    wait_all_settled();
+  endtask
+
+  // Connection A on context 0 is drained, and its zero-length close comes while eg_ready is
+  // low. B then opens with a whole stream and its close, and its words on context 0 must
+  // follow A's ST_CTX_CLOSED. With every other context bound, B can only get context 0.
+  task automatic case_binding_order(bit others_bound, bit last_held, int turn = 0);
+    connection first;
+    connection second;
+    connection group[$];
+    int closed;
+    int opened;
+    wait_fresh();
+    first = new_connection(PROTO_NVME, 1, 1, 1);
+    second = new_connection(PROTO_NVME, 1, 1, 1);
+    wait_tags();
+    first.append(first.make_data(first.command_tags[0], 0, 300));
+    present(first.next_segment(int'(first.stream.size()), 1, 0));
+    wait_idle(first);
+    if (others_bound) begin
+      for (int index = 1; index < NUM_CTX; index++) begin
+        connection owner = new_connection(index % 2 ? PROTO_ISCSI : PROTO_NVME, 0, 0, 0);
+        owner.append(owner.make_other());
+        present(owner.next_segment(int'(owner.stream.size()), 1, 0));
+        group.push_back(owner);
+      end
+      foreach (group[index])
+        wait_idle(group[index]);
+    end
+    second.append(second.make_data(second.command_tags[0], 0, 568));
+    second.append(pdu::nvme(NVME_CAPSULE_RESPONSE, second.command_tags[0][15:0], 0, 0, 1, 1, random));
+    east_log_clear();
+    east_log_on = 1;
+
+    // With A's status word held in the east port register, the engine has given A back and
+    // the release waits only on the egress.
+    if (last_held) begin
+      first.append(first.make_data(first.command_tags[0], 300, 200 + 48 * turn));
+      hold_before_last = first;
+      present(first.next_segment(int'(first.stream.size() - first.sent)));
+      while (egress_pattern != 3)
+        @(posedge core_clk);
+      #100;
+    end
+    egress_pattern = 3;
+    wait_core(8);
+    present(first.cut(first.sent, 0, 0, 1));
+    #300;
+    model.uncertain_until = now_ps() + 2000000;
+    present(second.next_segment(int'(second.stream.size()), 1, 1));
+    #500;
+    egress_pattern = 0;
+    wait_idle(first);
+    wait_idle(second);
+    east_log_on = 0;
+
+    closed = east_find(first.conn, KIND_STATUS, ST_CTX_CLOSED);
+    opened = east_find(second.conn, -1);
+    while (opened >= 0 && east_ctx[opened] != first.ctx)
+      opened = east_find(second.conn, -1, -1, opened + 1);
+    if (closed < 0)
+      fail($sformatf("%s: no ST_CTX_CLOSED logged", first.name()));
+    if (opened >= 0 && opened < closed)
+      fail($sformatf("%s showed a word on context %0d at %0d ns, before ST_CTX_CLOSED of %s at %0d ns",
+                     second.name(), first.ctx, east_time[opened] / 1000, first.name(), east_time[closed] / 1000));
+    if (others_bound && second.ctx != first.ctx)
+      fail($sformatf("%s bound context %0d with only context %0d released", second.name(), second.ctx, first.ctx));
+    $display("case binding order, %0d other contexts bound, A's last word %0s: A released context %0d, B took context %0d after it",
+             group.size(), last_held ? "held at the port" : "taken", first.ctx, second.ctx);
+    close_all(group);
+    wait_all_settled();
+  endtask
+
+  // A close stored by an island, whose hole fill makes the context final while its engine
+  // catches up. The fill's offset from the island is swept in rx_clk cycles, with the
+  // island right behind the first segment or three cycles later, each from four phases of
+  // core_clk. NVMe/TCP C2HData with PDO 45 cut at 590, or an iSCSI Data-In complete at the
+  // island's end.
+  task automatic case_final_race(bit protocol);
+    int gaps[2] = '{0, 3};
+    wait_fresh();
+    for (int pass = 0; pass < 8; pass++)
+      for (int offset = 0; offset < 12; offset++) begin
+        connection owner = new_connection(protocol, protocol, 1, 1);
+        pdu item;
+        segment piece;
+        longint finish;
+        int status;
+        int expected_bytes;
+        wait_tags();
+        if (protocol == PROTO_NVME) begin
+          item = pdu::nvme_padded(owner.command_tags[0][15:0], 0, 1000, 21, 0, 1, random);
+          finish = 590;
+          expected_bytes = 590 - 45;
+        end else begin
+          item = owner.make_data(owner.command_tags[0], 0, 600);
+          finish = item.total_length;
+          expected_bytes = 600;
+        end
+        owner.append(item);
+        east_log_clear();
+        east_log_on = 1;
+        @(posedge rx_clk);
+        wait_core(pass % 4);
+        present(owner.cut(0, 264, 1, 0));
+        piece = owner.cut(304, int'(finish - 304), 0, 1);
+        piece.idle_before = gaps[pass / 4];
+        present(piece);
+        piece = owner.cut(264, 40, 0, 0);
+        piece.idle_before = offset;
+        present(piece);
+        owner.sent = finish;
+        wait_idle(owner);
+        east_log_on = 0;
+
+        status = east_find(owner.conn, KIND_STATUS, protocol == PROTO_NVME ? ST_PDU_TRUNCATED : ST_PDU_DONE);
+        if (east_data_bytes(owner.conn) != expected_bytes || status < 0 ||
+            east_position(owner, status) != (protocol == PROTO_NVME ? finish : item.total_length))
+          fail($sformatf("%s, island gap %0d, phase %0d, fill offset %0d: %0d data bytes and %s, where %0d bytes and %s at %0d were due",
+                         owner.name(), gaps[pass / 4], pass % 4, offset, east_data_bytes(owner.conn),
+                         status < 0 ? "no such status" : $sformatf("status at %0d", east_position(owner, status)),
+                         expected_bytes, protocol == PROTO_NVME ? "ST_PDU_TRUNCATED" : "ST_PDU_DONE", finish));
+      end
+
+    // iSCSI: the last segment carries the close and arrives as the engine catches up, 256 or
+    // 16 bytes long
+    if (protocol == PROTO_ISCSI)
+      for (int offset = 0; offset < 96; offset++) begin
+        connection owner = new_connection(PROTO_ISCSI, 1, 1, 1);
+        pdu item;
+        segment piece;
+        int status;
+        int split;
+        wait_tags();
+        item = owner.make_data(owner.command_tags[0], 0, 600);
+        owner.append(item);
+        east_log_clear();
+        east_log_on = 1;
+        split = offset < 48 ? 400 : 640;
+        @(posedge rx_clk);
+        wait_core(offset % 4);
+        present(owner.cut(0, split, 1, 0));
+        piece = owner.cut(split, item.total_length - split, 0, 1);
+        piece.idle_before = offset % 48 / 4;
+        present(piece);
+        owner.sent = item.total_length;
+        wait_idle(owner);
+        east_log_on = 0;
+        status = east_find(owner.conn, KIND_STATUS, ST_PDU_DONE);
+        if (east_data_bytes(owner.conn) != 600 || status < 0)
+          fail($sformatf("%s, last segment from %0d, %0d cycles behind, phase %0d: %0d data bytes, %s", owner.name(),
+                         split, offset % 48 / 4, offset % 4,
+                         east_data_bytes(owner.conn), status < 0 ? "no ST_PDU_DONE" : "ST_PDU_DONE"));
+      end
+    $display("case final context as its engine catches up, %s: every byte up to the close placed",
+             protocol == PROTO_NVME ? "C2HData cut at 590" : "Data-In complete at the close");
+  endtask
+
+  // A C2HData that misses its tag, with 40 pad bytes up to PDO 64. The first segment ends in
+  // the pad or at HLEN, and the rest comes 2 us later: one header descriptor, after the pad.
+  task automatic case_pad_descriptor();
+    int stops[2] = '{32, 24};
+    wait_fresh();
+    foreach (stops[turn]) begin
+      connection owner = new_connection(PROTO_NVME, 0, 1, 1);
+      pdu item;
+      logic [15:0] earlier;
+      logic [15:0] later;
+      longint rest_time;
+      int header;
+      wait_tags();
+      item = pdu::nvme_padded(success_tag(owner, 0), 0, 300, 40, 0, 1, random);
+      owner.append(item);
+      owner.append(owner.make_data(owner.command_tags[0], 0, 200));
+      read_counter(REG_TAG_MISSES, earlier);
+      east_log_clear();
+      east_log_on = 1;
+      present(owner.next_segment(stops[turn], 1, 0));
+      #2000;
+      rest_time = now_ps();
+      present(owner.next_segment(int'(owner.stream.size() - owner.sent)));
+      close_connection(owner);
+      wait_idle(owner);
+      east_log_on = 0;
+      read_counter(REG_TAG_MISSES, later);
+
+      header = east_find(owner.conn, KIND_HEADER);
+      if (east_total(owner.conn, KIND_HEADER) != 1)
+        fail($sformatf("%s, first segment to byte %0d: %0d header descriptors, where one was due", owner.name(),
+                       stops[turn], east_total(owner.conn, KIND_HEADER)));
+      if (header < 0 || east_time[header] < rest_time)
+        fail($sformatf("%s, first segment to byte %0d: header descriptor before the pad came", owner.name(),
+                       stops[turn]));
+      if (16'(later - earlier) != 16'd1)
+        fail($sformatf("%s, first segment to byte %0d: REG_TAG_MISSES rose by %0d, where one miss was due",
+                       owner.name(), stops[turn], 16'(later - earlier)));
+    end
+    $display("case pad of a missed C2HData incomplete: one header descriptor, after the pad");
+  endtask
+
+  // Five contexts, as many as the most engines, wait for the pad of a C2HData (PDO 55, tag
+  // hit) 1 to 30 bytes in, or are closed there, while four other connections stream. Every
+  // other connection must still drain, and a close in the pad gives ST_PDU_TRUNCATED alone
+  // with the header fields.
+  task automatic case_pad_wait(bit close);
+    int stops[5] = '{25, 32, 39, 47, 54};
+    connection parked[$];
+    connection busy[$];
+    real start_ns;
+    bit drained = 0;
+    wait_fresh();
+    for (int index = 0; index < 5; index++) begin
+      connection owner = new_connection(PROTO_NVME, 0, 1, 1);
+      pdu item;
+      wait_tags();
+      item = pdu::nvme_padded(owner.command_tags[0][15:0], 0, 200, 31, 0, 1, random);
+      owner.append(item);
+      owner.append(owner.make_data(owner.command_tags[0], 200, 300));
+      present(owner.next_segment(stops[index], 1, 0));
+      parked.push_back(owner);
+    end
+    foreach (parked[index])
+      wait_bound(parked[index]);
+    wait_core(200);
+    east_log_clear();
+    east_log_on = 1;
+    if (close)
+      foreach (parked[index])
+        present(parked[index].cut(parked[index].sent, 0, 0, 1));
+
+    for (int index = 0; index < 4; index++)
+      busy.push_back(new_connection(index % 2 ? PROTO_ISCSI : PROTO_NVME, 1, 1, 2));
+    wait_tags();
+    start_ns = $realtime;
+    fork
+      begin
+        run_in_order(busy, 1460, $realtime + 1500.0);
+        close_all(busy);
+        foreach (busy[index])
+          wait_idle(busy[index]);
+        drained = 1;
+      end
+      begin
+        while (!drained && $realtime - start_ns < 8000.0)
+          @(posedge core_clk);
+        if (!drained)
+          foreach (busy[index])
+            if (queued(busy[index]) || !busy[index].settled())
+              fail($sformatf("%s not drained within 8000 ns with %0d contexts %s in the pad; %s", busy[index].name(),
+                             parked.size(), close ? "closed" : "waiting", busy[index].progress()));
+      end
+    join
+
+    if (!close) begin
+      foreach (parked[index])
+        if (parked[index].released || east_find(parked[index].conn, -1) >= 0)
+          fail($sformatf("%s sent words while its pad was incomplete; %s", parked[index].name(),
+                         parked[index].progress()));
+      foreach (parked[index])
+        present(parked[index].next_segment(int'(parked[index].stream.size() - parked[index].sent)));
+      foreach (parked[index])
+        close_connection(parked[index]);
+    end
+    foreach (parked[index])
+      wait_idle_within(parked[index], 4000.0, "pad");
+    east_log_on = 0;
+
+    if (close)
+      foreach (parked[index]) begin
+        int status = east_find(parked[index].conn, KIND_STATUS, ST_PDU_TRUNCATED);
+        if (status < 0 || east_find(parked[index].conn, KIND_HEADER) >= 0 ||
+            east_data[status][ST_TYPE_LSB +: 6] != 6'h07 || east_data[status][ST_FLAGS_LSB +: 2] != 2'b01 ||
+            east_position(parked[index], status) != stops[index])
+          fail($sformatf("%s closed %0d bytes into its pad: %s", parked[index].name(), stops[index] - 24,
+                         status < 0 ? "no ST_PDU_TRUNCATED" : $sformatf("status %h", east_data[status])));
+      end
+    $display("case %0d contexts %s in the pad while others drain", parked.size(), close ? "closed" : "waiting");
+  endtask
+
+  // A close in the pad of a C2HData (PDO 36, 100 data bytes) after its header and digest,
+  // with a close that carries data or a zero-length one: ST_PDU_TRUNCATED alone, with the
+  // type, the flags and the header digest result.
+  task automatic case_pad_truncated(bit header_digest, bit hit);
+    int header_end = header_digest ? 28 : 24;
+    wait_fresh();
+    for (int cut = header_end; cut < 36; cut++) begin
+      connection owner = new_connection(PROTO_NVME, header_digest, 1, 1);
+      pdu item;
+      int status;
+      wait_tags();
+      owner.append(owner.make_data(owner.command_tags[0], 0, 150));
+      item = pdu::nvme_padded(success_tag(owner, hit), 150, 100, 36 - header_end, header_digest, 1, random);
+      owner.append(item);
+      east_log_clear();
+      east_log_on = 1;
+      if (cut % 2) begin
+        present(owner.next_segment(int'(item.start) + cut, 1, 0));
+        wait_core(40 + 8 * cut);
+        present(owner.cut(owner.sent, 0, 0, 1));
+      end else begin
+        present(owner.next_segment(int'(item.start) + cut, 1, 1));
+      end
+      wait_idle(owner);
+      east_log_on = 0;
+      status = east_find(owner.conn, KIND_STATUS, ST_PDU_TRUNCATED);
+      if (status < 0 || east_find(owner.conn, KIND_HEADER) >= 0 ||
+          east_data[status][ST_TYPE_LSB +: 6] != 6'h07 || east_data[status][ST_FLAGS_LSB +: 2] != 2'b01 ||
+          east_data[status][ST_HDGST_CHECKED_BIT] != header_digest || east_data[status][ST_HDGST_ERROR_BIT] ||
+          east_position(owner, status) != item.start + cut)
+        fail($sformatf("%s, %s, close at PDU byte %0d in the pad: %s%s", owner.name(), hit_name(hit), cut,
+                       status < 0 ? "no ST_PDU_TRUNCATED" : $sformatf("status %h", east_data[status]),
+                       east_find(owner.conn, KIND_HEADER) >= 0 ? " after a header descriptor" : ""));
+    end
+    $display("case close in the pad, %s, %s: ST_PDU_TRUNCATED with the header fields",
+             header_digest ? "header digest" : "no header digest", hit_name(hit));
+  endtask
+
+  // A FIN as a zero-length close at 3,972, the end of three C2HData of 1,324 bytes, with bytes
+  // before it that come later: the bytes past the window end presented again with seg_close
+  // 1 us after their report, or the last segment after the FIN. A zero-length close behind
+  // rcv_nxt releases at rcv_nxt and drops nothing.
+  task automatic case_fin_sequence(int variant);
+    connection owner;
+    int closed;
+    int drop;
+    wait_fresh();
+    owner = new_connection(PROTO_NVME, 1, 1, 1);
+    owner.isn[5:0] = 6'd0;
+    wait_tags();
+    for (int index = 0; index < 3; index++)
+      owner.append(owner.make_data(owner.command_tags[0], index * 1292, 1292));
+    east_log_clear();
+    east_log_on = 1;
+    present(owner.cut(0, 1460, 1, 0));
+    wait_caught_up(owner);
+    case (variant)
+      0: begin
+        again_delay_ps = 1000000;
+        present(owner.cut(2920, 1052, 0, 0));
+        present(owner.cut(1460, 1460, 0, 0));
+        present(owner.cut(3972, 0, 0, 1));
+        owner.sent = 3972;
+        wait_idle(owner);
+        again_delay_ps = 0;
+        drop = east_find(owner.conn, KIND_STATUS, ST_DROP_WINDOW);
+        if (drop < 0 || east_position(owner, drop) != 3456)
+          fail($sformatf("%s: the bytes from 3456 were not dropped past the window end", owner.name()));
+      end
+      1: begin
+        present(owner.cut(1460, 1460, 0, 0));
+        present(owner.cut(3972, 0, 0, 1));
+        owner.sent = 2920;
+        wait_caught_up(owner);
+        #1000;
+        if (owner.released)
+          fail($sformatf("%s released before the bytes in front of its FIN came", owner.name()));
+        present(owner.cut(2920, 1052, 0, 0));
+        owner.sent = 3972;
+        wait_idle(owner);
+      end
+      default: begin
+        present(owner.cut(1460, 2512, 0, 0));
+        present(owner.cut(3000, 0, 0, 1));
+        owner.sent = 3972;
+        wait_idle(owner);
+      end
+    endcase
+    east_log_on = 0;
+    closed = east_find(owner.conn, KIND_STATUS, ST_CTX_CLOSED);
+    if (closed < 0 || east_position(owner, closed) != 3972 || east_total(owner.conn, KIND_STATUS, ST_PDU_DONE) != 3 ||
+        east_find(owner.conn, KIND_STATUS, ST_PDU_TRUNCATED) >= 0 || east_data_bytes(owner.conn) != 3 * 1292)
+      fail($sformatf("%s, FIN case %0d: %0d PDUs done, %0d data bytes, %s", owner.name(), variant,
+                     east_total(owner.conn, KIND_STATUS, ST_PDU_DONE), east_data_bytes(owner.conn),
+                     closed < 0 ? "no ST_CTX_CLOSED" : $sformatf("ST_CTX_CLOSED at %0d", east_position(owner, closed))));
+    if (variant == 2 && east_total(owner.conn, KIND_STATUS) != 4)
+      fail($sformatf("%s: a zero-length close behind rcv_nxt gave a drop word", owner.name()));
+    $display("case FIN %s: stream complete to 3972", variant == 0 ? "with the window drop presented again" :
+             variant == 1 ? "before the last segment" : "behind rcv_nxt");
+  endtask
+
+  // A failed header digest, with a right data digest over 1 to 4 data bytes of a C2HData, or
+  // 1 to 12 of an iSCSI Data-In that starts on a 16-byte boundary: bits 11 and 12 clear and
+  // no data digest error counted.
+  task automatic case_header_failure_data();
+    logic [15:0] earlier;
+    logic [15:0] later;
+    wait_fresh();
+    read_counter(REG_DDGST_ERRORS, earlier);
+    for (int turn = 0; turn < 20; turn++) begin
+      bit protocol = turn >= 8;
+      int length = protocol ? turn - 7 : turn % 4 + 1;
+      connection owner = new_connection(protocol, 1, 1, 1);
+      pdu item;
+      int status;
+      owner.isn[3:0] = protocol || turn < 4 ? 4'd0 : 4'd8;
+      wait_tags();
+      item = owner.make_data(owner.command_tags[0], 0, length);
+      item.bad_header_digest = 1;
+      item.seal();
+      owner.append(item);
+      owner.append(owner.make_data(owner.command_tags[0], length, 100));
+      east_log_clear();
+      east_log_on = 1;
+      present(owner.next_segment(int'(owner.stream.size()), 1, 0));
+      close_connection(owner);
+      wait_idle(owner);
+      east_log_on = 0;
+      status = east_find(owner.conn, KIND_STATUS, ST_PDU_DONE);
+      if (status < 0 || !east_data[status][ST_HDGST_CHECKED_BIT] || !east_data[status][ST_HDGST_ERROR_BIT] ||
+          east_data[status][ST_DDGST_CHECKED_BIT] || east_data[status][ST_DDGST_ERROR_BIT])
+        fail($sformatf("%s, %0d data bytes, failed header digest: %s", item.describe(), length,
+                       status < 0 ? "no ST_PDU_DONE" : $sformatf("status %h", east_data[status])));
+    end
+    read_counter(REG_DDGST_ERRORS, later);
+    if (later != earlier)
+      fail($sformatf("REG_DDGST_ERRORS rose by %0d over PDUs whose header digest failed", 16'(later - earlier)));
+    $display("case failed header digest over short data: data digest bits clear, none counted");
+  endtask
+
+  // A C2HTermReq with PDO 0 and its error data after HLEN, between other PDUs, on a binding
+  // without digests or with both
+  task automatic case_term_request(bit digests, int length);
+    connection owner;
+    pdu item;
+    int header;
+    int done;
+    wait_fresh();
+    owner = new_connection(PROTO_NVME, digests, digests, 1);
+    wait_tags();
+    owner.append(owner.make_data(owner.command_tags[0], 0, 200));
+    item = pdu::nvme_term_request(length, random);
+    owner.append(item);
+    owner.append(owner.make_data(owner.command_tags[0], 200, 300));
+    owner.append(pdu::nvme(NVME_CAPSULE_RESPONSE, owner.command_tags[0][15:0], 0, 0, digests, digests, random));
+    east_log_clear();
+    east_log_on = 1;
+    send_cut_randomly(owner, 1);
+    close_connection(owner);
+    wait_idle(owner);
+    east_log_on = 0;
+    header = east_find(owner.conn, KIND_HEADER);
+    while (header >= 0 && sequence_to_position(owner.isn, east_address[header][HD_SEQ_LSB +: 32]) != item.start)
+      header = east_find(owner.conn, KIND_HEADER, -1, header + 1);
+    done = east_total(owner.conn, KIND_STATUS, ST_PDU_DONE);
+    if (header < 0 || east_address[header][23:0] != 24'(length) || done != 4 ||
+        east_find(owner.conn, KIND_STATUS, ST_PDU_MALFORMED) >= 0)
+      fail($sformatf("%s: %s, %0d PDUs done of 4", item.describe(),
+                     header < 0 ? "no header descriptor" : $sformatf("header descriptor with eg_addr %h", east_address[header]),
+                     done));
+    $display("case C2HTermReq with %0d bytes of error data, %s: framed, and the PDUs behind it", length,
+             digests ? "digests on" : "no digests");
+  endtask
+
   // TESTS
 
   task automatic test_workload();
@@ -1296,7 +1926,7 @@ module eupheme_rxde_tb;
     wait_idle(owner);
     present(owner.cut(owner.pdus[3].start, 300, 0, 0));
     owner.sent = owner.pdus[3].start + 300;
-    present(owner.cut(owner.sent, 0, 0, 1));
+    present(owner.cut(owner.pdus[2].start, 0, 0, 1));
     wait_idle(owner);
 
     // out-of-order close that carries data, then a late duplicate
@@ -1374,6 +2004,43 @@ module eupheme_rxde_tb;
     wait_all_settled();
 
     case_success_rebind();
+    contexts_stream_ends();
+  endtask
+
+  task automatic contexts_stream_ends();
+    case_release_under_discards();
+    binding_orders();
+    for (int variant = 0; variant < 3; variant++)
+      case_fin_sequence(variant);
+  endtask
+
+  // The held word is tried with several lengths of A's last PDU, which move the engine that
+  // B gets against the egress round-robin.
+  task automatic binding_orders();
+    case_binding_order(0, 0);
+    case_binding_order(1, 0);
+    for (int turn = 0; turn < 6; turn++)
+      case_binding_order(0, 1, turn);
+    for (int turn = 0; turn < 3; turn++)
+      case_binding_order(1, 1, turn);
+  endtask
+
+  task automatic digests_framing();
+    case_header_failure_data();
+    case_term_request(0, 80);
+    case_term_request(1, 128);
+    case_pad_truncated(1, 1);
+    case_pad_truncated(1, 0);
+    case_pad_truncated(0, 1);
+    case_pad_truncated(0, 0);
+  endtask
+
+  task automatic handoff_waits();
+    case_final_race(PROTO_NVME);
+    case_final_race(PROTO_ISCSI);
+    case_pad_descriptor();
+    case_pad_wait(0);
+    case_pad_wait(1);
   endtask
 
   task automatic test_digests();
@@ -1609,6 +2276,7 @@ module eupheme_rxde_tb;
     // other flags and other PDU types with SUCCESS alone
     case_success_framed();
     wait_all_settled();
+    digests_framing();
   endtask
 
   // Presents a whole stream in order, cut at random sizes.
@@ -1643,6 +2311,7 @@ module eupheme_rxde_tb;
     wait_all_settled();
     egress_pattern = 0;
     long_pdus();
+    handoff_waits();
   endtask
 
   // C2HData PDUs that claim 2^k + 3,000 bytes, saved in mid-data with each high bit of the
@@ -1976,22 +2645,28 @@ module eupheme_rxde_tb;
       group.push_back(owner);
     end
     wait_tags();
-    foreach (group[index]) begin
-      present(group[index].next_segment(1460, 1, 0));
-      present(group[index].next_segment(DRAIN_FILL - 1460));
-    end
-    while (west_queue.size() > 0 || west_current != null)
-      @(posedge rx_clk);
-    wait_core(200);
-
     drain_first_cycle.delete();
     drain_last_cycle.delete();
     drain_bytes.delete();
-    drain_probe = 1;
-    egress_pattern = 0;
-    foreach (group[index])
-      wait_idle(group[index]);
-    drain_probe = 0;
+
+    // Three connections drain at a time, 541 Gb/s, so that with four or five engines the
+    // east port's 722 Gb/s does not become the limit being measured.
+    for (int first = 0; first < group.size(); first += DRAIN_AT_ONCE) begin
+      egress_pattern = 3;
+      for (int index = first; index < first + DRAIN_AT_ONCE; index++) begin
+        present(group[index].next_segment(1460, 1, 0));
+        present(group[index].next_segment(DRAIN_FILL - 1460));
+      end
+      while (west_queue.size() > 0 || west_current != null)
+        @(posedge rx_clk);
+      wait_core(200);
+
+      drain_probe = 1;
+      egress_pattern = 0;
+      for (int index = first; index < first + DRAIN_AT_ONCE; index++)
+        wait_idle(group[index]);
+      drain_probe = 0;
+    end
 
     foreach (group[index]) begin
       int key = group[index].conn;
@@ -2076,13 +2751,35 @@ module eupheme_rxde_tb;
       end
       "reset_min": begin deadline_ns = 150000; test_reset_min(); end
       "envelope": begin deadline_ns = 80000; test_envelope(); end
+
+      // parts of the runs above, alone
+      "stream_ends": begin deadline_ns = 100000; contexts_stream_ends(); end
+      "framing": begin deadline_ns = 100000; digests_framing(); end
+      "waits": begin deadline_ns = 150000; handoff_waits(); end
+      "release_discards": begin deadline_ns = 60000; case_release_under_discards(); end
+      "binding_order": begin deadline_ns = 80000; binding_orders(); end
+      "fin": begin
+        deadline_ns = 60000;
+        for (int variant = 0; variant < 3; variant++)
+          case_fin_sequence(variant);
+      end
+      "final_race": begin deadline_ns = 150000; case_final_race(PROTO_NVME); case_final_race(PROTO_ISCSI); end
+      "pad_descriptor": begin deadline_ns = 60000; case_pad_descriptor(); end
+      "pad_wait": begin deadline_ns = 60000; case_pad_wait(0); case_pad_wait(1); end
+      "pad_truncated": begin
+        deadline_ns = 60000;
+        for (int variant = 0; variant < 4; variant++)
+          case_pad_truncated(!variant[1], !variant[0]);
+      end
+      "header_failure": begin deadline_ns = 60000; case_header_failure_data(); end
+      "term_request": begin deadline_ns = 60000; case_term_request(0, 80); case_term_request(1, 128); end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
     check_counters();
     model.final_check();
-    $display("%0d beats accepted, %0d east words, %0d drop reports, %0d ring words", west_accepts,
-             model.words_seen, model.reports_seen, ring.answered);
+    $display("%0d beats accepted, %0d east words, %0d drop reports, %0d ring words, %0d ns", west_accepts,
+             model.words_seen, model.reports_seen, ring.answered, longint'($realtime));
     if (mismatch_count == 0)
       $display("BENCH PASS");
     else

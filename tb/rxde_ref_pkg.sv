@@ -154,6 +154,7 @@ package rxde_ref_pkg;
   localparam int NVME_C2H_DATA = 8'h07;
   localparam int NVME_CAPSULE_RESPONSE = 8'h05;
   localparam int NVME_R2T = 8'h09;
+  localparam int NVME_C2H_TERM_REQ = 8'h03;
   localparam int ISCSI_DATA_IN = 8'h25;
   localparam int ISCSI_NOP_IN = 8'h20;
   localparam int ISCSI_SCSI_RESPONSE = 8'h21;
@@ -393,6 +394,29 @@ package rxde_ref_pkg;
       return item;
     endfunction
 
+    // NVMe/TCP C2HTermReq with its error data. PDO is reserved and sent as 0, the data follows
+    // HLEN, and the PDU carries no digests whatever the binding's enables.
+    static function pdu nvme_term_request(int length, random_source random);
+      pdu item = new();
+      item.protocol = PROTO_NVME;
+      item.opcode = NVME_C2H_TERM_REQ;
+      item.tag = '0;
+      item.header_length = 24;
+      item.data_length = length;
+      item.data_start = 24;
+      item.total_length = 24 + length;
+      item.size_bytes();
+      for (int index = 4; index < item.total_length; index++)
+        item.bytes[index] = byte'(random.next());
+      item.bytes[0] = byte'(NVME_C2H_TERM_REQ);
+      item.bytes[1] = 8'h00;
+      item.bytes[2] = 8'd24;
+      item.bytes[3] = 8'd0;
+      item.put32_le(4, item.total_length);
+      item.seal();
+      return item;
+    endfunction
+
     // iSCSI Data-In, or another basic header segment with an optional data segment
     static function pdu iscsi(int opcode, logic [31:0] task_tag, logic [31:0] offset, int length,
                               bit header_digest, bit data_digest, random_source random, bit status = 0);
@@ -452,6 +476,7 @@ package rxde_ref_pkg;
     byte unsigned data[$];
     longint position;
     bit represented;
+    int idle_before;            // rx_clk cycles with seg_valid low before the first beat
 
     function int beats();
       return length == 0 ? 1 : (length + 63) / 64;
@@ -943,6 +968,16 @@ package rxde_ref_pkg;
           owner.writer_events[index].required = 1;
     endfunction
 
+    // A later close replaces the stored end, so one release stays due.
+    function void expect_release(connection owner, longint position);
+      foreach (owner.writer_events[index])
+        if (owner.writer_events[index].code == ST_CTX_CLOSED) begin
+          owner.writer_events[index].position = position;
+          return;
+        end
+      expect_writer(owner, ST_CTX_CLOSED, position, 0);
+    endfunction
+
     function void expect_report(connection owner, longint position, int length, bit required = 1);
       byte_range entry;
       entry = new(position, length);
@@ -1033,6 +1068,16 @@ package rxde_ref_pkg;
         return;
       end
 
+      // A zero-length close past rcv_nxt ends the stream at its sequence, as a close with data does.
+      if (item.close && item.length == 0 && first > owner.rcv_nxt) begin
+        owner.close_state = CLOSE_DATA;
+        owner.close_end = first;
+        owner.close_position = first;
+        owner.extent = first;
+        expect_release(owner, first);
+        return;
+      end
+
       // close
       if (item.close && item.length == 0) begin
         owner.close_state = CLOSE_EMPTY;
@@ -1044,7 +1089,7 @@ package rxde_ref_pkg;
           expect_report(owner, owner.island_start, int'(owner.island_end - owner.island_start));
           owner.island = 0;
         end
-        expect_writer(owner, ST_CTX_CLOSED, owner.rcv_nxt, 0);
+        expect_release(owner, owner.rcv_nxt);
         return;
       end
       if (item.close) begin
@@ -1052,7 +1097,7 @@ package rxde_ref_pkg;
         owner.close_end = last;
         owner.close_position = last;
         owner.extent = last;
-        expect_writer(owner, ST_CTX_CLOSED, last, 0);
+        expect_release(owner, last);
       end
 
       reassemble(owner, first, last);
@@ -1373,13 +1418,15 @@ package rxde_ref_pkg;
       return 0;
     endfunction
 
+    // ST_CTX_CLOSED or ST_CTX_FREED ends a binding, and the next binding of the context
+    // follows it. A core reset withdraws words, so only its bindings are left out.
     function void check_context(connection owner, int ctx);
       if (owner.ctx < 0) begin
         foreach (everyone[index])
           if (everyone[index] != owner && everyone[index].ctx == ctx && !everyone[index].released &&
-              everyone[index].abort_state == ABORT_NONE && owner.abort_state == ABORT_NONE)
-            fail($sformatf("%s appeared on context %0d, which %s still holds", owner.name(), ctx,
-                           everyone[index].name()));
+              everyone[index].abort_state != ABORT_CORE && owner.abort_state != ABORT_CORE)
+            fail($sformatf("%s appeared on context %0d before the release of %s, which holds it; %s",
+                           owner.name(), ctx, everyone[index].name(), everyone[index].progress()));
         owner.ctx = ctx;
       end else if (owner.ctx != ctx) begin
         fail($sformatf("%s moved from context %0d to %0d", owner.name(), owner.ctx, ctx));
@@ -1552,11 +1599,14 @@ package rxde_ref_pkg;
       if (source.success_stops() && source.lookups_enabled && !source.tag_hit && !truncated)
         tag_misses++;
 
-      // header cut short, where a header that stops the stream ends at its digest
+      // Header cut short, where a header that stops the stream ends at its digest. A cut in the
+      // NVMe/TCP pad still names the header fields, since the header and its digest are complete.
       header_end = source.stops_stream() ? source.header_length + (source.header_digest ? 4 : 0) :
                    source.data_start;
       if (cut < header_end) begin
-        owner.items.push_back(make_status(owner, source, ST_PDU_TRUNCATED, 0, 0, source.start + cut));
+        owner.items.push_back(make_status(owner, source, ST_PDU_TRUNCATED, 0,
+                                          cut >= source.header_length + (source.header_digest ? 4 : 0),
+                                          source.start + cut));
         return;
       end
 
@@ -1663,6 +1713,10 @@ package rxde_ref_pkg;
           owner.delivered = item.stream_start + item.used;
         end
         KIND_HEADER: begin
+          if (!source.stops_stream() && owner.abort_state == ABORT_NONE && !owner.late &&
+              owner.rcv_nxt < source.start + source.data_start)
+            fail($sformatf("%s left with rcv_nxt at %0d, before the header, its digest and the pad up to %0d were in order, in %s",
+                           where, owner.rcv_nxt, source.start + source.data_start, source.describe()));
           if (count != (item.data.size() < LINE_BYTES ? item.data.size() : LINE_BYTES) ||
               address != item.header_field || !bytes_match(data, item.data.size(), item))
             fail($sformatf("%s where %s was due, in %s; eg_data %h", where, item.describe(), source.describe(),
