@@ -137,13 +137,20 @@ A discard at the ingress reports the segment's own sequence and length, so a dis
 report of length 0. The offload engine must take a report in any cycle, must leave the reported bytes unacknowledged
 or keep them, and must present them again as follows:
 
-- A range that starts at the connection's initial sequence is presented with ``seg_open``, unless the connection's
-  close has been presented.
+- A range that starts at the connection's initial sequence is presented with ``seg_open`` while the block has never
+  bound the connection, and with ``seg_close`` as well if the range ends the stream and the close has been
+  presented. The offload engine knows that the connection was never bound, because every segment of it that
+  carried ``seg_open`` was reported.
 - A range that ends at the end of the stream is presented with ``seg_close`` when the close had been presented.
 - A reported zero-length close is presented again.
-- ``seg_open`` is never set for a connection after its close has been presented. A late duplicate that arrives after
-  the release is reported as unbound, and presented with ``seg_open`` it would bind the connection again and
-  deliver its first PDU twice.
+- Once a ``seg_open`` segment of a connection has gone unreported, ``seg_open`` is never set for that connection
+  after its close has been presented. A late duplicate that arrives after the release is reported as unbound, and
+  presented with ``seg_open`` it would bind the connection again and deliver its first PDU twice.
+
+A discard at the ingress (``ST_DROP_UNBOUND`` or ``ST_DROP_NO_CTX``) is reported exactly two rx_clk cycles after
+the cycle in which the segment's first beat is taken, so a ``seg_open`` segment without a report in that cycle has
+bound its connection. The writer's drops are reported later, with no fixed bound, because they cross from the core
+domain and queue.
 
 The offload engine ignores reports for a connection that it has not opened since the last reset.
 
@@ -375,7 +382,7 @@ Placement and payload words
 A placement or payload word carries eg_bytes bytes (1 to 64) in eg_data bytes 0 to eg_bytes - 1, and the bytes
 beyond are zero. The words of one PDU carry its data in order and without gaps, so each word's eg_addr is that of the
 word before plus its eg_bytes. A word is shorter than 64 bytes at the start and the end of the data and where an
-engine gives the context back, and eg_addr need not be a multiple of 64, so a placement word can cross a 64-byte
+engine gives the context back, and the length of such a short word is free, and eg_addr need not be a multiple of 64, so a placement word can cross a 64-byte
 address boundary.
 
 - In a placement word, eg_addr is the byte address of eg_data byte 0, that is the buffer address of the tag entry
@@ -398,7 +405,8 @@ HLEN is smaller, for NVMe/TCP and 48 plus the AHS for iSCSI. eg_addr holds these
      - Field
    * - 23:0
      - Data length: iSCSI DataSegmentLength, or NVMe/TCP PLEN less PDO and the data digest. 0 for a PDU without
-       data and for ``ST_PDU_MALFORMED`` and ``ST_PDU_OVER_CAP``
+       data and for ``ST_PDU_MALFORMED`` and ``ST_PDU_OVER_CAP``. After a failed header digest it is taken from the
+       received fields, which may be damaged
    * - 24
      - The data follows as placement words (iSCSI Data-In with the S bit and a tag hit)
    * - 25
@@ -466,9 +474,10 @@ named below are zero.
      - Dropped bytes, or 0 at a release
 
 A drop status word names the same range as the drop report of that drop, if there is one. Most drops name the whole
-segment. ``ST_DROP_WINDOW`` names only the bytes at or past the window end when the rest of the segment is written,
-and ``ST_DROP_ISLAND_AT_CLOSE`` names the island. ``ST_DROP_RX_RESET`` names the segment that the reset cut, and for
-an in-order segment that the writer had begun, only its part from ``rcv_nxt`` on.
+segment. ``ST_DROP_WINDOW`` names only the bytes at or past the window end when the rest of the segment is written.
+When the rest is a second island, one ``ST_DROP_SECOND_ISLAND`` names the whole segment.
+``ST_DROP_ISLAND_AT_CLOSE`` names the island. ``ST_DROP_RX_RESET`` names the segment that the reset cut, and for an
+in-order segment that the writer had begun, only its part from ``rcv_nxt`` on.
 
 Status codes
 ------------
@@ -636,15 +645,16 @@ Register ring
 
 A request with hop count 0 is performed at this node and answered by the response {1, write, 0, address, data}. The
 data of the response is the register's value before the access, for a read and for a write alike. Other requests are
-passed on with the hop count less one, and responses are passed on unchanged. The node holds one word at a time, with
-``ring_in_ready`` low while it holds one, and passes words on in the order it took them.
+passed on with the hop count less one, and responses are passed on unchanged. The node holds at most two words, one
+waiting at its input and one offered on ring_out, with ``ring_in_ready`` low while the input holds one. It passes
+words on in the order it took them.
 
 Registers
 ---------
 
 Registers are 16 bits wide. Bits that a register does not use read as 0 and ignore writes. An address that is not
-listed reads as 0 and ignores writes. A write of any value to a counter clears it, and an event in the cycle of the
-clear is counted after it. Counters stop at 0xFFFF. All registers take their reset values with the reset of their
+listed reads as 0 and ignores writes. A read leaves a counter unchanged (RC marks a counter). A write of any value to a
+counter clears it, and an event in the cycle of the clear is counted after it. Counters stop at 0xFFFF. All registers take their reset values with the reset of their
 own domain.
 
 .. list-table:: Core registers (core_clk)
@@ -699,7 +709,8 @@ own domain.
      - REG_TAG_MISSES
      - RC
      - 0
-     - Data PDUs whose tag lookup missed
+     - Data PDUs whose tag lookup missed, also when a failed header digest, the length rule or the cap then stops
+       the PDU
 
 .. list-table:: Rx registers (rx_clk)
    :header-rows: 1
@@ -801,10 +812,11 @@ Where requests meet
        the block has released it, which shows only at the east port as ``ST_CTX_CLOSED``.
    * - Ring access and traffic
      - A counter read in the cycle of one of its events may or may not include it. A write to a configuration
-       register applies from a cycle between the request and its response, and a PDU in flight then may see either
-       value. Each engine registers REG_CONTROL bits 0 to 2, so all three take effect in the same core_clk cycle.
-       A PDU is judged by bit 2 as the engine read it with the header's first 8 bytes, at the last reading of them
-       (C2HData with SUCCESS and without LAST_PDU).
+       register applies from a cycle between the request and its response. Each engine registers REG_CONTROL bits
+       0 to 2, so all three take effect in the same core_clk cycle. Each decision of a PDU takes the engine's copy
+       in its own cycle: bit 2 with the header's first 8 bytes, at the last reading of them (C2HData with SUCCESS
+       and without LAST_PDU), bit 1 at the tag lookup and bit 0 at each digest check. A PDU in flight can therefore
+       follow the old value in one decision and the new value in a later one.
 
 Ports at a reset
 ================
@@ -851,3 +863,8 @@ follows:
 - After an rx reset alone, the one or two segments that the writer holds get ``ST_DROP_RX_RESET``.
 - Every context is unavailable on the rx side until its release after the reset arrives there. A ``seg_open``
   that comes before the first release has crossed is refused with ``ST_DROP_NO_CTX`` and a drop report.
+- Every context that was unbound at the reset has been released to the rx side within 100 ns after an rx reset
+  ends, or after the sweep that follows a core reset ends. The writer hands on one release every two core_clk
+  cycles and the crossing gathers them into a mask, so the 32 releases take about 45 ns and two round trips of the
+  crossing. A context that was bound at an rx reset becomes available only once it has drained and been freed with
+  ``ST_CTX_FREED``.

@@ -263,7 +263,7 @@ past the window end, then classifies what is left.
      - Discarded at the ingress
      - ``ST_DROP_NO_CTX``
    * - duplicate
-     - Ends at or before ``rcv_nxt``
+     - Has data and ends at or before ``rcv_nxt``
      - Dropped and counted
      - ``ST_DROP_DUPLICATE``
    * - in order
@@ -335,7 +335,7 @@ exceptions given in the Eupheme-RXDE interface (Drop report), among them duplica
 reported bytes unacknowledged, or keep them, and present them again by the rules given there. In the example the
 report covers S + 2,048 and 872 bytes, and the bytes presented again are then in order.
 
-Discards at the ingress are reported in the rx domain at once. Drops made by the writer cross to the rx domain by a
+A discard at the ingress is reported two rx_clk cycles after the cycle in which its first beat was taken. Drops made by the writer cross to the rx domain by a
 handshake and queue there. The report port has no ready, so when the queue is full the block stalls the units that
 fill it. The writer moves a segment on from its classification only when its status word and its report have room
 in their queues. Ordering and loss at resets are given in the Eupheme-RXDE interface.
@@ -436,11 +436,13 @@ Digests
 
 Each engine runs two CRC32C units, one for the header digest and one for the data digest, because one beat can end a
 header and start data. The header digest covers the NVMe/TCP header of HLEN bytes, or the iSCSI basic header segment
-with its AHS. The data digest covers the data, with its pad for iSCSI. The residue update is a one-cycle loop that
-takes a beat of 0 to 16 bytes in one cycle. It only shifts the residue by the byte count and adds the term of the beat.
+with its AHS. For an NVMe/TCP HLEN below 24 the header digest follows byte 24, as the header length does. The data
+digest covers the data, with its pad for iSCSI. The residue update is a one-cycle loop that takes a beat of 0 to 16
+bytes in one cycle. It only shifts the residue by the byte count and adds the term of the beat.
 
 A failed header digest leaves the lengths untrusted. The engine then sends the PDU's header descriptor and its status
-word with the failure, and discards the rest of the context's stream until the context is bound again. A failed data
+word with the failure, and discards the rest of the context's stream until the context is bound again. The data
+digest of such a PDU is not framed, so the status word shows it unchecked and REG_DDGST_ERRORS does not count it. A failed data
 digest is reported only on the status word, after the placement words have left. The DMA must treat the placed data
 of such a PDU as not received.
 
@@ -723,13 +725,15 @@ The envelope run records the single-connection and jumbo-segment figures beside 
 
 These rates are held by the ingress or by the engine that a single connection happens to get, so none of them shows
 one engine that runs slow while the others keep up. The envelope run therefore also measures the engines one context
-at a time. It fills the windows of six connections with 1,984 bytes each while eg_ready is low, since bytes within
-1,985 of the drain pointer never wait on window space, and then raises eg_ready. An engine keeps a context until it
-catches up, so each connection is drained by one engine, and the placement bytes after its first word, over the core
-cycles from its first word to its last, give that engine's rate. The run prints the slowest connection as
-``FIGURE engine_gbps X`` and fails below 162 Gb/s. A connection takes about 120 core cycles, and the egress merge and
-the flush of the last word can stretch that by a dozen cycles, so we allow 10% below 180.5 Gb/s. An engine that
-loses one cycle in every 64-byte word drains at four fifths of the rate, 144 Gb/s, and fails.
+at a time. It drains six connections, three at a time. It fills the windows of three with 1,984 bytes each while
+eg_ready is low, since bytes within 1,985 of the drain pointer never wait on window space, then raises eg_ready, and
+repeats this for the other three. Three engines drain 541 Gb/s, within the east port's 722 Gb/s, whereas six
+connections drained at once by four or five engines would share the port, and the run would measure the port. An
+engine keeps a context until it catches up, so each connection is drained by one engine, and the placement bytes after
+its first word, over the core cycles from its first word to its last, give that engine's rate. The run prints the
+slowest connection as ``FIGURE engine_gbps X`` and fails below 162 Gb/s. A connection takes about 120 core cycles, and
+the egress merge and the flush of the last word can stretch that by a dozen cycles, so we allow 10% below 180.5 Gb/s.
+An engine that loses one cycle in every 64-byte word drains at four fifths of the rate, 144 Gb/s, and fails.
 
 The FIFO round trip (write, pointer to the core, read, pointer back, ready flop) is about 4 rx plus 6 core cycles,
 9.4 ns or about 8 beats. The 64 entries leave about 56 beats, 3.5 KB, to absorb the writer's waits.
