@@ -2,9 +2,9 @@
 # scan_in reaches only the scan inputs of the first flops of the chains, which take
 # it only while scan_en is 1: bounded to one core_clk period in the other modes, and
 # hold is not checked there. scan_out passes the last flop of its chain through an
-# AND with scan_en, so with scan_en held at 0 by case analysis in func and capture it
-# is a constant and no path reaches it; it needs no exception there (an exception on
-# it would match no path).
+# AND with scan_en, whose scan_en input case analysis holds at 0 in func and capture,
+# so scan_out is a constant there and no path reaches it. It needs no exception (an
+# exception on it would match no path).
 if {$mode ne "shift"} {
     set_max_delay 709 -ignore_clock_latency -from [get_ports scan_in*]
     set_false_path -hold -from [get_ports scan_in*]

@@ -9,7 +9,8 @@ mutants that survived the R14 and R18 draws, each with the run or proof that ans
 C1 to C4 are the findings of the closure runs R17 and R18, C5 and C6 those of R21 and R22, and C7 that of CI
 before R23. E1 to E6 are the cases of the release 1.1 change (REG_CONTROL bit 2), taken from the patched RTL, E7
 to E9 the findings of its ECO flow (R25, R26), and X1 and X2 the crossing hazards that the project's crossing
-assertions cover.
+assertions cover. D1 to D8 are receive defects of release 1.1 repaired in release 1.2, each worked on the RTL at
+three and five engines, with its test seen to fail on the RTL before the repair.
 Each fix below is in the Eupheme-RXDE specification and, where it shows at a port, in the Eupheme-RXDE interface.
 The last column names the testbench runs (the ``+test`` names), and the message and pipeline models are the two
 Murphi models run by ``make model``. A run marked planned is not yet in the testbench, and a weakness of a run is named beside it.
@@ -358,3 +359,69 @@ Murphi models run by ``make model``. A run marked planned is not yet in the test
      - None in the RTL. Each word is asserted to stay as launched until the destination takes it. A copy whose
        mailbox loads while its request is up fails all twelve runs. The ring access words were never seen to fail.
      - all twelve runs, with the crossing checkers bound, on the 1.0 RTL and on the 1.1 RTL
+   * - D1
+     - Contexts 0 to 3 are bound, and an unbound one-beat segment is offered in every rx_clk cycle. Each ingress
+       discard reaches the writer with context 0 as a placeholder and marks context 0 in flight, so its close is
+       released only when the discards stop, and with all 32 contexts bound, refused seg_opens presented again keep
+       a freed context 0 from ever becoming available.
+     - Serious
+     - Only a data descriptor marks its context in flight (specification, Close and release).
+     - contexts (release within 1 us of the close while discards flow, contexts 0 and 2 closed in turn); the
+       livelock with 32 bound contexts is not run
+   * - D2
+     - eg_ready is low when A's zero-length close releases context 0. The release crosses at once, B's seg_open binds
+       context 0, and B's engine words win the egress round-robin ahead of A's ``ST_CTX_CLOSED``, which still waits
+       in the writer's status queue.
+     - Serious
+     - A release crosses to the rx side only once its release word has been taken into the east port register.
+       The message model's new order property finds the old rule's trace.
+     - contexts (11 variants, held and taken last words, 0 or 31 other contexts bound); every run checks the order;
+       message model
+   * - D3
+     - The hole of a final context fills as its engine catches up, so rcv_nxt jumps from 264 to 590 in the cycle in
+       which the context turns final. The engine pairs the new final flag with the old rcv_nxt and truncates at 590
+       with the bytes from 264 never placed; a complete iSCSI Data-In ends the same way.
+     - Serious
+     - The engine takes the final flag of the same cycle as the rcv_nxt it caught up to, and names that rcv_nxt.
+     - handoff (fill offsets, island gaps and clock phases swept, NVMe/TCP and iSCSI; the race fired at 3 to 5% of
+       the points before the repair)
+   * - D4
+     - An NVMe/TCP header without digest lies inside the first 24 bytes and was decided before the pad up to PDO
+       was in order. On a miss the descriptor left and was sent again after the give-back, up to 391 times in 5 us
+       while rcv_nxt stood at HLEN. On a hit the engine kept the context while the pad was missing, and a close in
+       the pad left it held for good. A truncation in the pad carried no header fields.
+     - Serious
+     - A header is decided only once its digest and the pad are in order too. An engine stops before that with
+       nothing sent and the need at PDO, and a close in the pad gives ``ST_PDU_TRUNCATED`` with type, flags and
+       the header digest result. An iSCSI header at rcv_nxt that needed its digest looped in the same way (415
+       grants in 5 us) and stores its need too.
+     - handoff (one descriptor, tag miss counted once; five contexts waiting in the pad while others drain, with and
+       without closes); digests (cuts at every byte of the pad); every run checks that no descriptor leaves before
+       the pad; the iSCSI loop was seen only in a directed run outside the bench, and no bench run counts grants
+   * - D5
+     - A FIN sent as a zero-length close at 3972 made the context final at once, with bytes from 3456 still to be
+       presented again after a window drop, or to arrive after the FIN. The context was released at rcv_nxt and the
+       bytes were later discarded as unbound.
+     - Serious
+     - A zero-length close past rcv_nxt stores its sequence as the end of the stream, and one at or behind rcv_nxt
+       releases at rcv_nxt, which keeps a way to give up a hole (specification, Close and release). The message
+       model's new check of the stream end finds the old rule's trace.
+     - contexts (window drop presented again, last segment after the FIN, close behind rcv_nxt); message model
+   * - D6
+     - A short data section passes before the header digest is decided, so a PDU with a failed header digest showed
+       its data digest checked and failed, and REG_DDGST_ERRORS counted it.
+     - Moderate
+     - A failed header digest leaves the data digest unframed.
+     - digests (NVMe/TCP with 1 to 4 data bytes, iSCSI with 1 to 12)
+   * - D7
+     - A C2HTermReq with HLEN 24, PDO 0 and 80 bytes of error data was malformed, since PDO lay inside the header, and
+       the rest of its stream was discarded.
+     - Serious
+     - The engine takes HLEN as a C2HTermReq's data offset, since the standard reserves its PDO.
+     - digests (80 bytes without digests, 128 bytes on a binding with digests, PDUs around it)
+   * - D8
+     - scan_en was held constant by case analysis in every mode, so no mode bounded its delay to the scan-enable
+       pins, and a flop whose scan enable had not fallen by the OCC's launch edge would launch its scan input.
+     - Serious
+     - Capture mode times scan_en from the pin against the OCC's launch (specification, On-chip clock controllers).
+     - sign-off's slack check in capture mode, run R29

@@ -449,7 +449,8 @@ blanket), constrained (26 of 26) and sdc (32 of 32) checks passed in R23, as in 
      - test.sdc, 9 and 10
      - func, capture
      - scan_in reaches only the scan inputs of the chains' first flops, which take it only while scan_en is 1.
-       Case analysis holds scan_en at 0 in these modes. In shift scan_in is timed on scan_clk.
+       scan_en is 0 in these modes, by case analysis in func and by the tester in capture, where its fall is
+       timed against the launch. In shift scan_in is timed on scan_clk.
      - In func the equivalence proof of the final netlist against the RTL, with scan_en and test_mode at 0, shows
        that scan_in reaches no functional state (R16, R20 and R22). Sign-off's comparison of R23's
        final netlist with the RTL, with scan_en at 0, passed, but 197 of its 71,132 compare points rest on 20,000
@@ -467,13 +468,26 @@ blanket), constrained (26 of 26) and sdc (32 of 32) checks passed in R23, as in 
      - shift
      - All three domains run on scan_clk through their muxes, and ring_clk is blocked.
      - Scan shift simulation through every chain on the final netlist (R23).
-   * - ``set_case_analysis`` 1 on test_mode, 0 on scan_en
-     - capture.sdc, 6 and 7
+   * - ``set_case_analysis`` 1 on test_mode, and 0 on the OCC clock mux selects and the scan-out gates' scan_en
+       inputs
+     - capture.sdc, 6, 11 and 14
      - capture
      - The OCCs issue their pulse pairs on the functional clocks, the ring domain is on scan_clk, and ring_clk is
-       blocked.
-     - OCC netlist simulation on the final netlist (R23): two pulses per capture in 1,024 captures, no short
-       pulse at 2,560 mode changes; the timed OCC simulation with the SDF of SS and FF (R23).
+       blocked. scan_en is 0 during the pulses, so the selects and the scan-out gates are held at that value,
+       while the scan_en port itself stays free for the bound below.
+     - OCC netlist simulation on the final netlist: two pulses per capture in 1,024 captures, no short pulse at
+       2,560 mode changes; the timed OCC simulation with the SDF of SS and FF.
+   * - ``set_max_delay -ignore_clock_latency`` from scan_en to core_clk (2,106 ps), rx_clk (3,802 ps) and
+       scan_clk (9,700 ps), and ``set_false_path -hold`` from scan_en
+     - capture.sdc, 33 to 36
+     - capture
+     - Each OCC launches its first pulse three functional periods after its scan_en synchronizer takes the fall,
+       so every scan enable pin of the domain must see the fall within three periods of the pin, less the setup
+       uncertainty (Eupheme-RXDE specification, On-chip clock controllers). scan_en rises only after the capture,
+       so hold means nothing here.
+     - Sign-off's slack check in capture. On R27's layout the core_clk bound was met by 58.4 ps at SS in the
+       router's timing, and a copy of it with the scan_en net detoured through eight buffers failed it by
+       3,298 ps on all 18,565 core_clk endpoints.
 
 The endpoints that each exception covers are counted by sign-off's exceptions audit, here in the whole sign-off run
 of R23 at SS.

@@ -824,6 +824,43 @@ Crossings keep a bounded ``set_max_delay -ignore_clock_latency`` with ``set_fals
 sign-off rejects clock groups and full false paths on them. The constraints are arranged by clock and interface, with
 one top file for each mode named after it, and each exception carries its written reason.
 
+In capture the scan_en port is not held by case analysis, so that its fall is timed against each OCC's launch. The
+capture constraints hold its capture value of 0 on the OCC mux selects and the scan-out gates instead, which keeps
+the functional clocks on the flops and scan_out low. The first stage of an OCC's scan_en synchronizer takes the fall
+on a rising edge of the functional clock. The second stage follows on the next edge, the window register opens on
+the edge after, and the gate passes the launch pulse on the next one, three functional periods after the first
+sample. A scan flop whose scan enable is still high at the launch edge takes its scan input instead of launching, so
+every scan enable pin of the domain must see the fall within those three periods.
+
+We bound the delay from the scan_en pin rather than from the synchronizer, because the synchronizer can take the
+fall long before the farthest flop sees it. Each bound is the window less the clock's setup uncertainty, and the
+timer subtracts each flop's own setup time. The flops are clocked later than the
+synchronizer, behind the gate, the mux and the tree. We give that no credit, and it also covers the synchronizer's
+sampling window. The ring domain runs on scan_clk in capture, and the tester keeps scan_clk low for one scan_clk
+period after the fall. Each bound is a ``set_max_delay -ignore_clock_latency`` from scan_en to the domain's clock,
+with a hold false path, since scan_en rises only after the window has closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 12 24
+
+   * - Endpoints
+     - Time to the launch edge
+     - Uncertainty
+     - Bound from the scan_en pin
+   * - core_clk scan flops and the core OCC synchronizer
+     - 3 x 709 = 2,127 ps
+     - 21 ps
+     - 2,106 ps
+   * - rx_clk scan flops and the rx OCC synchronizer
+     - 3 x 1,280 = 3,840 ps
+     - 38 ps
+     - 3,802 ps
+   * - Ring domain scan flops, on scan_clk
+     - 10,000 ps
+     - 300 ps
+     - 9,700 ps
+
 Resets
 ======
 

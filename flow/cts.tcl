@@ -71,8 +71,8 @@ foreach port {core_clk rx_clk ring_clk} {
 }
 
 # SCAN ENABLE
-# scan_en and test_mode are held by case analysis in every mode, and repair leaves such
-# nets whole unless told, so their buffer trees are built here.
+# test_mode is held by case analysis in every mode and scan_en in func and shift, and
+# repair leaves such nets whole unless told, so their buffer trees are built here.
 repair_design -case_ports
 foreach port {scan_en test_mode} {
     set net [[$block findBTerm $port] getNet]

@@ -37,10 +37,11 @@ report_stage_timing global_route
 # REPAIR ON GLOBAL ROUTES
 # Sign-off's extraction read a hold buffer's input at 322.5 ps against the 320 ps limit
 # on the layout of a84ef9d, so slew and load are repaired with a margin first.
-# Case analysis holds scan_en and test_mode constant in every mode, and the timer gives
-# their trees no slew, so repair passed them by. Sign-off judges those nets all the same
-# (R18: 265 pins at up to 525 ps behind one scan_en net of 290 um on an INVx2). Their
-# case analysis is therefore lifted for this repair and read again after it.
+# Case analysis holds test_mode constant in every mode and scan_en in func and shift, and
+# the timer gives their trees no slew there, so repair passed them by. Sign-off judges
+# those nets all the same (R18: 265 pins at up to 525 ps behind one scan_en net of 290 um
+# on an INVx2). Their case analysis is therefore lifted for this repair and read again
+# after it.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
