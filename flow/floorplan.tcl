@@ -81,6 +81,16 @@ set tap_area [expr {$aspect * $width / $row_height * (ceil($width / $tap_distanc
 set core_area [expr {($placed_area + $tap_area) / $utilization}]
 set width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
 set height [expr {2 * $row_height * round($aspect * $width / 2 / $row_height)}]
+
+# The outline was frozen with the RTL at a core of 239.54 x 299.70 um. A later netlist
+# that asks for more is placed in it, a little above 64%, so that the die stays within
+# the specification's 73,000 um2.
+set frozen_width [expr {$site_width * round(239.54 / $site_width)}]
+set frozen_height [expr {2 * $row_height * round(299.70 / 2 / $row_height)}]
+if {$width * $height > $frozen_width * $frozen_height} {
+    set width $frozen_width
+    set height $frozen_height
+}
 set margin 1.08
 puts [format "floorplan: cells %.0f, scan %.0f, hold %.0f (%d inputs), taps %.0f, macros %.0f um2" \
     $cell_area $swap_area $hold_area $hold_inputs $tap_area $macro_area]
