@@ -21,10 +21,13 @@ read_constraints_with_tree {func shift capture}
 # inside the lower edge of banks 4 and 6, each one track over with 3 to 4 tracks still
 # free: the bank wrappers' nets of banks 1, 2, 4, 5 and 7 rise there from the open
 # array slot, and over a bank only M5 and M7 run vertically. Both now hold back 10%.
-set_global_routing_layer_adjustment M2 0.10
+# With the RTL of 10bf6c2 (R29) the router stopped at 4 tracks over on 4 edges, each
+# one track over with free tracks: three M2 edges in the channel between banks 4 and
+# 5 and one M5 edge just inside the lower edge of bank 7. M2 and M5 hold back 5%.
+set_global_routing_layer_adjustment M2 0.05
 set_global_routing_layer_adjustment M3 0.05
 set_global_routing_layer_adjustment M4 0.0
-set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.10
 set congestion_report $build/7_route_congestion.rpt
