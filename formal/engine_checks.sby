@@ -17,8 +17,8 @@ prep -top engine_checks
 memory_map
 opt_clean
 setundef -init -zero
-chformal -assert2assume a:src=*beat_reader.sv:251* a:src=*beat_reader.sv:252* a:src=*engine.sv:1444*
-chformal -remove a:src=*engine.sv:1451*
+chformal -assert2assume a:src=*beat_reader.sv:251* a:src=*beat_reader.sv:252* a:src=*engine.sv:1480*
+chformal -remove a:src=*engine.sv:1487*
 
 [files]
 ../rtl/rxde_pkg.sv
