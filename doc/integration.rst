@@ -7,25 +7,24 @@ port's TCP offload engine and its east edge one channel from the DMA, and takes 
 the south edge. The ports and their rules are in the Eupheme-RXDE interface, and the behaviour, clocking and reset
 lengths in the Eupheme-RXDE specification. These notes cover what the chip team must provide and keep.
 
-The block is signed off: the whole sign-off run on R23 ended SIGNOFF PASS (runs/r23_signoff.rst). R23 is
-commit f9741bf built from an empty build folder; its final DEF is byte for byte that of R22 (commit 0fac4d8, RTL of
-6a7942e, whose RTL masks seg_drop_valid and eg_valid with their domain's reset, Resets, below). Figures marked R23
-come from its final layout, from the project's own checks on it, and from that run. Figures marked R16 or R18 come
-from the earlier layouts of those runs where R23 has none, and say so.
+Release 1.2 is layout R29 of commit 4b57a09. It was built from an empty build folder, and in a clean clone of that
+commit ``make finish`` found every stage up to date with the same final DEF (run record R27 to R29). Its whole sign-off run
+(``--record``) ended SIGNOFF PASS, and the project's own checks passed on it. Figures marked R29 come from its final
+layout, from those checks and from that run. The
+hand-off folder built from it names run R29.
 
-Release 1.0 is commit 42af948, rebuilt from a clean checkout by ``make signoff SIGNOFF_FLAGS=--release`` as run
-R24: its final DEF is byte for byte R23's, ``signoff run --release`` ended SIGNOFF PASS, and every figure that
-R23 recorded, every worst path and every clock arrival came out the same (runs/r24_release.rst). The figures
-marked R23 below therefore hold for the release; the hand-off folder of the release names run R24.
+Figures marked R23 come from the layout of release 1.0 (R23, commit f9741bf, whose final DEF the release run R24
+rebuilt byte for byte from commit 42af948) where R29 has none yet, and say so. Figures marked R16 or R18 come from
+the earlier layouts of those runs.
 
 Pins
 ====
 
-The die of R23 is 240.84 um west to east and 300.78 um south to north. Positions below are from its final layout
-(R23, whose final DEF is byte for byte that of R22), measured from the south-west corner. core_clk, rx_clk,
-scan_clk and the scan pins are fixed by the floorplan script, and each 64-bit slice of seg_data is held beside its
-own FIFO macro. The other pins are placed by the pin placer inside their edge, so they can move by tens of microns
-from one layout to the next, as they did between R16, R18 and R22.
+The die of R29 is 241.70 um west to east and 301.86 um south to north (72,961 um2). Positions below are the
+centres of the pin shapes in its final layout, measured from the south-west corner. core_clk, rx_clk, scan_clk and
+the scan pins are fixed by the floorplan script, and each 64-bit slice of seg_data is held beside its own FIFO
+macro. The other pins are placed by the pin placer inside their edge, so they can move by tens of microns from one
+layout to the next, as they did between R16, R18, R22 and R29.
 
 .. list-table::
    :header-rows: 1
@@ -36,30 +35,30 @@ from one layout to the next, as they did between R16, R18 and R22.
      - Ports
      - Pins
      - Layers
-     - Position (R23)
+     - Position (R29)
    * - West
      - TCP offload engine
      - Segments in (578), seg_ready and the drop report out (60), on rx_clk
      - 638
      - M4, M6
-     - seg_data in bit order beside the FIFO column, bit 0 at y = 39.0 um and bit 511 at 254.3 um. The other
-       seg_* inputs lie between y = 101.6 and 278.5 um, seg_ready at 117.4 um and the drop report between 129.9
-       and 230.7 um
+     - seg_data in bit order beside the FIFO column, bit 0 at y = 39.6 um and bit 511 at 255.6 um. The other
+       seg_* inputs lie between y = 124.6 and 271.8 um, seg_ready at 149.6 um and the drop report between 164.6
+       and 222.6 um
    * - East
      - DMA
      - Egress stream (604) and tag install (74), on core_clk
      - 678
      - M4, M6
-     - eg_* between y = 58.6 and 242.1 um, tag_* between 121.9 and 174.2 um
+     - eg_* between y = 55.1 and 245.8 um, tag_* between 123.1 and 167.4 um
    * - South
      - Clock, reset, ring and test distribution
      - Clocks (4), resets (3), ring (68), test (36)
      - 111
      - M5, M7
-     - rx_clk at x = 20.3 um, core_rst_n at 27.9 um, rx_rst_n at 29.3 um, ring_rst_n at 31.4 um, ring ports
-       between 31.6 and 38.7 um, ring_clk at 40.2 um, test_mode, scan_en and the OCC enables between 40.7 and
-       42.1 um, scan_clk at 117.4 um and core_clk at 120.4 um. Chain k has its scan_in and scan_out about 1 um
-       apart, centred within 0.05 um of x = 1.08 + (k + 0.5) x 14.916 um
+     - rx_clk at x = 20.3 um, ring ports between 27.3 and 35.9 um, ring_rst_n at 28.9 um, rx_rst_n at 29.1 um,
+       core_rst_n at 30.5 um, the OCC enables, test_mode and scan_en between 37.9 and 39.8 um with ring_clk at
+       38.3 um among them, scan_clk at 117.9 um and core_clk at 120.9 um. Chain k has its scan_in and scan_out
+       about 1 um apart, centred within 0.05 um of x = 1.08 + (k + 0.5) x 14.971 um
    * - Top
      - NIC power grid
      - VDD and VSS
@@ -75,7 +74,7 @@ ring_clk, and the block needs no phase relation between them. Each pin drives a 
 root of its tree, inside the block. The insertion delay from pin to flop, through the OCC and with the SRAM clock
 pins counted, stays within the specification's 380 ps so that the trees match the neighbours'.
 
-.. list-table:: Clock pins, R23 clock report (late arrival at SS with derates)
+.. list-table:: Clock pins, R29 clock report (late arrival at SS with derates)
    :header-rows: 1
    :widths: 12 16 26 24 22
 
@@ -87,17 +86,17 @@ pins counted, stays within the specification's 380 ps so that the trees match th
    * - core_clk
      - 1.41 GHz
      - Core OCC, core_clk tree
-     - 294.4 ps insertion, 29.2 ps skew
-     - 315.7 ps insertion, 29.2 ps skew
+     - 311.7 ps insertion, 25.9 ps skew
+     - 325.4 ps insertion, 25.9 ps skew
    * - rx_clk
      - 781.25 MHz
      - rx OCC, rx_clk tree
-     - 257.7 ps insertion, 18.7 ps skew
-     - 306.1 ps insertion, 18.7 ps skew
+     - 229.5 ps insertion, 17.5 ps skew
+     - 298.5 ps insertion, 17.5 ps skew
    * - ring_clk
      - 100 MHz
      - Ring clock mux, ring node
-     - 81.8 ps insertion, 3.0 ps skew in func (no limit)
+     - 82.8 ps insertion, 2.3 ps skew in func (no limit)
      - Not used
    * - scan_clk
      - 100 MHz
@@ -105,50 +104,51 @@ pins counted, stays within the specification's 380 ps so that the trees match th
      - Ring domain in capture
      - All three domains
 
-The figures come from the project's own clock report on R23's final layout and its extracted parasitics
-(``make check-clocks``). The core_clk tree has 18,608 sinks, the rx_clk tree 3,586 and the ring_clk tree 93. On
-scan_clk the ring domain's insertion is 308.3 ps, in shift and in capture.
+The figures come from the project's own clock report on R29's final layout and its extracted parasitics
+(``make check-clocks``). The core_clk tree has 18,658 sinks, the rx_clk tree 3,586 and the ring_clk tree 93. On
+scan_clk the ring domain's insertion is 314.0 ps, in shift and in capture.
 
-Sign-off's clock check passed all 27 items in R23. At every corner the registers on port paths lie within 13.1 ps of
-the mean arrival for core_clk and 10.1 ps for rx_clk, against 35.5 ps and 64 ps (5% of the period), and within
-13.4 ps for scan_clk in shift. The clock-pin slew at the typical corner is at most 28.6 ps.
+Sign-off's clock check passed all 27 items in R29. At every corner the registers on port paths lie within 8.1 ps of
+the mean arrival for core_clk and 11.6 ps for rx_clk, against 35.5 ps and 64 ps (5% of the period), and within
+26.8 ps for scan_clk in shift. The clock-pin slew at the typical corner is at most 32.1 ps.
 
 Port budgets count from the mean clock arrival at the block's registers (Eupheme-RXDE interface, Conventions). In
-the sign-off timing of R23 that arrival is as follows.
+the sign-off timing of R29 that arrival is as follows.
 
-.. list-table:: Mean clock arrival at the registers, R23 whole sign-off run
+.. list-table:: Mean clock arrival at the registers, R29 whole sign-off run
    :header-rows: 1
 
    * - Clock
      - SS
      - FF
    * - core_clk (func, capture)
-     - 261.8 ps
-     - 178.7 ps
+     - 276.3 ps
+     - 191.0 ps
    * - rx_clk (func, capture)
-     - 233.9 ps
-     - 157.5 ps
+     - 202.9 ps
+     - 133.0 ps
    * - ring_clk (func)
-     - 74.6 ps
+     - 75.8 ps
      - 48.2 ps
    * - scan_clk (shift)
-     - 284.1 ps
-     - 191.7 ps
+     - 287.6 ps
+     - 196.2 ps
    * - scan_clk (capture, ring domain)
-     - 291.5 ps
-     - 187.0 ps
+     - 295.1 ps
+     - 188.1 ps
 
 Port budgets
 ============
 
 The budgets are those of the Eupheme-RXDE interface (Port budgets). The requirements give none for the west outputs,
 and the interface sets seg_ready and the drop report to the inputs' 570 ps on rx_clk, because the offload engine
-registers them as the block registers its segments. The slack check of R23's whole sign-off run passed all 63
-items, port paths included, with a worst setup slack of +21.6 ps at SS and a worst hold slack of +9.9 ps at FF. The
-worst port slacks in functional mode are these, and capture mode gives the same on the west and east ports. Each is
-the worst path into a port register or out to a port.
+registers them as the block registers its segments. The slack check of R29's whole sign-off run passed all 63
+items, port paths included, with a worst setup slack of +13.6 ps at SS and a worst hold slack of +7.9 ps at FF. The
+worst port slacks in functional mode are these. Capture mode gives the same on the west and east ports, except the
+setup of the east outputs at SS, which is +133.1 ps (tag_ready). Each is the worst path into a port register or out
+to a port.
 
-.. list-table:: Port budgets and worst slack, R23 whole sign-off run, functional mode
+.. list-table:: Port budgets and worst slack, R29 whole sign-off run, functional mode
    :header-rows: 1
    :widths: 24 10 22 22 22
 
@@ -160,42 +160,43 @@ the worst path into a port register or out to a port.
    * - seg_* inputs
      - rx_clk
      - 570 / 60 ps
-     - +370.5 ps (seg_data[50])
-     - +79.9 ps (seg_data[28])
+     - +312.8 ps (seg_data[32])
+     - +57.3 ps (seg_data[20])
    * - seg_ready, seg_drop_*
      - rx_clk
      - 570 / 0 ps
-     - +233.0 ps (seg_ready)
-     - +57.8 ps (seg_drop_conn[5])
+     - +271.0 ps (seg_ready)
+     - +80.3 ps (seg_drop_seq[29])
    * - eg_*, tag_* inputs
      - core_clk
      - 285 / 0 ps
-     - +34.7 ps (eg_ready)
-     - +12.0 ps (tag_data[34])
+     - +29.7 ps (eg_ready)
+     - +21.9 ps (tag_data[6])
    * - eg_*, tag_* outputs
      - core_clk
      - 285 / 0 ps
-     - +104.2 ps (eg_data[181])
-     - +52.8 ps (eg_data[102])
+     - +106.2 ps (eg_valid)
+     - +51.0 ps (eg_data[230])
    * - ring_* inputs
      - ring_clk
      - 4.5 / 0 ns
-     - +4,635.8 ps (ring_out_ready)
-     - +29.2 ps (ring_in_data[30])
+     - +4,650.3 ps (ring_out_ready)
+     - +27.0 ps (ring_in_data[16])
    * - ring_* outputs
      - ring_clk
      - 4.5 / 0 ns
-     - +4,957.0 ps (ring_in_ready)
-     - +65.7 ps (ring_out_data[29])
+     - +4,935.6 ps (ring_out_data[22])
+     - +73.3 ps (ring_in_ready)
 
-In both test modes the ring ports keep their 4.5 ns on scan_clk, and in capture their hold slack at FF is +13.9 ps
-(ring_in_data[30]). In shift every other data port is timed on scan_clk with 5 ns outside the block each way, and the
-minimum input delay is 0. The thinnest port hold of all is there, at FF: +11.1 ps from tag_data[34], +16.4 ps from
-ring_in_data[30] and +19.1 ps from seg_data[28], each into the D pin of a port register. In shift those flops take
-their scan input, since scan_en is high, so a change of such a port while the neighbour shifts on scan_clk is not
-captured, and these are not real paths in shift; the timer checks them all the same, and they stay positive. The real
-port paths in shift are scan_in into the first flop of each chain, +14.7 ps at FF (scan_in[10]), and scan_out,
-+64.8 ps (scan_out[5]). In R16 the thinnest was +4.0 ps on seg_data[27], in R18 +26.7 ps on ring_in_data[24].
+In both test modes the ring ports keep their 4.5 ns on scan_clk. In capture their hold slack at FF is +11.2 ps
+(ring_in_data[16]), the thinnest port hold of all. In shift every other data port is timed on scan_clk with 5 ns
+outside the block each way, and the minimum input delay is 0. The thinnest port holds in shift, at FF, are +11.5 ps
+from seg_data[20], +17.3 ps from ring_in_data[16] and +18.4 ps from tag_data[6], each into the D pin of a port
+register. In shift those flops take their scan input, since scan_en is high, so a change of such a port while the
+neighbour shifts on scan_clk is not captured, and these are not real paths in shift. The timer checks them all the
+same, and they stay positive. The real port paths in shift are scan_in into the first flop of each chain, +25.9 ps at
+FF (scan_in[13]), and scan_out, +60.2 ps (scan_out[3]). In R23 the thinnest port hold was +11.1 ps on tag_data[34]
+in shift, in R16 +4.0 ps on seg_data[27] and in R18 +26.7 ps on ring_in_data[24].
 
 Resets
 ======
@@ -274,7 +275,7 @@ Receive buffer
 The offload engine's receive buffer is sized to the block's latency bound. An in-order segment with no contention
 reaches its first placement write in the east port register at most 4 rx_clk plus 23 core_clk cycles after its first
 beat enters the west port register, 21.43 ns at the nominal periods. At the full 400 Gb/s line that is 17 beats
-(1,088 bytes) in flight in each block. The bench measured 18.01 ns at commit 294741e.
+(1,088 bytes) in flight in each block. The bench measured 18.01 ns in the sign-off run of R29.
 
 The buffer must also cover the drop report rule. A byte that the block reports as dropped must still be in the
 buffer, or unacknowledged, so that it can be presented again.
@@ -300,7 +301,7 @@ Test
 The block has 16 scan chains, each inside one domain. Chain k runs from scan_in[k] to scan_out[k], and which domain
 it serves follows from the placement, so the netlist with scan is the reference for the pattern generator.
 
-.. list-table:: Scan chains, R23
+.. list-table:: Scan chains, R29
    :header-rows: 1
 
    * - Domain
@@ -308,7 +309,7 @@ it serves follows from the placement, so the netlist with scan is the reference 
      - Flops a chain
    * - core_clk
      - 12
-     - 1,546 to 1,547
+     - 1,550 to 1,551
    * - rx_clk
      - 3
      - 1,188
@@ -341,35 +342,35 @@ The block spends the requirements' 3% per rail inside itself, from its M9 pins t
 grid down to those pins adds to it and is budgeted by chip integration. The figures below rest on the kit's
 typical-only SRAM views and the specification's power figure for each macro, so they are estimates.
 
-.. list-table:: Power and static IR drop, R23 whole sign-off run (estimates)
+.. list-table:: Power and static IR drop, R29 whole sign-off run (estimates)
    :header-rows: 1
 
    * - Figure
-     - R23
+     - R29
      - Limit
    * - Total power at the typical corner (0.7 V), activity from a zero-delay simulation of the workload
-     - 290.9 mW
+     - 289.9 mW
      -
-   * - Standard cells (clock 17.5, sequential 37.5, combinational 27.4 mW)
-     - 82.4 mW
+   * - Standard cells (clock 17.4, sequential 37.6, combinational 26.3 mW)
+     - 81.3 mW
      -
    * - The 28 SRAMs as the analysis counts them
      - 208.5 mW
      -
    * - Static IR drop, VDD
-     - 2.29% (16.1 mV)
+     - 2.23% (15.6 mV)
      - 3%
    * - Static IR drop, VSS
-     - 1.84% (12.9 mV)
+     - 1.79% (12.5 mV)
      - 3%
 
 The SRAM figure is the sum of two parts. 79.5 mW is the specification's figure for each macro, and 129.0 mW is
 what the analysis takes from the SRAMs' own typical views at the workload's activity. If the specification's
 figure is meant as each macro's whole power, the SRAMs are counted twice, and the total and both drops are high
-rather than low. R16 and R18 gave totals within 0.5 mW, and drops within 0.05 points of these.
+rather than low. R23 gave 290.9 mW, with drops of 2.29% and 1.84%.
 
 The zero-delay activity leaves glitch power out. The check takes its percentages of the typical 0.7 V. The worst
-drop on both rails lies at context-state macro 1, at (206.3, 150.1) um. Both drops are also under 18.9 mV,
+drop on both rails lies at context-state macro 1, at (206.8, 150.7) um. Both drops are also under 18.9 mV,
 which is 3% of the 0.63 V of the SS corner.
 
 Constraints by mode
@@ -400,8 +401,9 @@ Every exception of the three modes is listed here. There is no multicycle path, 
 clock group, and the sign-off command's procedure file that each mode file sources defines procedures only. No
 exception acts on a path inside one clock. Every false path is a hold false path between asynchronous clocks or from
 an input with no clock, and the rows of sign-off's exceptions audit for paths inside each clock are empty in every
-mode (R18 and R23). Sign-off's exceptions (3 of 3: every exception has a reason and matches a path in some mode, none is a
-blanket), constrained (26 of 26) and sdc (32 of 32) checks passed in R23, as in R18.
+mode (R18 and R23), and in func and shift of R29. Sign-off's exceptions (3 of 3: every exception has a reason and
+matches a path in some mode, none is a blanket), constrained (26 of 26) and sdc (32 of 32) checks passed in R29, as
+in R18 and R23.
 
 .. list-table::
    :header-rows: 1
@@ -419,16 +421,17 @@ blanket), constrained (26 of 26) and sdc (32 of 32) checks passed in R23, as in 
      - Every path between two clocks ends in a two-flop synchronizer or is a word held stable behind one (Gray
        pointers and descriptor words of the FIFOs, release and drop mailboxes, peer reset, ring handshakes). The
        bound keeps the bits of a pointer or word within one cycle of the sampling clock.
-     - Sign-off's crossings check (9 of 9 items and 20,154 crossings in R18 and R23, of which 20,104 are qualified words)
-       shows each synchronizer and qualified word. It does not judge Gray coding or the stability of held words.
+     - Sign-off's crossings check (9 of 9 items in R29, with 20,228 crossings in capture and 20,224 in func, of
+       which 20,178 are qualified words) shows each synchronizer and qualified word. It does not judge Gray
+       coding or the stability of held words.
        The crossing assertions (``make check-crossing-assertions``) judge both in all twelve bench runs, reset runs
        included, with eleven checkers bound into the segment FIFO, both mailboxes and the register ring. Each of
        the four Gray pointers changes at most one bit per edge of its own clock, except where a reset hold clears
        it. Each qualified word (descriptor entries, mailbox words, both registers' read data and the ring's access
        word) keeps its value from the rise of its qualifier until the destination takes it, or, after a reset
-       drops the qualifier, for two more destination edges. All twelve runs pass on the RTL of 1.0 and of 1.1.
+       drops the qualifier, for two more destination edges. All twelve runs pass on the RTL of 1.0, 1.1 and 1.2.
        The simulation has no delays or metastability, and the data FIFO's macro entries are not checked. The
-       slack check of R18 and of R23 meets the bounds.
+       slack check of R18, of R23 and of R29 meets the bounds.
    * - ``set_false_path -hold`` on the same pairs
      - crossings.sdc, 19 and 20
      - all
@@ -452,8 +455,8 @@ blanket), constrained (26 of 26) and sdc (32 of 32) checks passed in R23, as in 
        scan_en is 0 in these modes, by case analysis in func and by the tester in capture, where its fall is
        timed against the launch. In shift scan_in is timed on scan_clk.
      - In func the equivalence proof of the final netlist against the RTL, with scan_en and test_mode at 0, shows
-       that scan_in reaches no functional state (R16, R20 and R22). Sign-off's comparison of R23's
-       final netlist with the RTL, with scan_en at 0, passed, but 197 of its 71,132 compare points rest on 20,000
+       that scan_in reaches no functional state (R16, R20 and R22). Sign-off's comparison of R29's
+       final netlist with the RTL, with scan_en at 0, passed, but 197 of its 71,282 compare points rest on 20,000
        random cycles and not on proof. In capture there is no proof or assertion. It rests on the same scan_en
        select.
    * - ``set_case_analysis`` 0 on test_mode and scan_en
@@ -462,12 +465,12 @@ blanket), constrained (26 of 26) and sdc (32 of 32) checks passed in R23, as in 
      - The tester holds both low in functional mode. The OCC muxes select the functional clocks and the OCC enables
        are gated off, so scan_clk, occ_core_en and occ_rx_en are blocked.
      - Equivalence proof of the final netlist with both at 0 (R16, R20 and R22), and sign-off's comparison with the RTL with
-       scan_en at 0 (R23).
+       scan_en at 0 (R29).
    * - ``set_case_analysis`` 1 on test_mode and scan_en
      - shift.sdc, 6 and 7
      - shift
      - All three domains run on scan_clk through their muxes, and ring_clk is blocked.
-     - Scan shift simulation through every chain on the final netlist (R23).
+     - Scan shift simulation through every chain on the final netlist (R29).
    * - ``set_case_analysis`` 1 on test_mode, and 0 on the OCC clock mux selects and the scan-out gates' scan_en
        inputs
      - capture.sdc, 6, 11 and 14
@@ -485,21 +488,22 @@ blanket), constrained (26 of 26) and sdc (32 of 32) checks passed in R23, as in 
        so every scan enable pin of the domain must see the fall within three periods of the pin, less the setup
        uncertainty (Eupheme-RXDE specification, On-chip clock controllers). scan_en rises only after the capture,
        so hold means nothing here.
-     - Sign-off's slack check in capture. On R27's layout the core_clk bound was met by 58.4 ps at SS in the
-       router's timing, and a copy of it with the scan_en net detoured through eight buffers failed it by
-       3,298 ps on all 18,565 core_clk endpoints.
+     - Sign-off's slack check in capture. In R29 the bounds were met at SS by 365.5 ps on 18,611 core_clk
+       endpoints, by 2,523.5 ps on 3,565 rx_clk endpoints and by 8,906.4 ps on 89 scan_clk endpoints. On R27's
+       layout the core_clk bound was met by 58.4 ps at SS in the router's timing, and a copy of it with the
+       scan_en net detoured through eight buffers failed it by 3,298 ps on all 18,565 core_clk endpoints.
 
 The endpoints that each exception covers are counted by sign-off's exceptions audit, here in the whole sign-off run
-of R23 at SS.
+of R29 at SS.
 
 .. list-table:: Endpoints covered, by file and line
    :header-rows: 1
 
    * - Lines
      - Paths
-     - func (R23)
-     - shift (R23)
-     - capture (R23)
+     - func
+     - shift
+     - capture
    * - crossings.sdc 17, 19
      - core_clk to rx_clk
      - 107
@@ -507,9 +511,9 @@ of R23 at SS.
      - 107
    * - crossings.sdc 18, 20
      - rx_clk to core_clk
-     - 178
+     - 179
      - 0
-     - 178
+     - 179
    * - crossings.sdc 17, 19
      - core_clk to ring_clk (scan_clk)
      - 17
@@ -517,9 +521,9 @@ of R23 at SS.
      - 17
    * - crossings.sdc 18, 20
      - ring_clk (scan_clk) to core_clk
-     - 211
+     - 212
      - 0
-     - 211
+     - 212
    * - crossings.sdc 17, 19
      - rx_clk to ring_clk (scan_clk)
      - 17
@@ -537,13 +541,31 @@ of R23 at SS.
      - 12
    * - test.sdc 9, 10
      - scan_in
-     - 29
+     - 24
      - not set
-     - 29
+     - 24
+   * - capture.sdc 33, 36
+     - scan_en to core_clk
+     - not set
+     - not set
+     - 18,611
+   * - capture.sdc 34, 36
+     - scan_en to rx_clk
+     - not set
+     - not set
+     - 3,565
+   * - capture.sdc 35, 36
+     - scan_en to scan_clk (ring domain)
+     - not set
+     - not set
+     - 89
 
 In shift only the OCC control flops run on core_clk and rx_clk, so the crossing lines match nothing there. They
-match in the other two modes. The crossing counts equal those of R16 and R18. The scan_in count follows the buffering
-of the layout (22 in R16's whole run, 31 in R18's, 30 in an early run on a placed layout).
+match in the other two modes. The crossing counts of R29 are those of R23, R16 and R18 but for one more endpoint
+from rx_clk and one more from ring_clk into core_clk. The scan_in count follows the buffering of the layout (22 in
+R16's whole run, 31 in R18's, 29 in R23's, 30 in an early run on a placed layout). Each scan_en bound covers every
+scan enable pin of its domain and, on core_clk and rx_clk, the first stage of the OCC's scan_en synchronizer. The
+hold false path from scan_en covers the same 22,265 endpoints.
 
 Hand-off views
 ==============

@@ -442,7 +442,9 @@ bytes in one cycle. It only shifts the residue by the byte count and adds the te
 
 A failed header digest leaves the lengths untrusted. The engine then sends the PDU's header descriptor and its status
 word with the failure, and discards the rest of the context's stream until the context is bound again. The data
-digest of such a PDU is not framed, so the status word shows it unchecked and REG_DDGST_ERRORS does not count it. A failed data
+digest of such a PDU is not framed, so the status word shows it unchecked and REG_DDGST_ERRORS does not count it.
+Its header descriptor still waits for the NVMe/TCP pad up to the PDO of the damaged fields, and a close there gives
+``ST_PDU_TRUNCATED`` with the failure in bit 10. A failed data
 digest is reported only on the status word, after the placement words have left. The DMA must treat the placed data
 of such a PDU as not received.
 
@@ -990,6 +992,10 @@ near 67%.
 The first synthesis with three engines replaced the estimate, and the core became 239.5 um west to east and 299.7 um
 south to north (die 241.7 by 301.9 um). Run R18, on the frozen RTL with the OCC change below, has that core (die
 241.70 by 301.86 um), placed at 64.7% and finished at 66.5% of the core.
+
+That outline stays frozen. The floorplan still sizes the core from the netlist at 64%, and a netlist that asks for
+more than the frozen core is placed in the frozen core. Release 1.2's netlist asks for 0.1% more, so its cells
+fill 64.1% of the frozen core and the die is 72,961 um2, within the 73,000 um2 that the specification allows.
 
 RTL freeze
 ----------

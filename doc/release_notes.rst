@@ -2,18 +2,56 @@
 Eupheme-RXDE release notes
 ==========================
 
+Release 1.2
+===========
+
+Release 1.2 repairs receive defects of the writer and the engines, times scan_en against the OCCs' launch in
+capture mode, and keeps release 1.1's rule (REG_CONTROL bit 2). It is a new layout of the whole block from the
+repaired sources with the flow of release 1.0, not an ECO: the sources carry release 1.1's rule since bf30ef1, and
+``make finish`` builds release 1.2. The layout is R29 (commit 4b57a09).
+
+Status
+------
+
+Release 1.2's layout R29 passed the whole sign-off: ``signoff run signoff/eupheme_rxde.toml -j 4 --record`` in a
+clean clone of 4b57a09 ended SIGNOFF PASS with 28 checks passed and nothing open, and the project's own checks
+passed on the same build (runs/r27_r29_release_1_2.rst). Setup is +13.6 ps at SS and hold +7.9 ps at FF in every
+mode, and the new capture check of scan_en is met by 365.5 ps. A ``--release`` run has not been made, so R29's
+hand-off folder is not yet a release.
+
+Changes seen at the ports
+-------------------------
+
+- A zero-length close carries the FIN's sequence. Past rcv_nxt it ends the stream there and bytes before it are
+  still placed; at or behind rcv_nxt it releases the context at rcv_nxt, as every zero-length close did before.
+  The offload engine gives up a hole with a zero-length close at the hole's first byte.
+- ``ST_CTX_CLOSED`` and ``ST_CTX_FREED`` leave before any word of the context's next binding. A released context
+  becomes available to the rx side only once its release word has been taken at the east port, so while eg_ready
+  is low a ``seg_open`` may find no context where release 1.1 would have reused the released one.
+- Ingress discards never delay a release (context 0 was held while they flowed).
+- An engine that catches up as its context turns final drains the bytes that came in that cycle before it
+  truncates.
+- An NVMe/TCP header descriptor leaves only once the pad up to PDO is in order, so it leaves once per PDU and no
+  engine waits on a missing pad. A close in the pad gives ``ST_PDU_TRUNCATED`` with the type, the flags and the
+  header digest result.
+- After a failed header digest the data digest is not framed (status bits 11 and 12 clear, no data digest error
+  counted).
+- A C2HTermReq is framed with its data after HLEN, whatever its reserved PDO.
+- An ingress discard is reported two rx_clk cycles after its first beat is taken.
+
 Release 1.1
 ===========
 
 Release 1.1 adds one rule to the engines' framing of NVMe/TCP. It is an ECO on the routed database of release 1.0.
 The RTL change is a patch in ``eco/`` that ``make eco-source`` applies to a copy of ``rtl/`` and ``tb/``, and the
-ECO has its own sign-off configuration, ``signoff/eupheme_rxde_eco1.toml``, with the same limits. The 1.0 sources
-and scripts are unchanged, so the 1.0 database still rebuilds from them.
+ECO has its own sign-off configuration, ``eupheme_rxde_eco1.toml`` (now in ``eco/``), with the same limits.
 
 Status
 ------
 
-Release 1.1 is not signed off. Its ECO (run R26, built from a clean clone of commit e2f3899) misses setup by
+Release 1.1 was not signed off, and release 1.2 supersedes it with a new layout that keeps its rule. The ECO's
+make rules, scripts, patches and configuration stay in ``eco/`` and run at commit 3f60587. Its ECO (run R26,
+built from a clean clone of commit e2f3899) misses setup by
 3.6 ps at SS at one endpoint in sign-off, and sign-off's equivalence check leaves 53 of the engines' CRC registers
 undecided, while it finds none that differs: the CRC registers keep their 1.0 logic, and the project's own proof
 of them stands in (a tool row in ``signoff/pending``). The other checks that were run on it pass, frozen and the
@@ -154,8 +192,8 @@ Known limits
   rx_clk, and sign-off times them so) and none for shift mode.
 - Mutants 94 and 96 survive and are argued equivalent; their premises are asserted in every bench run by the
   premise check, but not proved.
-- The SLVT share is 34.3% against the specification's 35%, the figure nearest its limit. Setup slack (+21.6 ps)
-  moves by about 2% of the period with any change of the synthesized text.
+- Release 1.0's SLVT share was 34.3% against the specification's 35% (release 1.2: 32.6%). Setup slack moves by
+  about 2% of the period with any change of the synthesized text (release 1.0 +21.6 ps, release 1.2 +13.6 ps).
 - The kit has no LVS deck and no layout of its SRAMs: sign-off traces the GDS's metal and vias to the cells' pins,
   and the SRAMs are black boxes in DRC and LVS. DRC runs on 155 of the die's 775 windows.
 - Sign-off's comparison of the final netlist with the RTL leaves 197 compare points of engine 0's data CRC to

@@ -281,5 +281,33 @@ synthesized netlist unless noted.
      - 0 after the incremental global route
      - 0, no unrouted net
      - 153,135 final cells; 540 added, 169 removed, 417 moved
+   * - R27
+     - bf30ef1, release 1.1's rule in the sources
+     - flow to the finished layout in a copy of the tree (runs/r27_r29_release_1_2.rst)
+     - -1.9 routed; +11.3 after the ECO stage
+     - -0.002 routed; 0 after the ECO stage
+     - +10.2 (FF)
+     - 0 at global route
+     - 0, no unrouted net
+     - 127,446 / 42,319 (synthesis kept medium effort); die 241.81 x 301.86 um, 72,993 um2
+   * - R28
+     - RTL of 10bf6c2, constraints of dd82bf5
+     - route stage stopped on overflow (runs/r27_r29_release_1_2.rst)
+     - -21.6 after repair on global routes
+     - -0.022
+     - +10.4 (FF)
+     - 5 tracks after repair
+     - not routed
+     - 127,342 / 42,378; die 241.97 x 301.86 um, 73,042 um2, over the specification's 73,000
+   * - R29
+     - 4b57a09, release 1.2
+     - flow to the finished layout from an empty build folder; ``make signoff-built SIGNOFF_FLAGS=--record`` in a
+       clean clone (runs/r27_r29_release_1_2.rst)
+     - +6.8 routed; +10.6 after the ECO stage
+     - 0
+     - +9.0 (FF)
+     - 0 at global route and after repair (4 tracks with M2 and M5 at 10%)
+     - 0, no unrouted net
+     - 127,342 / 42,378; 158,835 final cells; die 241.70 x 301.86 um, 72,961 um2
 
 Records of the runs that changed the design are in this folder.
