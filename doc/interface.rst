@@ -710,7 +710,8 @@ own domain.
      - RC
      - 0
      - Data PDUs whose tag lookup missed, also when a failed header digest, the length rule or the cap then stops
-       the PDU
+       the PDU, but not when a close cuts the PDU before its header is decided (inside the header, its digest or
+       the NVMe/TCP pad)
 
 .. list-table:: Rx registers (rx_clk)
    :header-rows: 1
@@ -864,7 +865,8 @@ follows:
 - Every context is unavailable on the rx side until its release after the reset arrives there. A ``seg_open``
   that comes before the first release has crossed is refused with ``ST_DROP_NO_CTX`` and a drop report.
 - Every context that was unbound at the reset has been released to the rx side within 100 ns after an rx reset
-  ends, or after the sweep that follows a core reset ends. The writer hands on one release every two core_clk
+  ends, or after the sweep that follows a core reset ends, except a context whose ``ST_CTX_CLOSED`` or
+  ``ST_CTX_FREED`` has not yet been taken into the east port register, which is released once it has. The writer hands on one release every two core_clk
   cycles and the crossing gathers them into a mask, so the 32 releases take about 45 ns and two round trips of the
   crossing. A context that was bound at an rx reset becomes available only once it has drained and been freed with
   ``ST_CTX_FREED``.
