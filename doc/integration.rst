@@ -7,11 +7,11 @@ port's TCP offload engine and its east edge one channel from the DMA, and takes 
 the south edge. The ports and their rules are in the Eupheme-RXDE interface, and the behaviour, clocking and reset
 lengths in the Eupheme-RXDE specification. These notes cover what the chip team must provide and keep.
 
-Release 1.2 is layout R29 of commit 4b57a09. It was built from an empty build folder, and in a clean clone of that
-commit ``make finish`` found every stage up to date with the same final DEF (run record R27 to R29). Its whole sign-off run
-(``--record``) ended SIGNOFF PASS, and the project's own checks passed on it. Figures marked R29 come from its final
-layout, from those checks and from that run. The
-hand-off folder built from it names run R29.
+Release 1.2 is commit dac1268, with layout R29 of commit 4b57a09. R29 was built from an empty build folder, and its
+whole sign-off run (``--record``) ended SIGNOFF PASS, and the project's own checks passed on it. Figures marked R29
+come from its final layout, from those checks and from that run. The release run R30 rebuilt the same final DEF from
+a clean checkout of dac1268, ended SIGNOFF PASS with ``--release`` and reproduced every recorded figure (run record
+R30). The release's hand-off folder is R30's, and its manifest names commit dac1268 and run R30.
 
 Figures marked R23 come from the layout of release 1.0 (R23, commit f9741bf, whose final DEF the release run R24
 rebuilt byte for byte from commit 42af948) where R29 has none yet, and say so. Figures marked R16 or R18 come from

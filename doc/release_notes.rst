@@ -8,16 +8,18 @@ Release 1.2
 Release 1.2 repairs receive defects of the writer and the engines, times scan_en against the OCCs' launch in
 capture mode, and keeps release 1.1's rule (REG_CONTROL bit 2). It is a new layout of the whole block from the
 repaired sources with the flow of release 1.0, not an ECO: the sources carry release 1.1's rule since bf30ef1, and
-``make finish`` builds release 1.2. The layout is R29 (commit 4b57a09).
+``make finish`` builds release 1.2. The layout is R29 (commit 4b57a09), rebuilt unchanged by the release run R30.
 
 Status
 ------
 
-Release 1.2's layout R29 passed the whole sign-off: ``signoff run signoff/eupheme_rxde.toml -j 4 --record`` in a
-clean clone of 4b57a09 ended SIGNOFF PASS with 28 checks passed and nothing open, and the project's own checks
-passed on the same build (runs/r27_r29_release_1_2.rst). Setup is +13.6 ps at SS and hold +7.9 ps at FF in every
-mode, and the new capture check of scan_en is met by 365.5 ps. A ``--release`` run has not been made, so R29's
-hand-off folder is not yet a release.
+Release 1.2 is commit dac1268. In a clean checkout of that commit with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--release RUN=R30`` rebuilt the block from synthesis to GDS and the hand-off folder (final DEF byte
+for byte that of layout R29, commit 4b57a09), and ``signoff run signoff/eupheme_rxde.toml -j 4 --release`` ended
+SIGNOFF PASS: 29 checks passed, nothing open, and the record check found every figure of ``runs/signoff.csv``
+reproduced. The project's own checks passed on the same build (runs/r30_release_1_2.rst). Setup is +13.6 ps at SS
+and hold +7.9 ps at FF in every mode, and the new capture check of scan_en is met by 365.5 ps. The hand-off
+folder's manifest names commit dac1268 and run R30.
 
 Changes seen at the ports
 -------------------------

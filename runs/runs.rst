@@ -309,5 +309,15 @@ synthesized netlist unless noted.
      - 0 at global route and after repair (4 tracks with M2 and M5 at 10%)
      - 0, no unrouted net
      - 127,342 / 42,378; 158,835 final cells; die 241.70 x 301.86 um, 72,961 um2
+   * - R30
+     - dac1268, release 1.2
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone with an empty build folder: flow, hand-off,
+       sign-off ``--release`` SIGNOFF PASS, 29 checks (runs/r30_release_1_2.rst)
+     - +6.8 routed; +10.6 after the ECO stage; +13.6 in sign-off
+     - 0
+     - +9.0 (FF); +7.9 in sign-off
+     - 0 at global route and after repair
+     - 0, no unrouted net
+     - final DEF byte for byte R29's
 
 Records of the runs that changed the design are in this folder.
