@@ -61,3 +61,7 @@ crossing assertions 12 of 12 (11 checkers bound in each run), repair prices: all
 Not run on R30: ``make equiv``, ``make formal`` and ``make model``. Their inputs are the RTL, which is R29's, and
 the final netlist of a layout whose DEF is byte for byte R29's; their results on R29 are in
 runs/r27_r29_release_1_2.rst.
+
+After the run, the test command ``bash .ci/run`` ran in another clean clone of dac1268 with an empty HOME and
+passed, from 14:03 to 14:27 (flow through the ECO stage, early check, floorplan and scan check, premises,
+crossing assertions, flow gate with 0 misses, repair prices, equivalence of the ECO stage's netlist: EQUIVALENT).
